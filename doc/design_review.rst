@@ -1,0 +1,139 @@
+=========================
+Rognac-GSEL design review
+=========================
+
+The plan was reviewed against "Rognac-GSEL requirements" before design work,
+by working concrete cases through it and recomputing its budgets. Each entry
+below is a fault shown with its failing case. R1 to R10 are the cases of
+"Rognac-GSEL plan review". S1 and S2 were found in the corrected plan, and S1
+changes the register port fix of R5. The plan in "Rognac-GSEL specification"
+includes the fixes.
+
+A test or run marked open has not yet passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Look-ahead held as one code and a counter per channel. Raw codes 2, 1,
+       0 on samples 20 to 22 need sample 22 marked 2 and sample 23 marked 1,
+       which one code cannot hold, so a window starting at 22 or 23 takes the
+       wrong gain.
+     - serious
+     - History of two raw codes per channel. Slot n stores the maximum of raw
+       codes n-2 to n, and raw code n raises slots n-1 and n-2. Marks come from
+       raw codes only.
+     - partition bench r1, windows 1 to 3 samples after peaks of 2,1,0 and
+       3,2,1,0 and 3,1,0 (open). Partition bench random, pile-up against the
+       model (open).
+   * - R2
+     - An unsigned 6.10 ratio of 48 with code 15,000 and pedestal 400 gives
+       700,800, clipped to 524,287 with no flag.
+     - serious
+     - Ratio unsigned 5.11, below 32. The largest result rounds to 524,248,
+       inside the signed 20-bit range for any setting.
+     - partition bench r2, codes and pedestals at the ratio extremes with the
+       exact rounded product expected (open).
+   * - R3
+     - Two-entry readout buffer with reads decided on registered state. A read
+       issued at t arrives at t+2, so 2 words leave in 3 cycles, an event
+       takes 384 cycles and about 70% of 500 kHz triggers are accepted.
+     - serious
+     - Four-entry output FIFO. A read is issued only while an entry is free,
+       counting reads in flight.
+     - top bench workload, ``event_rate_khz`` at least 500 (open). Top bench
+       ready_gaps, every word once and in order (open).
+   * - R4
+     - A trigger in the first cycle after the ``rst_n`` release reads SRAM
+       words that were never written. RTL reads X, and netlist runs from
+       random or all-ones memory give different events.
+     - serious
+     - Requests are refused and counted until 4 x ``DEPTH`` + 16 cycles after
+       the release (``ARMED``).
+     - top bench early_trig, a request in each cycle from 0 to 4 x ``DEPTH``
+       after the release (open).
+   * - R5
+     - ``ctl_rst_n`` falls just after the first ``clk`` synchronizer stage has
+       taken ``reg_req``, and the ``clk`` side writes cleared address and data
+       (0x0000 to address 0). In the mirror case a read is acknowledged while
+       ``clk`` logic is in reset.
+     - serious
+     - Holding flops for address and data with no reset, loaded only while no
+       handshake is open. The reset gating of the synchronized request and
+       acknowledge is as fixed in S1.
+     - top bench reset_handshake, each reset at its minimum length in every
+       ``clk`` cycle of a write and of a read (open).
+   * - R6
+     - Lanes are idle from cycle 126 after a trigger, but the event builder
+       writes the last outputs in cycles 131 to 134. A trigger accepted at 126
+       delivers outputs at 133, overwrites staging registers and asks bank A
+       for two writes in one cycle.
+     - serious
+     - A request is accepted only 128 or more cycles after the previous
+       accepted one.
+     - top bench back_to_back, a second request 125 to 131 cycles after an
+       accepted one with all 256 words of both events checked (open).
+   * - R7
+     - First outline of 950 x 1,230 um. The SRAMs take 28% of the core and
+       2,080 scan flops alone take 0.13 mm2, so the partition lands near 60%
+       against 52%.
+     - minor
+     - Outline sized from the flop count and cell areas, 1,020 x 1,290 um,
+       and corrected at first synthesis.
+     - floorplan check, utilization of the placed partition (open).
+   * - R8
+     - Four 950 um partitions with 40 um gaps and 20 um margins give 3,960 um,
+       not the 4,040 um stated, and an 80 um spine reached into the notch
+       keep-out.
+     - minor
+     - W is derived from the partition row, and the spine ends at the keep-out
+       line under the notch.
+     - floorplan check, partition spacing and keep-out on the placed top
+       (open).
+   * - R9
+     - The port list put ``clk`` and ``rst_n`` on the partition's south edge,
+       while the trunk enters at the north edge.
+     - minor
+     - Both are on the north edge, ``clk`` in the middle on Metal4.
+     - floorplan check, pin sides (open). Trunk report, layer and width of
+       every trunk segment (open).
+   * - R10
+     - A registered ``test_mode`` sits in a chain and switches the reset bypass
+       during shift. A registered ``scan_en`` misses the capture edge.
+     - minor
+     - Clock, reset and test ports are not registered. ``scan_en`` and
+       ``test_mode`` are held by case analysis.
+     - scan shift simulation through all 20 chains, with one capture pattern
+       per partition (open).
+   * - S1
+     - Gating a synchronized request with an asynchronously asserted copy of
+       the other side's reset lets the ``clk`` flops sample the falling
+       request differently, which hangs the handshake or starts a stray
+       ``cfg_`` access. It also lets ``rst_n`` drop ``reg_ack`` at any time
+       relative to ``ctl_clk``.
+     - serious
+     - Each side's view of the other side's reset passes through a two-flop
+       synchronizer, for assertion and release, before it gates anything.
+       Loads of the held data are blocked during reset. The minimum reset
+       length of 400 ns covers the synchronizer delay.
+     - top bench reset_handshake, reset_clk, reset_ctl and reset_both, at
+       400 ns from a random start state (open).
+   * - S2
+     - The ADC inputs have no partition hold budget for the top clock trunk.
+       The clock reaches the partition's ``clk`` pin about 1 ns after the die
+       pin while the data arrive at once, so a partition closed against its
+       own ``clk`` pin misses hold by the trunk delay in flat timing. The top
+       has no rows south of the partitions to repair it.
+     - serious
+     - The partition's ADC minimum and maximum arrival are specified relative
+       to its own ``clk`` pin with the trunk latency subtracted at each corner.
+       The hold delay is placed inside the partition, and the budgets are part
+       of its sign-off.
+     - partition sign-off with the ADC budgets (open). Flat timing, hold on
+       the ADC paths at the fast corner (open).
