@@ -1,0 +1,27 @@
+include = "signoff/gsel_top.limits.toml"
+design = "designs/gsel_top.json"
+
+[files]
+synth = "build/flow/gsel_top/results/1_2_yosys.v"
+odb = "build/flow/gsel_top/results/6_final.odb"
+gds = "build/flow/gsel_top/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "gsel_part"
+lef = "build/views/gsel_part.lef"
+gds = "build/views/gsel_part.gds"
+lib = { slow = "build/views/gsel_part_slow.lib", typical = "build/views/gsel_part_typ.lib", fast = "build/views/gsel_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gsel_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsel_top_shift.sdc"]
