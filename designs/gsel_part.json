@@ -18,21 +18,61 @@
     "rtl/gsel_part.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.352, "target_ns": 7.352}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.352,
+      "target_ns": 7.352
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "gsel_part_tb",
-    "files": ["tb/gsel_part_tb.sv"],
+    "files": [
+      "tb/gsel_part_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=latency"]
+    "plusargs": [
+      "+test=latency",
+      "+test=r1",
+      "+test=r2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lat",
+      "+test=parity",
+      "+test=readout",
+      "+test=regs",
+      "+test=reset",
+      "+test=slots"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gsel_lane_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/gsel_part/config.mk", "sdc": ["constraints/gsel_part_func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 7},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gsel_part/config.mk",
+    "sdc": [
+      "constraints/gsel_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 7
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
