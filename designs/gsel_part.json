@@ -51,7 +51,8 @@
       "+test=readout",
       "+test=regs",
       "+test=reset",
-      "+test=slots"
+      "+test=slots",
+      "+test=deep_slots"
     ]
   },
   "spec": "doc/specification.rst",

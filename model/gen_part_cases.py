@@ -586,6 +586,41 @@ def case_slots():
     return case
 
 
+def case_deep_slots():
+    """Every slot of every channel at the largest LAT, in each of the four trigger phases.
+
+    As in the slots case the ring repeats with the triggers, so the window start visits all 64
+    slots. The phase changes every 16 triggers, so each phase sees every slot modulo 8. A dark
+    channel is saturated everywhere except the twelve samples that decide its window, so any
+    code read from outside the window turns its window code from 0 to 3.
+    """
+    spacing = 33
+    case = Case("deep_slots", spacing, 909)
+    release = case.reset(0)
+    lat = model.lat_max(DEPTH)
+    case.write(release + 2, model.LANE_ADDRESS_LAT, lat)
+    first = release + FIRST_TRIGGER + (-(release + FIRST_TRIGGER)) % 4
+    w0 = first // 4 - lat
+    span = 2 * model.LOOK + model.WINDOW_SAMPLES
+    roles = (("first", 3), ("last", 3), ("dark", 0), ("last", 2),
+             ("dark", 0), ("first", 1), ("last", 3), ("dark", 0))
+    for local, (role, raw) in enumerate(roles):
+        lane, channel = divmod(local, 4)
+        quiet = (1100 + 29 * local, 2100 + 31 * local, 3100 + 37 * local)
+        for frame in range(spacing):
+            if role == "dark" and frame >= span:
+                word = model.join_adc(CODE_MAX, CODE_MAX, CODE_MAX)
+            elif (role, frame) in (("first", 0), ("last", span - 1)):
+                word = model.join_adc(*[CODE_MAX if gain < raw or raw == 3 else quiet[gain] for gain in range(3)])
+            else:
+                word = model.join_adc(*quiet)
+            case.set_sample(w0 - model.LOOK + frame, lane, channel, word)
+        case.intended += [(event, lane, channel, raw) for event in range(DEPTH)]
+    for event in range(DEPTH):
+        case.trigger(first + 4 * spacing * event + event // 16)
+    return case
+
+
 def case_random(seed):
     for attempt in range(50):
         case = Case(f"random_{seed}", 128, 1000 * seed + attempt)
@@ -639,6 +674,7 @@ CASES = {
     "regs": case_regs,
     "reset": case_reset,
     "slots": case_slots,
+    "deep_slots": case_deep_slots,
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
 }

@@ -175,10 +175,6 @@ module gsel_part_tb;
     reg [87:0] entry;
     reg [63:0] command;
     reg [31:0] noise;
-    entry = adc_ring[1 + (edge_number + adc_shift) % adc_count];
-    adc_frame = ((edge_number + adc_shift) % 4) == 0;
-    adc_lane0 = entry[41:0];
-    adc_lane1 = entry[85:44];
     trig = 1'b0;
     cfg_valid = 1'b0;
     noise = $urandom;
@@ -225,6 +221,12 @@ module gsel_part_tb;
     end
     if (command_index <= command_count && commands[command_index][63:32] < edge_number)
       finish_fail("commands out of order");
+
+    // after the commands, so that a shift applies from its own edge
+    entry = adc_ring[1 + (edge_number + adc_shift) % adc_count];
+    adc_frame = ((edge_number + adc_shift) % 4) == 0;
+    adc_lane0 = entry[41:0];
+    adc_lane1 = entry[85:44];
   endtask
 
   // outputs presented by edge number edge_number
