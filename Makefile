@@ -1,0 +1,93 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+
+.PHONY: part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place ci-flow check-floorplan FORCE
+
+# each level runs the flow in its own folders under build/flow
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+constraints = constraints/longlife.tcl $(wildcard constraints/$(1)_*.sdc)
+flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl,$(wildcard flow/scripts/*.tcl))
+
+report = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
+	RUN_LOG_NAME_STEM=$(2)_report CHECK_STAGE=$(2) > /dev/null && \
+	head -n 2 $(BUILD)/$(1)/reports/$(2)_timing.rpt
+
+# A stage runs again only when the content of its inputs, or the stage before it, changed.
+# $(1) level, $(2) stage, $(3) inputs, $(4) stage before, $(5) result, $(6) command
+define stage
+$(BUILD)/$(1)/$(2).hash: FORCE $(if $(4),$(BUILD)/$(1)/$(4).hash)
+	@mkdir -p $$(@D)
+	@hash=$$$$(cat $(3) $(if $(4),$(BUILD)/$(1)/$(4).hash) | sha1sum | cut -d' ' -f1); \
+	if [ "$$$$hash" = "$$$$(cat $$@ 2>/dev/null)" ] && [ -f $(BUILD)/$(1)/results/$(5) ]; then \
+		echo "$(1) $(2): inputs unchanged"; \
+	else \
+		rm -f $$@ && $(6) && echo $$$$hash > $$@; \
+	fi
+endef
+
+# partition
+part_inputs = designs/gsel_part.json $(call rtl_files,gsel_part) flow/gsel_part/config.mk $(call constraints,gsel_part)
+$(eval $(call stage,gsel_part,synth,$(part_inputs),,1_synth.odb,$$(call orfs,gsel_part) do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,gsel_part,floorplan,flow/gsel_part/config.mk $(flow_scripts),synth,2_floorplan.odb,$$(call orfs,gsel_part) do-floorplan))
+$(eval $(call stage,gsel_part,place,flow/gsel_part/config.mk $(flow_scripts),floorplan,3_3_place_gp.odb,$$(call orfs,gsel_part) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,gsel_part,legalize,flow/gsel_part/config.mk $(flow_scripts),place,3_5_place_dp.odb,$$(call orfs,gsel_part) do-3_4_place_resized do-3_5_place_dp))
+
+part-synth: $(BUILD)/gsel_part/synth.hash
+part-floorplan: $(BUILD)/gsel_part/floorplan.hash
+
+# Global placement alone, then with the placement repair and legalization after it.
+part-place: $(BUILD)/gsel_part/legalize.hash
+	$(call report,gsel_part,3_3_place_gp)
+	$(call report,gsel_part,3_5_place_dp)
+
+# Timing and physical views of the placed partition, one corner a session.
+abstract = $(call orfs,gsel_part) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) CHECK_STAGE=3_5_place_dp > /dev/null
+$(eval $(call stage,gsel_part,abstract,flow/scripts/abstract.tcl,legalize,../views/gsel_part.lef,\
+	$$(call abstract,slow) && $$(call abstract,fast)))
+
+part-abstract: $(BUILD)/gsel_part/abstract.hash
+
+# top level, with the partition as a hard macro
+top_inputs = designs/gsel_top.json $(call rtl_files,gsel_top) flow/gsel_top/config.mk $(call constraints,gsel_top) \
+	$(BUILD)/gsel_part/abstract.hash
+$(BUILD)/gsel_top/synth.hash: $(BUILD)/gsel_part/abstract.hash
+$(eval $(call stage,gsel_top,synth,$(top_inputs),,1_synth.odb,$$(call orfs,gsel_top) do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,gsel_top,floorplan,flow/gsel_top/config.mk $(flow_scripts),synth,2_floorplan.odb,$$(call orfs,gsel_top) do-floorplan))
+$(eval $(call stage,gsel_top,place,flow/gsel_top/config.mk $(flow_scripts),floorplan,3_3_place_gp.odb,$$(call orfs,gsel_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,gsel_top,legalize,flow/gsel_top/config.mk $(flow_scripts),place,3_5_place_dp.odb,$$(call orfs,gsel_top) do-3_4_place_resized do-3_5_place_dp))
+
+top-synth: $(BUILD)/gsel_top/synth.hash
+top-floorplan: $(BUILD)/gsel_top/floorplan.hash
+
+# Global placement alone, then with the placement repair and legalization after it.
+top-place: $(BUILD)/gsel_top/legalize.hash
+	$(call report,gsel_top,3_3_place_gp)
+	$(call report,gsel_top,3_5_place_dp)
+
+# The partition through global placement, held to its constraints, macros, supplies and
+# floorplan targets. A report without its verdict line counts as a failure.
+ci-flow: $(BUILD)/gsel_part/place.hash
+	$(call report,gsel_part,3_3_place_gp)
+	rm -f $(BUILD)/gsel_part/reports/ci_checks.rpt
+	$(call orfs,gsel_part) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=ci_checks CHECK_STAGE=3_3_place_gp > /dev/null || true
+	@cat $(BUILD)/gsel_part/reports/ci_checks.rpt 2>/dev/null; \
+	test "$$(tail -n 1 $(BUILD)/gsel_part/reports/ci_checks.rpt 2>/dev/null)" = "verdict: PASS" || \
+		{ echo "ci-flow: checks failed or did not finish"; exit 1; }
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	CHECK_DB=$(BUILD)/gsel_part/results/3_3_place_gp.odb CHECK_CONFIG=flow/gsel_part/config.mk \
+		openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+	@if [ -f $(BUILD)/gsel_top/results/3_5_place_dp.odb ]; then \
+		CHECK_DB=$(BUILD)/gsel_top/results/3_5_place_dp.odb CHECK_CONFIG=flow/gsel_top/config.mk \
+		openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl; fi
