@@ -60,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready_gaps",
+      "+test=early_trig",
+      "+test=back_to_back",
+      "+test=ready_low",
+      "+test=reg_traffic",
+      "+test=calibration",
+      "+test=reset_clk",
+      "+test=reset_ctl",
+      "+test=reset_both",
+      "+test=r5_rst",
+      "+test=r5_ctl"
     ]
   },
   "spec": "doc/specification.rst",
