@@ -16,7 +16,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import gsel_lane_model as model  # noqa: E402
 
-DEPTH = 64
+DEPTH = 56
 PERIOD_NS = 7.352
 RESET_EDGES = math.ceil(model.MIN_RESET_NS / PERIOD_NS)
 ARM_EDGES = model.armed_edges(DEPTH)
@@ -559,7 +559,7 @@ def case_slots():
     """Every code array slot of every channel decides a window code alone once.
 
     The ring is as long as the trigger spacing, so every trigger sees the same data while
-    the window start moves by 33 slots, which visits all 64 slots in 64 triggers.
+    the window start moves by 33 slots, which visits every slot in DEPTH triggers.
     """
     spacing = 33
     case = Case("slots", spacing, 808)
@@ -589,7 +589,7 @@ def case_slots():
 def case_deep_slots():
     """Every slot of every channel at the largest LAT, in each of the four trigger phases.
 
-    As in the slots case the ring repeats with the triggers, so the window start visits all 64
+    As in the slots case the ring repeats with the triggers, so the window start visits all DEPTH
     slots. The phase changes every 16 triggers, so each phase sees every slot modulo 8. A dark
     channel is saturated everywhere except the twelve samples that decide its window, so any
     code read from outside the window turns its window code from 0 to 3.

@@ -12,7 +12,7 @@ import math
 from dataclasses import dataclass, field
 from fractions import Fraction
 
-DEPTH = 64
+DEPTH = 56
 CODE_BITS = 14
 CODE_MAX = (1 << CODE_BITS) - 1
 RATIO_MAX = 0xFFFF
@@ -574,7 +574,8 @@ def self_check():
 
     # depth budget
     assert lat_max(64) == 38 and lat_max(56) == 30
-    assert not lat_legal(10) and lat_legal(11) and lat_legal(38) and not lat_legal(39)
+    assert not lat_legal(10, 64) and lat_legal(11, 64) and lat_legal(38, 64) and not lat_legal(39, 64)
+    assert lat_legal(30, 56) and not lat_legal(31, 56)
     return True
 
 

@@ -1,5 +1,5 @@
 module gsel_part #(
-    parameter DEPTH = 64
+    parameter DEPTH = 56
 ) (
     input  wire        clk,
     input  wire        rst_n,

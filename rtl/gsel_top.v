@@ -29,7 +29,7 @@ module gsel_top (
 );
 
     // must equal the default of gsel_part, which is instantiated without an override
-    localparam DEPTH = 64;
+    localparam DEPTH = 56;
 
     wire clk_domain_rst_n;
     wire ctl_domain_rst_n;
