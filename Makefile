@@ -52,7 +52,7 @@ part-place: $(BUILD)/gsel_part/legalize.hash
 abstract = $(call orfs,gsel_part) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) CHECK_STAGE=3_5_place_dp > /dev/null
 $(eval $(call stage,gsel_part,abstract,flow/scripts/abstract.tcl,legalize,../views/gsel_part.lef,\
-	$$(call abstract,slow) && $$(call abstract,fast)))
+	$$(call abstract,slow) && $$(call abstract,typ) && $$(call abstract,fast)))
 
 part-abstract: $(BUILD)/gsel_part/abstract.hash
 
@@ -91,3 +91,14 @@ check-floorplan:
 	@if [ -f $(BUILD)/gsel_top/results/3_5_place_dp.odb ]; then \
 		CHECK_DB=$(BUILD)/gsel_top/results/3_5_place_dp.odb CHECK_CONFIG=flow/gsel_top/config.mk \
 		openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl; fi
+
+# continuous integration: function checks, four-state runs, partition placement, early sign-off
+ci:
+	scripts/ci.sh
+
+.PHONY: ci cases
+
+# test inputs and expected outputs from the reference model
+cases:
+	python3 model/gen_part_cases.py
+	python3 model/gen_top_cases.py

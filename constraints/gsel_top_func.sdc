@@ -13,6 +13,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The timing views are written without a clock driver, since write_timing_model would add
+# its delay to every arc of the view.
+if {![info exists ::env(GSEL_VIEW_WITHOUT_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk ctl_clk}]
+}
 set_load 0.010 [all_outputs]
 
 # adc, south edge

@@ -13,7 +13,7 @@ Views
 =====
 
 The repository's Makefile builds the views from the routed databases. The
-views are built with ``DEPTH`` at 64.
+views are built with ``DEPTH`` at 56.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +184,8 @@ inside the block.
 #. Start both clocks with both resets asserted.
 #. Hold each reset asserted for at least 400 ns while both clocks run.
 #. Release the resets in either order.
-#. Wait until ``STATUS.ARMED`` reads 1, 4 x ``DEPTH`` + 16 = 272 ``clk``
-   cycles (2.0 us) after the ``rst_n`` release. Triggers before that are
+#. Wait until ``STATUS.ARMED`` reads 1, 4 x ``DEPTH`` + 16 = 240 ``clk``
+   cycles (1.8 us) after the ``rst_n`` release. Triggers before that are
    dropped and counted.
 
 Each reset can also be asserted alone at any time, at the same minimum length.

@@ -10,8 +10,8 @@ code format, Code array, Window decision and Correction).
 
 Signals are sampled and driven on the rising edge of their clock. A transfer
 or a request is said to be captured at the edge of the flop that first samples
-it. ``DEPTH`` is the partition parameter, 64 by default and 56 as the
-alternative.
+it. ``DEPTH`` is the partition parameter, 56 in this design (64 was planned and
+56 is the smaller size that the requirements accept).
 
 
 Ports
@@ -257,8 +257,10 @@ all of the following hold:
 * ``ARMED``, that is T0 - R >= 4 x ``DEPTH`` + 16, where R is the edge at which
   the top's synchronized ``rst_n`` is released (the second ``clk`` edge that
   samples ``rst_n`` high, or the third if the first sample is metastable). At
-  ``DEPTH`` 64 this is 272 cycles. * T0 - T0prev >= 128, where T0prev is the
-  previous accepted request. * Fewer than two events are held in the
+  ``DEPTH`` 56 this is 240 cycles.
+* T0 - T0prev >= 128, where T0prev is the
+  previous accepted request.
+* Fewer than two events are held in the
   derandomizer. An event is held from its acceptance until its last word has
   been read from the derandomizer.
 

@@ -33,8 +33,10 @@ channel, reads the channel's eight window samples from the raw store, corrects
 them and passes 32 words to the top. The top collects the eight lanes' 256 words
 in a derandomizer and sends a complete event out at one word per cycle.
 
-``DEPTH`` is the number of samples kept per channel, 64 as planned and 56 as
-the alternative. ``DEPTH`` is a multiple of 8 because the code array is
+``DEPTH`` is the number of samples kept per channel. It is 56 in this
+design. The plan had 64, and first synthesis showed that 56 comes nearer the
+partition's planned size and eases the window decision path (see the run
+record "Choice of DEPTH"). ``DEPTH`` is a multiple of 8 because the code array is
 banked by eight.
 
 .. list-table:: Units
@@ -447,8 +449,8 @@ follows a sampled 0. A request is accepted only when all three rules hold.
 A window reaches back ``LAT`` + 2 <= ``DEPTH`` - 24 samples. The raw store is
 full 4 x ``DEPTH`` cycles after a partition's release, and the 16 further
 cycles cover the spread of the five reset synchronizers (top and four
-partitions) and the input pipeline. At ``DEPTH`` 64 the sequencer arms 272
-cycles (2.0 us) after the release.
+partitions) and the input pipeline. At ``DEPTH`` 56 the sequencer arms 240
+cycles (1.8 us) after the release.
 
 An accepted request sends one ``trig`` pulse to all four partitions in the same
 cycle and increments ``TRIG_ACCEPTED``. A refused request is dropped and counted

@@ -19,3 +19,35 @@ sdc = ["constraints/gsel_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gsel_part_shift.sdc"]
+
+# Partition port budgets, from the top's budgets and the clock trunk. They count from the
+# partition's own clk pin, which the trunk delays by up to 1.1 ns after the die's clk port.
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func"]
+input_ns = [-1.1, 2.6]
+against = "pin"
+
+[[timing.port]]
+name = ["trig", "cfg_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+against = "pin"
+
+[[timing.port]]
+name = ["cfg_rdata*", "lane*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.4]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0

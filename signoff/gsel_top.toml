@@ -14,9 +14,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "gsel_part"
-lef = "build/views/gsel_part.lef"
-gds = "build/views/gsel_part.gds"
-lib = { slow = "build/views/gsel_part_slow.lib", typical = "build/views/gsel_part_typ.lib", fast = "build/views/gsel_part_fast.lib" }
+lef = "build/flow/gsel_part/views/gsel_part.lef"
+gds = "build/flow/gsel_part/results/6_final.gds"
+lib = { slow = "build/flow/gsel_part/views/gsel_part_slow.lib", typical = "build/flow/gsel_part/views/gsel_part_typ.lib", fast = "build/flow/gsel_part/views/gsel_part_fast.lib" }
 
 [[mode]]
 name = "func"

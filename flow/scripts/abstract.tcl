@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
+set ::env(GSEL_VIEW_WITHOUT_CLOCK_DRIVER) 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
