@@ -9,7 +9,8 @@ below is a fault shown with its failing case. R1 to R10 are the cases of
 changes the register port fix of R5. The plan in "Rognac-GSEL specification"
 includes the fixes.
 
-A test or run marked open has not yet passed.
+A test or run marked open has not yet passed. A test marked passes has
+passed on commit d7672ca.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,8 @@ A test or run marked open has not yet passed.
        codes n-2 to n, and raw code n raises slots n-1 and n-2. Marks come from
        raw codes only.
      - partition bench r1, windows 1 to 3 samples after peaks of 2,1,0 and
-       3,2,1,0 and 3,1,0 (open). Partition bench random, pile-up against the
-       model (open).
+       3,2,1,0 and 3,1,0 (passes). Partition bench random, pile-up against the
+       model (passes).
    * - R2
      - An unsigned 6.10 ratio of 48 with code 15,000 and pedestal 400 gives
        700,800, clipped to 524,287 with no flag.
@@ -39,7 +40,7 @@ A test or run marked open has not yet passed.
      - Ratio unsigned 5.11, below 32. The largest result rounds to 524,248,
        inside the signed 20-bit range for any setting.
      - partition bench r2, codes and pedestals at the ratio extremes with the
-       exact rounded product expected (open).
+       exact rounded product expected (passes).
    * - R3
      - Two-entry readout buffer with reads decided on registered state. A read
        issued at t arrives at t+2, so 2 words leave in 3 cycles, an event
@@ -47,8 +48,8 @@ A test or run marked open has not yet passed.
      - serious
      - Four-entry output FIFO. A read is issued only while an entry is free,
        counting reads in flight.
-     - top bench workload, ``event_rate_khz`` at least 500 (open). Top bench
-       ready_gaps, every word once and in order (open).
+     - top bench workload, ``event_rate_khz`` at least 500 (passes, 500.06). Top bench
+       ready_gaps, every word once and in order (passes).
    * - R4
      - A trigger in the first cycle after the ``rst_n`` release reads SRAM
        words that were never written. RTL reads X, and netlist runs from
@@ -57,7 +58,7 @@ A test or run marked open has not yet passed.
      - Requests are refused and counted until 4 x ``DEPTH`` + 16 cycles after
        the release (``ARMED``).
      - top bench early_trig, a request in each cycle from 0 to 4 x ``DEPTH``
-       after the release (open).
+       after the release (passes).
    * - R5
      - ``ctl_rst_n`` falls just after the first ``clk`` synchronizer stage has
        taken ``reg_req``, and the ``clk`` side writes cleared address and data
@@ -67,8 +68,8 @@ A test or run marked open has not yet passed.
      - Holding flops for address and data with no reset, loaded only while no
        handshake is open. The reset gating of the synchronized request and
        acknowledge is as fixed in S1.
-     - top bench reset_handshake, each reset at its minimum length in every
-       ``clk`` cycle of a write and of a read (open).
+     - top bench r5_rst and r5_ctl, each reset at its minimum length in every
+       ``clk`` cycle of a write and of a read (passes).
    * - R6
      - Lanes are idle from cycle 126 after a trigger, but the event builder
        writes the last outputs in cycles 131 to 134. A trigger accepted at 126
@@ -78,7 +79,7 @@ A test or run marked open has not yet passed.
      - A request is accepted only 128 or more cycles after the previous
        accepted one.
      - top bench back_to_back, a second request 125 to 131 cycles after an
-       accepted one with all 256 words of both events checked (open).
+       accepted one with all 256 words of both events checked (passes).
    * - R7
      - First outline of 950 x 1,230 um. The SRAMs take 28% of the core and
        2,080 scan flops alone take 0.13 mm2, so the partition lands near 60%
@@ -86,7 +87,9 @@ A test or run marked open has not yet passed.
      - minor
      - Outline sized from the flop count and cell areas, 1,020 x 1,290 um,
        and corrected at first synthesis.
-     - floorplan check, utilization of the placed partition (open).
+     - floorplan check, utilization of the placed partition (passes, 50% placed
+       with the outline sized for 52% after growth). Utilization on the
+       routed database (open).
    * - R8
      - Four 950 um partitions with 40 um gaps and 20 um margins give 3,960 um,
        not the 4,040 um stated, and an 80 um spine reached into the notch
@@ -95,13 +98,13 @@ A test or run marked open has not yet passed.
      - W is derived from the partition row, and the spine ends at the keep-out
        line under the notch.
      - floorplan check, partition spacing and keep-out on the placed top
-       (open).
+       (passes).
    * - R9
      - The port list put ``clk`` and ``rst_n`` on the partition's south edge,
        while the trunk enters at the north edge.
      - minor
      - Both are on the north edge, ``clk`` in the middle on Metal4.
-     - floorplan check, pin sides (open). Trunk report, layer and width of
+     - floorplan check, pin sides (passes). Trunk report, layer and width of
        every trunk segment (open).
    * - R10
      - A registered ``test_mode`` sits in a chain and switches the reset bypass
@@ -122,8 +125,10 @@ A test or run marked open has not yet passed.
        synchronizer, for assertion and release, before it gates anything.
        Loads of the held data are blocked during reset. The minimum reset
        length of 400 ns covers the synchronizer delay.
-     - top bench reset_handshake, reset_clk, reset_ctl and reset_both, at
-       400 ns from a random start state (open).
+     - top bench r5_rst, r5_ctl, reset_clk, reset_ctl and reset_both, at
+       400 ns from a random start state (passes). These runs cannot show two
+       flops sampling one edge differently, so the structure is also left to
+       the sign-off crossing check on the final netlist (open).
    * - S2
      - The ADC inputs have no partition hold budget for the top clock trunk.
        The clock reaches the partition's ``clk`` pin about 1 ns after the die
@@ -135,5 +140,8 @@ A test or run marked open has not yet passed.
        to its own ``clk`` pin with the trunk latency subtracted at each corner.
        The hold delay is placed inside the partition, and the budgets are part
        of its sign-off.
-     - partition sign-off with the ADC budgets (open). Flat timing, hold on
-       the ADC paths at the fast corner (open).
+     - partition SDC and sign-off port budgets with the ADC minimum of
+       -1.1 ns (in place, checked by the early sign-off run). Hold on the ADC
+       paths after the tree and hold repair in the partition (open; the placed
+       partition misses by 1.01 ns before the tree, as expected). Flat timing,
+       hold on the ADC paths at the fast corner (open).
