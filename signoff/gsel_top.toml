@@ -25,3 +25,15 @@ sdc = ["constraints/gsel_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gsel_top_shift.sdc"]
+
+# Scan ports in functional operation: the chains carry nothing, but the ports stay timed
+# with budgets that leave room for the run from the east partitions to the west edge.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
