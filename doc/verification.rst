@@ -68,7 +68,9 @@ second.
      - ``ro_ready`` low for long, derandomizer full, drops counted up to the
        counter's saturation
    * - reg_traffic, calibration
-     - register reads and writes during events, ``LAT`` in and out of range
+     - register reads and writes during events, ``LAT`` in and out of range,
+       and a sweep at the largest ``LAT`` that puts a window edge on every
+       code-array slot of every lane
    * - reset_clk, reset_ctl, reset_both
      - each reset alone in mid-traffic and both together at the minimum length,
        from random traffic, with an access in the first cycle after each reset
@@ -140,14 +142,11 @@ stimulus by the current benches, for the reason given.
    * - ``gsel_regfile``: ``start`` stuck at 1 (top draw)
      - reloads the held request while the handshake is open, and the held data
        are stable then
-   * - ``gsel_code_array``: one row write stuck at 1 (top draw)
-     - the top bench's windows do not isolate that slot; the partition bench's
-       ``deep_slots`` run catches the same kind of mutant, and the top bench has
-       no run left for it
    * - ``gsel_correct``: ``sample_valid`` inverted (top draw)
-     - the top's event builder takes lane outputs at fixed offsets from the
-       trigger and does not read ``lane*_valid``, so only the partition bench sees
-       it
+     - the top uses the lane valid only as the load enable of a staging
+       register, and the lane sample holds for four cycles, so the register is
+       loaded again with the same value before it is written; the partition
+       bench sees the mutant at the partition's port
 
 Not written yet: the scan shift simulation through every chain and one capture
 pattern per partition, the gate-level runs on the final netlists, and flat

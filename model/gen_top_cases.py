@@ -22,7 +22,7 @@ PERIOD_NS = 7.352
 FRAME_OFFSET = 1
 TABLE_FRAMES = 127
 MAX_COMMANDS = 8192
-MAX_WORDS = 8192
+MAX_WORDS = 32768
 
 # minimum reset length, whole clk cycles, still 400 ns with the clock 1% fast
 MIN_RESET_NS = 400
@@ -80,6 +80,63 @@ def make_adc(seed):
     return frames
 
 
+# The sweep triggers in pairs, 77 frames apart and 68 frames to the next pair. Since 77 is 21 modulo DEPTH,
+# the last sample of the second window lies 28 slots from the first sample of the first window, so 28 pairs
+# put one window edge or the other on every slot.
+SWEEP_SPACINGS = (77, 68)
+SWEEP_FRAMES = sum(SWEEP_SPACINGS)
+SWEEP_PAIRS = top.DEPTH // 2
+SWEEP_LEAD = 4
+
+
+def sweep_threshold(channel, gain):
+    return 5000 + 1500 * gain + 61 * channel
+
+
+def sweep_codes(channel, frame, raw):
+    """ADC codes with the given raw code under the sweep thresholds, on or next to each threshold."""
+    codes = []
+    for gain in range(lane.GAINS):
+        limit = sweep_threshold(channel, gain)
+        step = (7 * frame + channel + 3 * gain) % 5
+        codes.append(limit + step if gain < raw or raw == 3 else limit - 1 - step)
+    return tuple(codes)
+
+
+def make_sweep_adc():
+    """Every channel saturated except the twelve samples that decide each window of a pair.
+
+    The first window of a pair has a peak on the sample two before its start, which raises only its first
+    stored code, and the second a peak two after its end, which raises only its last.
+    """
+    spans = [SWEEP_LEAD, SWEEP_LEAD + SWEEP_SPACINGS[0]]
+    frames = [[None] * top.CHANNELS for _ in range(SWEEP_FRAMES)]
+    for channel in range(top.CHANNELS):
+        peaks = {spans[0] - lane.LOOK: 1 + channel % 2,
+                 spans[1] + lane.WINDOW_SAMPLES + lane.LOOK - 1: 1 + (channel // 2) % 2}
+        quiet = set()
+        for start in spans:
+            quiet |= set(range(start - lane.LOOK, start + lane.WINDOW_SAMPLES + lane.LOOK))
+        for frame in range(SWEEP_FRAMES):
+            raw = peaks.get(frame, 0 if frame in quiet else 3)
+            frames[frame][channel] = sweep_codes(channel, frame, raw)
+    return frames
+
+
+class SwitchedTable(top.AdcTable):
+    """The pulse table up to a frame, then the sweep table, which follows it in the ADC file."""
+
+    def __init__(self, frames, switch_frame, sweep):
+        super().__init__(frames)
+        self.switch_frame = switch_frame
+        self.sweep = sweep
+
+    def codes(self, frame, channel):
+        if frame >= self.switch_frame:
+            return self.sweep[(frame - self.switch_frame) % len(self.sweep)][channel]
+        return super().codes(frame, channel)
+
+
 class Run:
     def __init__(self, name, adc, seed=1):
         self.name = name
@@ -116,6 +173,13 @@ class Run:
     def trigger(self, edge, count=1, spacing=2):
         self.stimulus.triggers += [edge + step * spacing for step in range(count)]
         return self.command(edge, OP_TRIG, 1, count, spacing)
+
+    def switch_table(self, edge, sweep):
+        if (edge - FRAME_OFFSET) % lane.LANE_CHANNELS:
+            raise ValueError(f"{self.name}: table switch at edge {edge} is not on a frame start")
+        frame = (edge - FRAME_OFFSET) // lane.LANE_CHANNELS
+        self.stimulus.adc = SwitchedTable(self.stimulus.adc.frames, frame, sweep)
+        self.command(edge, OP_CONFIG, edge, len(sweep), TABLE_FRAMES)
 
     def ready(self, edge, level):
         self.stimulus.ready.append((edge, level))
@@ -390,8 +454,8 @@ def register_traffic(adc):
     return run
 
 
-def calibration(adc):
-    """Every calibration register of every channel with a pattern, then with its complement."""
+def calibration(adc, sweep):
+    """Every calibration register of every channel with a pattern, then with its complement, then the sweep."""
     run = Run("calibration", adc, seed=12)
     run.prologue()
     rng = run.random
@@ -430,8 +494,46 @@ def calibration(adc):
         first = run.master_free + 100
         run.trigger(first, count=3, spacing=272)
         edge = first + 3 * 272 + 500
+    code_array_sweep(run, edge, sweep)
     run.end()
     return run
+
+
+def code_array_sweep(run, edge, sweep):
+    """Window starts over every code-array slot, every channel dark around its window.
+
+    A slot written at the wrong time takes a saturated code from the recent samples, and a slot that is not
+    written keeps a code below the peak that only it should carry, so either changes a window code.
+    """
+    for channel in range(top.CHANNELS):
+        for gain in range(lane.GAINS):
+            run.write(edge, register(channel, THR_H + gain), sweep_threshold(channel, gain))
+    lat = lane.lat_max()
+    run.write(edge, top.ADDRESS_LAT, lat)
+
+    # first trigger in the channel-0 cycle of its frame, so the phase steps below keep n0
+    first = run.master_free + 200
+    first += (-(first + top.PARTITION_DELAY - FRAME_OFFSET)) % lane.LANE_CHANNELS
+    start = top.newest_frame(first, FRAME_OFFSET) - lat
+    run.switch_table(FRAME_OFFSET + lane.LANE_CHANNELS * (start - SWEEP_LEAD), sweep)
+
+    firsts = set()
+    lasts = set()
+    covered = set()
+    for pair in range(SWEEP_PAIRS):
+        phase = pair * lane.LANE_CHANNELS // SWEEP_PAIRS
+        trigger = first + lane.LANE_CHANNELS * SWEEP_FRAMES * pair + phase
+        for number, spacing in enumerate((0, SWEEP_SPACINGS[0])):
+            edge = trigger + lane.LANE_CHANNELS * spacing
+            run.trigger(edge)
+            w0 = top.newest_frame(edge, FRAME_OFFSET) - lat
+            covered |= {(w0 + sample) % top.DEPTH for sample in range(lane.WINDOW_SAMPLES)}
+            if number:
+                lasts.add((w0 + lane.WINDOW_SAMPLES - 1) % top.DEPTH)
+            else:
+                firsts.add(w0 % top.DEPTH)
+    if len(covered) != top.DEPTH or len(firsts | lasts) != top.DEPTH:
+        raise ValueError(f"{run.name}: the sweep misses code-array slots")
 
 
 def reset_clock(adc):
@@ -594,12 +696,15 @@ def reset_in_handshake(adc, kind):
 def main():
     os.makedirs(CASES, exist_ok=True)
     adc = make_adc(11)
+    sweep = make_sweep_adc()
     with open(os.path.join(CASES, "top_adc.hex"), "w") as handle:
-        handle.write(f"// {ORIGIN}; {TABLE_FRAMES} frames of channels 0 to 31, frame-major\n")
-        for frame in adc:
+        handle.write(f"// {ORIGIN}; {TABLE_FRAMES} frames of pulses, then {SWEEP_FRAMES} frames of the"
+                     f" code-array sweep, channels 0 to 31 in each frame\n")
+        for frame in adc + sweep:
             for codes in frame:
                 handle.write(f"{lane.join_adc(*codes):011x}\n")
-    runs = [workload, ready_gaps, early_triggers, back_to_back, ready_low, register_traffic, calibration,
+    runs = [workload, ready_gaps, early_triggers, back_to_back, ready_low, register_traffic,
+            lambda table: calibration(table, sweep),
             reset_clock, reset_control, reset_both, lambda table: reset_in_handshake(table, "clk"),
             lambda table: reset_in_handshake(table, "ctl")]
     for build in runs:

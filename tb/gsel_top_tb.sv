@@ -3,8 +3,8 @@
 module gsel_top_tb;
 
   localparam int MAX_COMMANDS = 8192;
-  localparam int MAX_WORDS = 8192;
-  localparam int MAX_ADC = 8192;
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_ADC = 16384;
   localparam int MAX_EVENTS = 512;
   localparam real CTL_PERIOD_NS = 100.0;
   // ctl_clk starts off the clk grid, and 100 ns is 13.6 clk periods, so the phase keeps moving
@@ -96,6 +96,7 @@ module gsel_top_tb;
   int command_index = 0;
   int frame_offset = 1;
   int table_frames = 1;
+  int table_base = 0;
   real period_ns = 7.352;
   bit started = 1'b0;
   int edge_count = 0;
@@ -626,12 +627,13 @@ module gsel_top_tb;
       y = field_y(command_index);
       z = field_z(command_index);
       if (field_edge(command_index) < next_edge && field_edge(command_index) != 0
-          && (op == OP_TRIG || op == OP_READY || op == OP_RST || op == OP_CTLRST))
+          && (op == OP_CONFIG || op == OP_TRIG || op == OP_READY || op == OP_RST || op == OP_CTLRST))
         fail($sformatf("command %0d due at edge %0d ran late", command_index, field_edge(command_index)));
       case (op)
         OP_CONFIG: begin
           frame_offset = field_x(command_index);
           table_frames = field_y(command_index);
+          table_base = field_z(command_index);
         end
         OP_TRIG: begin
           if (train_left != 0)
@@ -685,7 +687,7 @@ module gsel_top_tb;
 
       if (next_edge >= frame_offset) begin
         phase = (next_edge - frame_offset) % 4;
-        row = (((next_edge - frame_offset) / 4) % table_frames) * 32;
+        row = (table_base + ((next_edge - frame_offset) / 4) % table_frames) * 32;
         adc_frame = phase == 0 ? 4'hF : 4'h0;
         for (int lane = 0; lane < 8; lane++)
           adc_lane[lane] = adc_table[row + 4 * lane + phase];
