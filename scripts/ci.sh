@@ -34,6 +34,9 @@ step xcheck_gsel_top tb/top_xcheck.sh
 # partition through global placement, with its own checks and the floorplan targets
 step flow_gsel_part make --no-print-directory ci-flow
 
+# shift through every chain of the placed partition
+step scan_shift_gsel_part scripts/scan_shift.sh gsel_part --db build/flow/gsel_part/results/3_3_place_gp.odb
+
 # constraints of every level before routing
 step early_gsel_part signoff run signoff/gsel_part.toml --early build/flow/gsel_part/results/3_3_place_gp.odb \
   --out build/signoff/early_gsel_part
