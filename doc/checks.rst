@@ -1,0 +1,174 @@
+=========================
+Rognac-GSEL layout checks
+=========================
+
+The sign-off command times each level alone and reads the top's partitions
+through their Liberty views. It does not look at the clock trunk's layers, the
+clock slew at every tree pin, timing across the hierarchy, or the kit's
+recommended TopMetal2 rule TM2.bR. Four scripts of the project measure these on
+the routed databases. Each prints one verdict line, which starts with the
+script's name, writes its report to ``build/checks/``, and exits with status 1
+on a violation or on an input that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - script
+     - measures
+     - limit
+   * - ``scripts/check_trunk.tcl``
+     - layer and width of every clock trunk segment
+     - Metal4 or Metal5, at least twice the layer's default width
+   * - ``scripts/check_clock_slew.tcl``
+     - slew at every pin of the clock tree, one corner and mode a run
+     - 0.4 ns
+   * - ``scripts/flat_timing.tcl``
+     - setup, hold, clock skew and insertion delay across both levels
+     - slack >= 0, skew <= 0.7 ns
+   * - ``scripts/check_tm2_spacing.py``
+     - spacing of TopMetal2 lines beside a line wider than 5 um
+     - 5 um where the lines run side by side for more than 50 um
+
+The limits are those of "Rognac-GSEL specification, Long-life grade" and
+"Rognac-GSEL specification, Power plan".
+
+
+Clock trunk
+===========
+
+The script reads one level's database and follows the trunk as the flow builds
+it, from the net on the ``clk`` port through the trunk repeaters to the first
+branch buffers and, at the top, to the ``clk`` pins of the four partitions. A
+repeater is a buffer whose output net carries the trunk's non-default rule
+(``clock_trunk``) or whose name is a trunk repeater's (``clk_trunk*``,
+``clk_spine*``, ``clk_h_*``, ``clk_drop_*``). The name alone is enough, so that
+a trunk net that has lost its rule is still followed and fails on its width.
+Every other buffer that a trunk net drives is a first branch buffer. Every net
+from the port to these ends is a trunk net. For each of its routed and special wire
+shapes the report gives the layer, width (the shorter side of the drawn shape),
+drawn length and position.
+
+A shape fails when it is a wire on Metal4 or Metal5 narrower than twice the
+layer's default width (0.40 um on both), or when it lies below Metal4, unless it
+is pin access. Pin access is every via and wire that lies wholly within 3.78 um
+(one row height) of a pin shape of the same net: the via stack down to a
+buffer's Metal1 pin, the short stub beside it, and the stub into a pin that is
+narrower than the trunk (a partition's ``clk`` pin is 0.42 um wide). The script also fails when a
+trunk net has no routing, when fewer than two first branch buffers are reached
+in the partition, or when the top's trunk misses a partition's ``clk`` pin.
+Loads on a trunk net other than these are listed in the report.
+
+::
+
+    CHECK_DB=build/flow/gsel_part/results/6_final.odb \
+      openroad -exit -no_splash -threads 2 scripts/check_trunk.tcl
+    CHECK_DB=build/flow/gsel_top/results/6_final.odb \
+      openroad -exit -no_splash -threads 2 scripts/check_trunk.tcl
+
+The report is ``build/checks/trunk_LEVEL.rpt``. It is the trunk segment report
+that the hand-off includes.
+
+
+Clock slew
+==========
+
+Each run loads one level's database at one corner and one mode: the standard
+cell and SRAM Liberty of that corner, at the top the partition's view of the
+same corner, and the mode's SDC from ``constraints/``. On a routed database the
+parasitics are extracted with the flow's OpenRCX rules, which are nominal, and
+the capacitance is scaled by 1.12 at ``slow`` and 0.88 at ``fast``. These are
+the spread of the kit's maximum and minimum extraction sets against its nominal
+set (1.113 and 0.881 on the routed partition). The kit's sets are not used
+directly, because they give 2.7 times the capacitance of the flow's rules on the
+same layout. The SPEF is written to ``build/checks/spef/LEVEL_CORNER.spef`` for
+the flat timing. A SPEF named by ``CHECK_SPEF`` is read instead. On a database
+without clock routing the parasitics are estimated from placement, and the
+verdict line says so.
+
+With the clocks propagated, the script reads the worst slew at every pin of
+every clock net (buffer and inverter pins, clock gate pins, register and SRAM
+clock pins, partition ``clk`` pins) and at the clock ports. It fails where one
+is over 0.4 ns, and also where a clock net's driver has no parasitics after the
+SPEF is read, since its slew would then be read from the pin loads alone. The
+worst pins are listed in
+``build/checks/clock_slew_LEVEL_MODE_CORNER.rpt``. Both levels are run at each
+corner and mode:
+
+::
+
+    status=0
+    for level in gsel_part gsel_top; do
+      for corner in slow fast typ; do
+        for mode in func shift; do
+          CHECK_DB=build/flow/$level/results/6_final.odb CHECK_CORNER=$corner CHECK_MODE=$mode \
+            openroad -exit -no_splash -threads 2 scripts/check_clock_slew.tcl || status=1
+        done
+      done
+    done
+    exit $status
+
+The ``typ`` corner of the top needs the partition's typical view, which the
+abstract step writes with the other two.
+
+
+Flat timing
+===========
+
+The top times its partitions through Liberty views that are written from one
+session each, so their port budgets must add up across the boundary. The flat
+run checks that. OpenSTA reads the final netlists of both levels, links
+``gsel_top`` with ``u_part0`` to ``u_part3`` as netlists, reads the top's SPEF
+and the partition's SPEF once for each instance (``read_spef -path u_partN``),
+and applies the top's SDC of the mode with the clocks propagated. One corner is
+loaded a run.
+
+The SPEF of each level is taken from ``build/checks/spef/LEVEL_CORNER.spef``,
+which the clock slew runs write, so these run first. Without it the flow's
+``6_final.spef`` is read, which has nominal RC only. What is left
+out is named in the verdict line, and the run then ends ``INCOMPLETE`` with
+status 2 when nothing failed. A missing netlist, Liberty file or SDC fails the
+run.
+
+The run fails on negative setup or hold slack at its corner. From the same
+session it reads the clock arrival at every register clock pin of both levels,
+SRAM clock pins included, as the mean of the early and late arrival, so that the
+derates do not count as skew. The skew of a clock is the spread of these
+arrivals over all levels, and the run fails above 0.7 ns. The report also gives
+the insertion delay range of the top and of each partition, and the spread of
+late against early arrival for reference.
+
+::
+
+    status=0
+    for corner in slow fast; do
+      for mode in func shift; do
+        FLAT_CORNER=$corner FLAT_MODE=$mode sta -no_splash -exit -threads 2 scripts/flat_timing.tcl || status=1
+      done
+    done
+    exit $status
+
+Other netlists or parasitics can be named with ``FLAT_PART_NETLIST``,
+``FLAT_TOP_NETLIST``, ``FLAT_SPEF_gsel_part`` and ``FLAT_SPEF_gsel_top``. The
+report is ``build/checks/flat_MODE_CORNER.rpt``.
+
+
+TopMetal2 spacing
+=================
+
+TM2.bR asks for 5 um between TopMetal2 lines where one of them is wider than
+5 um and the two run side by side for more than 50 um. The top's TopMetal2
+straps are 4 um wide, so the rule does not apply to them today, but a wider
+strap, a ring or a supply pin would bring it in.
+
+The script reads the top's GDS (layer 134/0) with KLayout, or a database, whose
+TopMetal2 shapes it takes from special wires, vias, ports and every instance's
+master. It keeps the parts of the merged layer that are wider than 5 um by an
+opening of 2.5 um, then measures the space from every TopMetal2 shape to them
+with a projection of more than 50 um, as the kit's deck does. Every pair under
+5 um fails. Pairs up to 20 um are listed in ``build/checks/tm2_spacing.rpt``,
+and the verdict line gives the nearest one. A layout without TopMetal2 fails.
+
+::
+
+    python3 scripts/check_tm2_spacing.py build/flow/gsel_top/results/6_final.gds
