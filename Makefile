@@ -1,10 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 
-.PHONY: part-synth part-floorplan part-place part-abstract top-synth top-floorplan top-place ci-flow check-floorplan FORCE
+.PHONY: part-synth part-floorplan part-place part-abstract part-route part-views top-synth top-floorplan top-place \
+	top-route signoff ci-flow check-floorplan FORCE
 
 # each level runs the flow in its own folders under build/flow
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(2) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
@@ -14,9 +15,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 constraints = constraints/longlife.tcl $(wildcard constraints/$(1)_*.sdc)
-flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl,$(wildcard flow/scripts/*.tcl))
+part_scripts = $(addprefix flow/scripts/,clock_trunk.tcl part_clock.tcl post_cts.tcl global_route.tcl)
+top_scripts = $(addprefix flow/scripts/,clock_trunk.tcl top_clock.tcl post_cts.tcl global_route.tcl top_antennas.tcl \
+	top_final.tcl)
+flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl %/stage_report.tcl %/route_eco.tcl \
+	$(part_scripts) $(top_scripts),$(wildcard flow/scripts/*.tcl))
 
-report = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
+report = $(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
 	RUN_LOG_NAME_STEM=$(2)_report CHECK_STAGE=$(2) > /dev/null && \
 	head -n 2 $(BUILD)/$(1)/reports/$(2)_timing.rpt
 
@@ -48,30 +53,87 @@ part-place: $(BUILD)/gsel_part/legalize.hash
 	$(call report,gsel_part,3_3_place_gp)
 	$(call report,gsel_part,3_5_place_dp)
 
-# Timing and physical views of the placed partition, one corner a session.
+# Timing and physical views of the partition, one corner a session: from the placed
+# partition for the top's synthesis and placement, from the routed one for the rest.
 abstract = $(call orfs,gsel_part) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_CORNER=$(1) CHECK_STAGE=3_5_place_dp > /dev/null
-$(eval $(call stage,gsel_part,abstract,flow/scripts/abstract.tcl,legalize,../views/gsel_part.lef,\
-	$$(call abstract,slow) && $$(call abstract,typ) && $$(call abstract,fast)))
+	RUN_LOG_NAME_STEM=abstract_$(1)_$(2) ABSTRACT_CORNER=$(1) CHECK_STAGE=$(2) \
+	ABSTRACT_DIR=$(CURDIR)/$(BUILD)/gsel_part/$(3) > /dev/null
+views = $(call abstract,slow,$(1),$(2)) && $(call abstract,typ,$(1),$(2)) && $(call abstract,fast,$(1),$(2))
+$(eval $(call stage,gsel_part,abstract,flow/scripts/abstract.tcl,legalize,../views_placed/gsel_part.lef,\
+	$$(call views,3_5_place_dp,views_placed)))
 
 part-abstract: $(BUILD)/gsel_part/abstract.hash
 
+# Clock tree, routing and GDS from the legalized placement. Every stage saves its database.
+stage_report = $(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl \
+	RUN_LOG_NAME_STEM=$(2)_report CHECK_STAGE=$(2) > /dev/null && \
+	head -n 2 $(BUILD)/$(1)/reports/$(2)_timing.rpt
+# Hold is repaired once more on the routed database from extracted parasitics, which
+# writes the filled database that the final report and the GDS take.
+finish = rm -f $(BUILD)/$(1)/results/6_1_fill.odb && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
+	test -f $(BUILD)/$(1)/results/6_1_fill.odb && \
+	$(call orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+part_backend = flow/gsel_part/backend.mk $(part_scripts) $(call constraints,gsel_part)
+$(eval $(call stage,gsel_part,cts,$(part_backend),legalize,4_cts.odb,\
+	$$(call orfs,gsel_part) do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
+$(eval $(call stage,gsel_part,grt,$(part_backend),cts,5_1_grt.odb,$$(call orfs,gsel_part) do-5_1_grt))
+$(eval $(call stage,gsel_part,route,$(part_backend),grt,5_route.odb,\
+	$$(call orfs,gsel_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl,route,6_final.gds,$$(call finish,gsel_part)))
+$(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl,final,../views/gsel_part.lef,\
+	$$(call views,6_final,views)))
+
+part-route: $(BUILD)/gsel_part/final.hash
+	$(call stage_report,gsel_part,4_1_cts)
+	$(call stage_report,gsel_part,5_1_grt)
+	$(call stage_report,gsel_part,6_final)
+
+part-views: $(BUILD)/gsel_part/views.hash
+
 # top level, with the partition as a hard macro
+placed_views = PARTITION_VIEWS=$(CURDIR)/$(BUILD)/gsel_part/views_placed
 top_inputs = designs/gsel_top.json $(call rtl_files,gsel_top) flow/gsel_top/config.mk $(call constraints,gsel_top) \
 	$(BUILD)/gsel_part/abstract.hash
 $(BUILD)/gsel_top/synth.hash: $(BUILD)/gsel_part/abstract.hash
-$(eval $(call stage,gsel_top,synth,$(top_inputs),,1_synth.odb,$$(call orfs,gsel_top) do-yosys-canonicalize do-yosys do-1_synth))
-$(eval $(call stage,gsel_top,floorplan,flow/gsel_top/config.mk $(flow_scripts),synth,2_floorplan.odb,$$(call orfs,gsel_top) do-floorplan))
-$(eval $(call stage,gsel_top,place,flow/gsel_top/config.mk $(flow_scripts),floorplan,3_3_place_gp.odb,$$(call orfs,gsel_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
-$(eval $(call stage,gsel_top,legalize,flow/gsel_top/config.mk $(flow_scripts),place,3_5_place_dp.odb,$$(call orfs,gsel_top) do-3_4_place_resized do-3_5_place_dp))
+$(eval $(call stage,gsel_top,synth,$(top_inputs),,1_synth.odb,$$(call orfs,gsel_top,$(placed_views)) do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,gsel_top,floorplan,flow/gsel_top/config.mk $(flow_scripts),synth,2_floorplan.odb,$$(call orfs,gsel_top,$(placed_views)) do-floorplan))
+$(eval $(call stage,gsel_top,place,flow/gsel_top/config.mk $(flow_scripts),floorplan,3_3_place_gp.odb,$$(call orfs,gsel_top,$(placed_views)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call stage,gsel_top,legalize,flow/gsel_top/config.mk $(flow_scripts),place,3_5_place_dp.odb,$$(call orfs,gsel_top,$(placed_views)) do-3_4_place_resized do-3_5_place_dp))
 
 top-synth: $(BUILD)/gsel_top/synth.hash
 top-floorplan: $(BUILD)/gsel_top/floorplan.hash
 
 # Global placement alone, then with the placement repair and legalization after it.
 top-place: $(BUILD)/gsel_top/legalize.hash
-	$(call report,gsel_top,3_3_place_gp)
-	$(call report,gsel_top,3_5_place_dp)
+	$(call report,gsel_top,3_3_place_gp,$(placed_views))
+	$(call report,gsel_top,3_5_place_dp,$(placed_views))
+
+# From the clock tree on, the top is timed against the views of the routed partition,
+# whose GDS is merged into its own.
+top_backend = flow/gsel_top/backend.mk $(top_scripts) $(call constraints,gsel_top) $(BUILD)/gsel_part/views.hash
+$(BUILD)/gsel_top/cts.hash: $(BUILD)/gsel_part/views.hash
+$(eval $(call stage,gsel_top,cts,$(top_backend),legalize,4_cts.odb,\
+	$$(call orfs,gsel_top) do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
+$(eval $(call stage,gsel_top,grt,$(top_backend),cts,5_1_grt.odb,$$(call orfs,gsel_top) do-5_1_grt))
+$(eval $(call stage,gsel_top,route,$(top_backend),grt,5_route.odb,\
+	$$(call orfs,gsel_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl,route,6_final.gds,$$(call finish,gsel_top)))
+
+top-route: $(BUILD)/gsel_top/final.hash
+	$(call stage_report,gsel_top,4_1_cts)
+	$(call stage_report,gsel_top,5_1_grt)
+	$(call stage_report,gsel_top,6_final)
+
+# Every level from a clean checkout to GDS, then sign-off of each level and the
+# project's own checks.
+signoff:
+	$(MAKE) --no-print-directory part-route part-views top-route
+	@status=0; \
+	signoff run signoff/gsel_part.toml --out build/signoff/gsel_part || status=1; \
+	signoff run signoff/gsel_top.toml --out build/signoff/gsel_top || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # The partition through global placement, held to its constraints, macros, supplies and
 # floorplan targets. A report without its verdict line counts as a failure.

@@ -89,9 +89,9 @@ Ports                                 Maximum    Minimum    Reason
                                                             partition's, so data never change before the
                                                             pin edge.
 ``cfg_rdata``, ``lane0_*``,           4.4        0          The partition keeps 2.95 ns for its insertion
-``lane1_*`` out                                             delay (up to 1.0 ns), clock to output (0.5 ns),
-                                                            the output buffer and wire (0.3 ns) and the
-                                                            uncertainty, 0.9 ns to spare.
+``lane1_*`` out                                             delay (up to 1.4 ns as built), clock to output
+                                                            (0.5 ns), the output buffer and wire (0.3 ns)
+                                                            and the uncertainty, 0.5 ns to spare.
 ``scan_in``, ``scan_out``             4.4        0          as the registered ports in ``func``, 10 / 0 in
                                                             ``shift``
 ``rst_n``                             2.0 bound  no hold    asynchronous, see below; the top keeps 5.3 ns
@@ -119,3 +119,113 @@ same paths. The resets are asserted asynchronously and released by reset synchro
 The held data are stable from before the request or acknowledge that qualifies them, and
 that signal passes two synchronizer flip-flops, so one ``clk`` period bounds them. The same
 exceptions stand in ``shift``. No multicycle path or false path within one clock is used.
+
+Clock trees
+-----------
+
+The budgets above rest on the clock trees below. Every net from a ``clk`` port to the
+first branch buffers is a trunk net: it carries the non-default rule ``clock_trunk``
+(0.40 um wide and 0.42 um apart on Metal4 and Metal5, twice the minimum), and global
+routing keeps every clock net above the leaves on Metal4 and Metal5. Two gaps are open:
+the hold repair after routing routes every net again without that layer range, which
+leaves up to 530 um of trunk on Metal3, and the drop from the spine into a partition's
+pin ends on a macro pin, counts as a leaf and runs about 28 um on Metal2. Trunk buffers and branch
+buffers are placed by script, legalized once and then fixed and marked ``dont_touch``, so
+no later repair moves or resizes them. CTS builds only the trees below the branch buffers
+and below each clock gate, with leaf clusters of at most 8 sinks (the library's fanout
+limit) and 200 um between buffers.
+
+Partition
+~~~~~~~~~
+
+The ``clk`` pin sits in the middle of the north edge on Metal4. Two trunks leave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Branch net
+     - Sinks
+     - Tree
+   * - ``clk_lane0``, ``clk_lane1``
+     - each lane's own flip-flops, and the partition's own by side
+     - CTS, from the centre
+   * - ``clk_gates_lane0``, ``clk_gates_lane1``
+     - each lane's four code-array clock gates
+     - one buffer at the centre, no tree
+   * - ``clk_gates_calib``
+     - the eight calibration clock gates
+     - one buffer on the trunk beside them
+   * - gated nets (16)
+     - calibration registers and code array
+     - CTS, from each gate
+   * - ``clk_sram_west``, ``clk_sram_east``
+     - the clock pins of each side's SRAM pair
+     - CTS, from the centre (early tap)
+   * - ``clk_adc_west_leaves``, ``clk_adc_east_leaves``
+     - the ADC input flip-flops, by side
+     - two levels built by script, on their own trunk ``clk_trunk_adc``
+
+The main trunk runs 645 um from the pin down the centre column to the branch buffers at
+the partition's centre. The calibration gates take their tap where the trunk passes
+them, because their registers are spread over the whole lane and their trees are the
+deepest. The SRAM clocks come off the centre without the lane trees' depth, which gives
+the SRAM read path the earlier tap of the specification.
+
+The ADC input flip-flops have a second trunk, from the pin to the south end of the centre
+column, with one buffer for each side and one leaf buffer for each eight flip-flops. Their
+hold delay of about 1.9 ns at the fast corner grows nearly threefold at the slow corner,
+where it must still fit the 2.6 ns input budget, and that leaves room only for a short
+insertion delay to these flip-flops (0.41 ns at the fast corner at most).
+
+=========================  ===================
+Sinks                      Latency, slow corner
+=========================  ===================
+lane registers             1.04 to 1.29 ns
+calibration registers      1.30 to 1.40 ns
+code array                 1.16 to 1.23 ns
+ADC input flip-flops       0.60 to 0.66 ns
+SRAM clock pins            0.70 to 0.74 ns
+=========================  ===================
+
+Latencies count from the partition's ``clk`` pin on the routed and extracted
+partition (run p10), as the mean of early and late arrival. The slow timing view
+gives an insertion delay of 1.274 ns, the fast one 0.587 ns. The early ADC tap
+makes the spread over all registers 0.80 ns, above the 0.7 ns skew budget, and that tap exists only for
+the ADC hold budget discussed below.
+
+Top
+~~~
+
+``clk`` enters at the west edge at the height of the spine. Its trunk runs along the
+spine through repeaters at W/6 and W/3 to the middle of the die. There a balanced H
+starts: each half runs through a repeater at 3W/8 or 5W/8 to a buffer at W/4 or 3W/4,
+which drives the centre lines of its two partitions, where a buffer in the spine drops
+into each partition's ``clk`` pin. Every partition sees the same seven buffers and the
+same wire lengths.
+
+The top's own registers and the derandomizer SRAMs hang on a branch of the west quarter
+buffer, with a CTS tree below it. After the tree is built, delay buffers are added ahead
+of that tree until the mean latency of the top's registers reaches the arrival at the
+partitions' ``clk`` pins plus the insertion delay that the slow partition view gives
+(its ``max_clock_tree_path``). ``ctl_clk`` has its own CTS tree in the top region.
+
+As built (run p11, slow corner, extracted), the four ``clk`` pins are reached at
+1.16 to 1.20 ns. The top's registers lie at 2.27 to 2.64 ns (mean 2.48 ns)
+against 2.45 ns for the partitions' registers, so no delay was added. The
+derandomizer SRAMs are clocked at 1.52 ns and the ``ctl_clk`` registers at 0.38
+to 0.40 ns.
+
+Known conflict at the ADC inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ADC budget counts from the mean arrival at the top's registers
+(``at_mean_arrival``), and those registers are balanced to the partitions' registers, so
+the die budget reaches a partition's pin at 0 to 2.6 ns after that mean arrival, which
+is one partition insertion delay after the partition's own ``clk`` pin. The partition
+budget of -1.1 to 2.6 ns counts from its pin and assumed the die budget counted from the
+die's ``clk`` port. The partition therefore carries a hold delay that the top does not
+need and misses the top's maximum by about the insertion delay. Consistent budgets would
+be about +0.5 to +3.8 ns from the partition's pin, with the ADC flip-flops on the lane
+trees. The change touches the plan review (case S2) and the partition's sign-off
+budgets, and is open.

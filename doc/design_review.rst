@@ -113,7 +113,8 @@ passed on commit d7672ca.
      - Clock, reset and test ports are not registered. ``scan_en`` and
        ``test_mode`` are held by case analysis.
      - scan shift simulation through all 20 chains, with one capture pattern
-       per partition (open).
+       per partition (passes on the placed databases; not yet run on the
+       final ones).
    * - S1
      - Gating a synchronized request with an asynchronously asserted copy of
        the other side's reset lets the ``clk`` flops sample the falling
@@ -142,6 +143,9 @@ passed on commit d7672ca.
        of its sign-off.
      - partition SDC and sign-off port budgets with the ADC minimum of
        -1.1 ns (in place, checked by the early sign-off run). Hold on the ADC
-       paths after the tree and hold repair in the partition (open; the placed
-       partition misses by 1.01 ns before the tree, as expected). Flat timing,
-       hold on the ADC paths at the fast corner (open).
+       paths after the tree and hold repair in the partition (passes in run
+       p10, with the ADC flops on an early clock tap). Top and flat timing
+       (open: the partition's budget counts from its own clk pin and the top's
+       from the mean register arrival, so the top misses setup on every ADC
+       input by up to 1.65 ns in run p11; the budgets must be made
+       consistent).

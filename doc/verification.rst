@@ -104,7 +104,7 @@ These are the sign-off function checks on commit d7672ca (``DEPTH`` 56).
      - 27 of 30 / 20 of 20
      - 27 of 30 / 18 of 20
    * - gate-level simulation
-     - not run (no final netlist yet)
+     - passes on the synthesized and the final netlist of run p10
      - not run
 
 The one branch left uncovered is the ``test_mode`` arm of ``gsel_reset_sync``,
@@ -148,6 +148,9 @@ stimulus by the current benches, for the reason given.
        loaded again with the same value before it is written; the partition
        bench sees the mutant at the partition's port
 
-Not written yet: the scan shift simulation through every chain and one capture
-pattern per partition, the gate-level runs on the final netlists, and flat
-timing across the hierarchy.
+The scan shift simulation (``scripts/scan_shift.sh``) shifts a pattern through
+every chain at its exact length and checks one capture cycle. It passes on the
+placed partition and on the placed top with the partition netlist in each of
+the four partition instances (all 20 chains). It has not been run on the final
+databases of runs p10 and p11. Gate-level simulation of the top's final netlist
+and flat timing on the final databases are still to be run.

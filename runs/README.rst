@@ -6,8 +6,9 @@ Every figure is at the slow corner (1.08 V, 125 C) with the long-life derates
 and 220 ps of setup uncertainty, unless the column says otherwise. Hold is
 given at the slow and the fast corner. Before the clock tree the clocks are
 ideal, so hold misses at the ADC inputs are expected (the partition's ADC hold
-budget is -1.1 ns and its hold delay comes with the clock tree). Global routing,
-detailed routing and DRC have not been run yet, so those columns are empty.
+budget is -1.1 ns and its hold delay comes with the clock tree). From the clock
+tree on, clocks are propagated. Routed figures come from the flow's extraction
+(SPEF), and the DRC column counts the detailed router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,146 @@ detailed routing and DRC have not been run yet, so those columns are empty.
      - not run
      - not run
      -
+   * - p5
+     - gsel_part
+     - 56
+     - clock tree, placement estimate
+     - -0.163
+     - -1.727
+     - +0.061 / -0.010
+     - not run
+     - not run
+     - -
+   * - p5
+     - gsel_part
+     - 56
+     - global route, failed
+     - not reported
+     - not reported
+     - not reported
+     - 49
+     - not run
+     - -
+   * - p6
+     - gsel_part
+     - 56
+     - clock tree, placement estimate
+     - -0.154
+     - -1.135
+     - +0.049 / -0.010
+     - not run
+     - not run
+     - -
+   * - p6
+     - gsel_part
+     - 56
+     - global route
+     - +0.054
+     - 0
+     - +0.113 / +0.031
+     - 0
+     - not run
+     - 0.696
+   * - p6
+     - gsel_part
+     - 56
+     - routed, extracted
+     - +0.160
+     - 0
+     - -0.110 / -0.074
+     - 0
+     - 0
+     - 0.696
+   * - p7
+     - gsel_part
+     - 56
+     - routed, hold repair 0.02 ns
+     - +0.101
+     - 0
+     - -0.004 / -0.050
+     - 0
+     - 0 (3 antenna)
+     - -
+   * - p8
+     - gsel_part
+     - 56
+     - routed, hold repair 0.05 ns
+     - +0.155
+     - 0
+     - +0.105 / +0.004
+     - 0
+     - 0
+     - 0.698
+   * - p10
+     - gsel_part
+     - 56
+     - routed, hold repair 0.05 ns
+     - +0.125
+     - 0
+     - +0.098 / +0.009
+     - 0
+     - 0
+     - 0.698
+   * - p9
+     - gsel_top
+     - 56
+     - clock tree, placement estimate
+     - -1.740
+     - -462.3
+     - +0.082 / +0.036
+     - not run
+     - not run
+     - -
+   * - p9
+     - gsel_top
+     - 56
+     - global route
+     - -1.570
+     - -404.3
+     - +0.225 / +0.046
+     - 0
+     - not run
+     - -
+   * - p9
+     - gsel_top
+     - 56
+     - routed, extracted
+     - -1.601
+     - -413.5
+     - +0.181 / +0.025
+     - 0
+     - 0
+     - -
+   * - p11
+     - gsel_top
+     - 56
+     - clock tree, placement estimate
+     - -1.746
+     - -466.5
+     - +0.081 / +0.031
+     - not run
+     - not run
+     - -
+   * - p11
+     - gsel_top
+     - 56
+     - global route
+     - -1.580
+     - -408.6
+     - +0.222 / +0.046
+     - 0
+     - not run
+     - -
+   * - p11
+     - gsel_top
+     - 56
+     - routed, extracted
+     - -1.648
+     - -428.7
+     - +0.152 / +0.010
+     - 0
+     - 0
+     - -
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -111,7 +252,17 @@ with the first flow scripts, p3 and p4 from commit d7672ca with ``make
 top-place`` on eight threads. The excerpts in ``runs/excerpts/`` are the
 first lines of each stage's timing report.
 
+Runs p5 to p11 were made from the working tree after commit 15f033b with
+``make part-route``, ``make part-views`` and ``make top-route`` on eight
+threads, or on four while the other level ran, except p9, whose steps were run
+with the flow's own targets (see its record). The negative figures of the top
+are all ADC inputs.
+
 Records:
 
 * "Trial netlist and first placement" (runs p1 and p2)
 * "Choice of DEPTH" (runs p3 and p4)
+* "Partition clock tree and first route" (runs p5 and p6)
+* "Hold repair after routing" (runs p7 and p8)
+* "Top clock and route" (runs p9 and p11)
+* "First sign-off runs" (runs p10 and p11)

@@ -56,3 +56,6 @@ export SCAN_CHAINS = 0 clk 1 clk 2 clk 3 clk
 export SCAN_SYNC_FIRST_STAGE = */capture*
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export ASYNC_INPUTS = rst_n
+
+# clock tree, routing and views, kept apart so that their changes leave placement alone
+include $(PROJECT_ROOT)/flow/gsel_part/backend.mk

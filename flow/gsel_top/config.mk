@@ -1,7 +1,9 @@
 PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/gsel_part/views
+# The top is placed against the views of the placed partition and takes those of the
+# routed partition from the clock tree on.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/gsel_part/views
 
 # design, with each partition taken from its views rather than its RTL
 export DESIGN_NAME = gsel_top
@@ -50,3 +52,6 @@ export SCAN_CHAINS = 16 clk 17 clk 18 clk 19 ctl_clk
 export SCAN_SYNC_FIRST_STAGE = */capture*
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export ASYNC_INPUTS = rst_n ctl_rst_n
+
+# clock tree, routing and GDS, kept apart so that their changes leave placement alone
+include $(PROJECT_ROOT)/flow/gsel_top/backend.mk

@@ -1,17 +1,26 @@
-# Views of the placed partition for the top. One corner a session, since with several
-# corners loaded every view takes the slow corner's clock-to-output.
+# Views of the partition for the top. One corner a session, since with several corners
+# loaded every view takes the slow corner's clock-to-output.
 source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
+set routed [string match 6_* $::env(CHECK_STAGE)]
 set ::env(GSEL_VIEW_WITHOUT_CLOCK_DRIVER) 1
+set ::clock_tree_built $routed
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# The clock is still ideal here, so the view carries no insertion delay.
+# A routed partition is timed from its extracted parasitics with the tree propagated,
+# so the view carries the insertion delay. A placed one has an ideal clock.
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
-set views [file dirname $::env(RESULTS_DIR)]/views
+
+set views $::env(ABSTRACT_DIR)
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib

@@ -1,4 +1,37 @@
-source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+# SRAM read data is captured by flops placed at the macro's output pins, just outside its
+# halo, since the read is the longest path of the design. Legalization settles them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(14.0 * $dbu)}]
+set captured 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+      [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    switch $edge {
+      west { set x [expr {[$box xMin] - $reach}] }
+      east { set x [expr {[$box xMax] + $reach}] }
+      south { set y [expr {[$box yMin] - $reach}] }
+      north { set y [expr {[$box yMax] + $reach}] }
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set flop [$sink getInst]
+      if {[[$sink getMTerm] getName] ne "D" || [$flop findITerm CLK] eq "NULL" || [$flop isFixed]} continue
+      $flop setLocation $x $y
+      incr captured
+    }
+  }
+}
+puts "place: $captured SRAM capture flops moved to the output pins"
 
 # The placer's timing repair adds buffers with floating supply pins.
 global_connect
+
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
