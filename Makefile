@@ -15,10 +15,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(2) \
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 constraints = constraints/longlife.tcl $(wildcard constraints/$(1)_*.sdc)
-part_scripts = $(addprefix flow/scripts/,clock_trunk.tcl part_clock.tcl post_cts.tcl global_route.tcl)
-top_scripts = $(addprefix flow/scripts/,clock_trunk.tcl top_clock.tcl post_cts.tcl global_route.tcl top_antennas.tcl \
+part_scripts = $(addprefix flow/scripts/,clock_trunk.tcl part_clock.tcl post_cts.tcl global_route.tcl pre_route.tcl)
+top_scripts = $(addprefix flow/scripts/,clock_trunk.tcl top_clock.tcl post_cts.tcl global_route.tcl pre_route.tcl top_antennas.tcl \
 	top_final.tcl)
-flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl %/stage_report.tcl %/route_eco.tcl \
+flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl %/stage_report.tcl %/route_eco.tcl %/hold_eco.tcl %/routed_session.tcl \
 	$(part_scripts) $(top_scripts),$(wildcard flow/scripts/*.tcl))
 
 report = $(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_report.tcl \
@@ -69,22 +69,29 @@ stage_report = $(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stag
 	RUN_LOG_NAME_STEM=$(2)_report CHECK_STAGE=$(2) > /dev/null && \
 	head -n 2 $(BUILD)/$(1)/reports/$(2)_timing.rpt
 # Hold is repaired once more on the routed database from extracted parasitics, which
-# writes the filled database that the final report and the GDS take.
+# writes the filled database that the final report takes.
 finish = rm -f $(BUILD)/$(1)/results/6_1_fill.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
 	test -f $(BUILD)/$(1)/results/6_1_fill.odb && \
-	$(call orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The last hold misses, left by routing every net again, are mended on the final database
+# with only the touched nets routed again. The GDS comes from its result.
+hold_eco = rm -f $(BUILD)/$(1)/results/6_1_fill.odb && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_eco.tcl RUN_LOG_NAME_STEM=6_hold_eco > /dev/null && \
+	test -f $(BUILD)/$(1)/results/6_1_fill.odb && \
+	$(call orfs,$(1)) do-6_report do-gds
 part_backend = flow/gsel_part/backend.mk $(part_scripts) $(call constraints,gsel_part)
 $(eval $(call stage,gsel_part,cts,$(part_backend),legalize,4_cts.odb,\
 	$$(call orfs,gsel_part) do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
 $(eval $(call stage,gsel_part,grt,$(part_backend),cts,5_1_grt.odb,$$(call orfs,gsel_part) do-5_1_grt))
 $(eval $(call stage,gsel_part,route,$(part_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl,route,6_final.gds,$$(call finish,gsel_part)))
-$(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl,final,../views/gsel_part.lef,\
+$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_final.odb,$$(call finish,gsel_part)))
+$(eval $(call stage,gsel_part,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl,final,6_final.gds,$$(call hold_eco,gsel_part)))
+$(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl,eco,../views/gsel_part.lef,\
 	$$(call views,6_final,views)))
 
-part-route: $(BUILD)/gsel_part/final.hash
+part-route: $(BUILD)/gsel_part/eco.hash
 	$(call stage_report,gsel_part,4_1_cts)
 	$(call stage_report,gsel_part,5_1_grt)
 	$(call stage_report,gsel_part,6_final)
@@ -118,9 +125,10 @@ $(eval $(call stage,gsel_top,cts,$(top_backend),legalize,4_cts.odb,\
 $(eval $(call stage,gsel_top,grt,$(top_backend),cts,5_1_grt.odb,$$(call orfs,gsel_top) do-5_1_grt))
 $(eval $(call stage,gsel_top,route,$(top_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl,route,6_final.gds,$$(call finish,gsel_top)))
+$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_final.odb,$$(call finish,gsel_top)))
+$(eval $(call stage,gsel_top,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl,final,6_final.gds,$$(call hold_eco,gsel_top)))
 
-top-route: $(BUILD)/gsel_top/final.hash
+top-route: $(BUILD)/gsel_top/eco.hash
 	$(call stage_report,gsel_top,4_1_cts)
 	$(call stage_report,gsel_top,5_1_grt)
 	$(call stage_report,gsel_top,6_final)

@@ -17,15 +17,19 @@ if {![info exists ::env(GSEL_VIEW_WITHOUT_CLOCK_DRIVER)]} {
 }
 set_load 0.010 [all_outputs]
 
-# Port delays count from the edge at this partition's clk pin (pin timing), not from its
-# registers. The trunk delays that pin by about 1 ns after the die's clk port.
+# The ADC data arrive from the die's south edge, within the top's budget, which counts
+# from the mean clock arrival at the registers. The partition's registers are balanced
+# with the top's, so the partition takes the same budget from its own mean arrival.
+# The other port delays count from the edge at this partition's clk pin (pin timing),
+# since both sides of those paths are registers within the same tree.
+source /opt/signoff/sdc.tcl
 set adc_inputs [get_ports {adc_frame adc_lane0[*] adc_lane1[*]}]
 set top_inputs [get_ports {trig cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set top_outputs [get_ports {cfg_rdata[*] lane0_valid lane0_sample[*] lane1_valid lane1_sample[*]}]
 
 # adc, south edge
-set_input_delay -clock clk -max 2.6 $adc_inputs
-set_input_delay -clock clk -min -1.1 $adc_inputs
+set_input_delay {*}[at_mean_arrival clk] -max 2.6 $adc_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $adc_inputs
 
 # top-level interface, north edge
 set_input_delay -clock clk -max 4.4 $top_inputs

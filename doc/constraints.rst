@@ -15,9 +15,15 @@ File                          Content
 ``gsel_part_shift.sdc``       partition, scan shift
 ``gsel_top_func.sdc``         top, functional
 ``gsel_top_shift.sdc``        top, scan shift
+``gsel_part_flow.sdc``        partition, for the flow
+``gsel_top_flow.sdc``         top, for the flow
 ============================  ========================================
 
-The flow places and repairs each level against its ``func`` SDC.
+The flow places and repairs each level against its flow SDC, which is the ``func`` SDC
+with ``scan_en`` left free. The flow then buffers the scan enable like any other net and
+repairs hold on the shift paths, which it times at the functional period. ``test_mode``
+stays at 0 there, because the reset bypass behind it would otherwise be held to the
+functional reset bound. Sign-off reads the mode SDCs alone.
 
 Long-life grade
 ---------------
@@ -67,21 +73,23 @@ west edge. In ``shift`` the tester drives the resets like any other input.
 Partition ports
 ---------------
 
-A partition's budgets count from the edge at its own ``clk`` pin (pin timing, no
-``at_mean_arrival``), because the top times the partition through its Liberty view from
-that pin. The trunk reaches the pin about 1 ns after the die's ``clk`` port (Rognac-GSEL
-requirements, Targets). Every registered port has its flip-flop at the pin, so the
-partition's own share of a period is short.
+The ADC inputs come straight from the die's south edge, so the partition takes the top's
+budget of 0 to 2.6 ns from the mean clock arrival at its own registers
+(``at_mean_arrival``). The top balances its registers to the partitions' registers, so
+that mean is the top's mean less the trunk, and the two budgets agree. The other budgets
+count from the edge at the partition's own ``clk`` pin (pin timing), because both ends of
+those paths are registers on the same tree and the top times the partition through its
+Liberty view from that pin. The trunk reaches the pin about 1.2 ns after the die's ``clk``
+port. Every registered port has its flip-flop at the pin, so the partition's own share of
+a period is short.
 
 ====================================  =========  =========  ==============================================
 Ports                                 Maximum    Minimum    Reason
 ====================================  =========  =========  ==============================================
-``adc_frame``, ``adc_lane0``,         2.6        -1.1       The top's 2.6 ns is kept, with no credit for
-``adc_lane1`` in                                            the trunk, which is shorter at the fast corner.
-                                                            The data may change at the die edge, 1.1 ns
-                                                            (trunk and its derate) before the edge reaches
-                                                            this pin, so the hold delay sits inside the
-                                                            partition, between pin and input flip-flop.
+``adc_frame``, ``adc_lane0``,         2.6        0          the top's budget, from the mean register
+``adc_lane1`` in                                            arrival. The ADC flip-flops hang on the lane
+                                                            trees, and any hold delay that they need sits
+                                                            inside the partition, between pin and flip-flop.
 ``trig``, ``cfg_valid``,              4.4        0          The top takes 60% of the period: clock to
 ``cfg_write``, ``cfg_addr``,                                output, up to 4 mm of repeated wire from the
 ``cfg_wdata`` in                                            top region to the east partition, and setup.
@@ -94,7 +102,8 @@ Ports                                 Maximum    Minimum    Reason
                                                             and the uncertainty, 0.5 ns to spare.
 ``scan_in``, ``scan_out``             4.4        0          as the registered ports in ``func``, 10 / 0 in
                                                             ``shift``
-``rst_n``                             2.0 bound  no hold    asynchronous, see below; the top keeps 5.3 ns
+``rst_n``                             2.0 bound  no hold    asynchronous, see below; the top keeps 5.3 ns.
+                                                            20.0 bound and no hold in ``shift``
 ====================================  =========  =========  ==============================================
 
 Asynchronous paths
@@ -118,7 +127,13 @@ Each is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`
 same paths. The resets are asserted asynchronously and released by reset synchronizers.
 The held data are stable from before the request or acknowledge that qualifies them, and
 that signal passes two synchronizer flip-flops, so one ``clk`` period bounds them. The same
-exceptions stand in ``shift``. No multicycle path or false path within one clock is used.
+exceptions stand in ``shift``. No multicycle path is used.
+
+In the partition's ``shift`` mode ``test_mode`` bypasses the reset synchronizer, and
+``rst_n`` reaches every reset pin directly. The tester changes it only while the clock is
+stopped, so it is bounded to 20 ns after its input delay like an asynchronous input, with no hold or removal
+check. This false path lies within ``clk``, and the scan shift testbench asserts the
+protocol behind it: no clock edge within a shift period of a reset edge, either way.
 
 Clock trees
 -----------
@@ -138,7 +153,7 @@ limit) and 200 um between buffers.
 Partition
 ~~~~~~~~~
 
-The ``clk`` pin sits in the middle of the north edge on Metal4. Two trunks leave it.
+The ``clk`` pin sits in the middle of the north edge on Metal4. One trunk leaves it.
 
 .. list-table::
    :header-rows: 1
@@ -162,21 +177,12 @@ The ``clk`` pin sits in the middle of the north edge on Metal4. Two trunks leave
    * - ``clk_sram_west``, ``clk_sram_east``
      - the clock pins of each side's SRAM pair
      - CTS, from the centre (early tap)
-   * - ``clk_adc_west_leaves``, ``clk_adc_east_leaves``
-     - the ADC input flip-flops, by side
-     - two levels built by script, on their own trunk ``clk_trunk_adc``
 
 The main trunk runs 645 um from the pin down the centre column to the branch buffers at
 the partition's centre. The calibration gates take their tap where the trunk passes
 them, because their registers are spread over the whole lane and their trees are the
 deepest. The SRAM clocks come off the centre without the lane trees' depth, which gives
 the SRAM read path the earlier tap of the specification.
-
-The ADC input flip-flops have a second trunk, from the pin to the south end of the centre
-column, with one buffer for each side and one leaf buffer for each eight flip-flops. Their
-hold delay of about 1.9 ns at the fast corner grows nearly threefold at the slow corner,
-where it must still fit the 2.6 ns input budget, and that leaves room only for a short
-insertion delay to these flip-flops (0.41 ns at the fast corner at most).
 
 =========================  ===================
 Sinks                      Latency, slow corner

@@ -137,15 +137,20 @@ passed on commit d7672ca.
        own ``clk`` pin misses hold by the trunk delay in flat timing. The top
        has no rows south of the partitions to repair it.
      - serious
-     - The partition's ADC minimum and maximum arrival are specified relative
-       to its own ``clk`` pin with the trunk latency subtracted at each corner.
-       The hold delay is placed inside the partition, and the budgets are part
-       of its sign-off.
-     - partition SDC and sign-off port budgets with the ADC minimum of
-       -1.1 ns (in place, checked by the early sign-off run). Hold on the ADC
-       paths after the tree and hold repair in the partition (passes in run
-       p10, with the ADC flops on an early clock tap). Top and flat timing
-       (open: the partition's budget counts from its own clk pin and the top's
-       from the mean register arrival, so the top misses setup on every ADC
-       input by up to 1.65 ns in run p11; the budgets must be made
-       consistent).
+     - The partition takes the top's ADC budget, 0 to 2.6 ns, from the mean
+       clock arrival at its own registers. The top balances its registers to
+       the partitions', so this is the top's reference less the trunk delay at
+       every corner. The ADC flip-flops stay on the lane trees, and any hold
+       delay is placed inside the partition. The budgets are part of its
+       sign-off. A first fix counted -1.1 to 2.6 ns from the partition's
+       ``clk`` pin on the assumption that the die budget counts from the die's
+       ``clk`` port. It counts from the mean register arrival, so that fix put
+       the ADC flip-flops on an early tap and left the top 1.65 ns short of
+       setup on every ADC input (run p11).
+     - partition SDC and sign-off port budgets (early sign-off run in CI).
+       Hold and setup on the ADC paths in the partition, at the top and in
+       flat timing: sign-off's func timing of the partition passes at every
+       corner with the ADC flip-flops on the lane trees (run p12), and the top
+       meets setup with +0.154 ns at the slow corner after routing (run p13,
+       flow extraction), against -1.648 ns in run p11. Flat timing on these
+       databases is open.

@@ -44,7 +44,10 @@ second.
      - reads of every register kind through the cfg bus
    * - reset
      - ``rst_n`` at its minimum length in mid-event, an access in the first cycle
-       after it
+       after it, then sixteen resets with the first ``adc_frame`` on each of the
+       four edges after the internal release, each followed by the largest
+       ``LAT`` and a trigger at the earliest edge that the top can deliver, in
+       each trigger phase
    * - slots, deep_slots
      - every code-array slot decides a window alone, at ``LAT`` 14 and at the
        largest ``LAT`` in every trigger phase
@@ -86,7 +89,8 @@ fail with ``+skip_reset``, which leaves both resets unapplied.
 Results
 =======
 
-These are the sign-off function checks on commit d7672ca (``DEPTH`` 56).
+These are the sign-off bench, coverage and mutant checks on the current
+sources (``DEPTH`` 56), with the release-phase checks in the reset run.
 
 .. list-table::
    :header-rows: 1
@@ -108,45 +112,143 @@ These are the sign-off function checks on commit d7672ca (``DEPTH`` 56).
      - not run
 
 The one branch left uncovered is the ``test_mode`` arm of ``gsel_reset_sync``,
-which only a scan-mode run reaches.
+which only a scan-mode run reaches. The mutant figures are the same as before
+the release-phase checks were added, with the same draw at both levels. The
+extended reset run was repeated on the synthesized and the final netlist of
+run p10 from the same four start states, and it passes. It also passes in the
+four-state Icarus run.
+
+Both benches are at the sign-off command's limit of twelve runs, so new checks
+extend an existing run instead of adding one.
 
 Known weaknesses
 ================
 
-These mutants survive. None of them can be reached from the ports with legal
-stimulus by the current benches, for the reason given.
+Eight drawn mutants survive, three at the partition and five at the top. Each
+was run against a directed test in the sign-off mutant build, with the bench
+started as the mutant check starts it. None of them changes a port under the
+stimulus that the interface allows, for the reason given in the table. Outside
+that stimulus each one does show, which confirms that the tests reach the
+changed logic. That stimulus was run outside the benches, since the interface
+gives no expected values for it, and the outputs of the mutant were compared
+with those of the unchanged design. A1 is the first edge at which the
+partition's logic is out of reset, one edge after the synchronized release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 22 44 34
 
    * - mutant
      - reason
-   * - ``gsel_adc_in``: ``frame`` stuck at 0 in ``frame | last_channel``
-     - differs only in the first frame after a reset, whose samples are
-       overwritten before ``ARMED``, or with an out-of-rhythm ``adc_frame``,
-       which the interface does not allow
-   * - ``gsel_window``: ``start2[5]`` stuck at 0
-     - used only when a new frame starts in the cycle before and in the trigger
-       cycle, which happens only right after a reset release or with an
-       out-of-rhythm ``adc_frame``
-   * - ``gsel_code_array``: the reset term of the clock-gate enable stuck
-     - the extra gated edge comes in the first cycle after release, while the
-       entries already hold their reset value
-   * - ``gsel_clock_gate``: clock inverted at one code-array gate (top draw)
-     - in zero-delay simulation a write on the falling edge gives the same
-       values; gate-level timing is judged by sign-off, not by the bench
-   * - ``gsel_reset_sync``: second stage never reset (top draw)
-     - the first stage is reset, so the release is one edge early at most, inside
-       the arming margin
-   * - ``gsel_regfile``: ``start`` stuck at 1 (top draw)
-     - reloads the held request while the handshake is open, and the held data
-       are stable then
-   * - ``gsel_correct``: ``sample_valid`` inverted (top draw)
-     - the top uses the lane valid only as the load enable of a staging
-       register, and the lane sample holds for four cycles, so the register is
-       loaded again with the same value before it is written; the partition
-       bench sees the mutant at the partition's port
+     - test tried
+   * - ``gsel_adc_in``, ``frame`` stuck at 0 in ``frame | last_channel``
+       (partition 5)
+     - A new slot then starts only after a channel-3 cycle. This differs only
+       when the first ``adc_frame`` after a reset comes at A1, A2 or A3. From
+       then on every sample is stored one slot lower in both the code array
+       and the raw store, and the window start is taken from the same
+       pointer, so a window reads the same samples unless it starts before
+       the first frame after the reset. The ``ARMED`` rule starts every window
+       at least 29 samples after that frame.
+     - The release-phase checks of the reset run pass on the mutant. Triggers
+       whose window starts one sample before the first frame change 1, 2 or
+       3 of 64 outputs for a first frame at A1, A2 or A3, and none from a
+       window start on the first frame onwards.
+   * - ``gsel_window``, ``start2[5]`` stuck at 0 (partition 30)
+     - ``start2`` is used only when a new frame is seen both in the cycle
+       before the trigger edge and in the trigger cycle. Two frame cycles are
+       never adjacent in the ``adc_frame`` rhythm. The reset state of the
+       input stage counts as one, so the case arises only for a trigger captured at A1 with the
+       first frame at A1, whose window lies entirely before the reset and is
+       left undefined by "Rognac-GSEL interface, Resets at the ports".
+     - A trigger at A1 with the first frame at A1 changes outputs 16 to 31 of
+       lane 0 (channels 2 and 3). A trigger one edge earlier, or a first
+       frame one edge later, changes nothing. The release-phase checks pass.
+   * - ``gsel_code_array``, the ``~rst_n`` term of the clock-gate enable stuck
+       at 1 (partition 25, top 29)
+     - The gates of all four channels then also open at A1, where
+       ``write_enable`` is still 0. At that edge the detector register still
+       holds its reset value 0 and every entry and history holds 0, so the
+       write changes nothing. No input reaches the detector register before
+       A1, so no stimulus can show the mutant.
+     - Full-scale codes on three of every seven samples across the release,
+       with triggers from A1 on and windows reaching before the first frame,
+       change no output.
+   * - ``gsel_clock_gate``, clock inverted at the channel-1 code-array gate of
+       ``u_part3`` lane 0 (top 17)
+     - The channel's entries are then written at the falling edge, half a
+       cycle early and with the same data. A window decision would see this
+       only if an entry that it reads were written at the edge that registers
+       the decision. The ``LAT`` range excludes that, since the newest window
+       sample is then at least three samples older than the sample written
+       ("Rognac-GSEL specification, Depth and LAT range"), and channel 1 is
+       decided 32 cycles after the trigger, which widens its margin further.
+     - The calibration run puts a window edge on every slot at the largest
+       ``LAT`` and passes. In a partition copy whose ``LAT`` register accepts
+       values from 1, the same inversion changes no output for ``LAT`` 5 to
+       14. Inverted at the channel-0 gate it changes outputs at ``LAT`` 6 and
+       7 only.
+   * - ``gsel_reset_sync``, ``stable`` never reset in ``u_part1`` (top 14)
+     - The partition's reset then asserts at the first ``clk`` edge after
+       ``rst_n`` falls instead of at once, and the release is unchanged. In
+       that edge the partition sees ``trig`` and ``cfg_valid`` already held at
+       0 by the top's reset, and its registers and pointers are cleared right
+       after it. The one raw-store word that it writes is rewritten before
+       ``ARMED``. Every top output comes from top flops, which are reset at
+       once.
+     - The r5_rst run asserts ``rst_n`` in every ``clk`` cycle of a write and
+       a read of a channel-15 register, which lies in partition 1, and passes.
+       The partition bench sees the change at the partition's port. A copy of
+       ``gsel_reset_sync`` without the reset on its second stage fails the
+       partition reset run (lane valid still set a quarter period after
+       ``rst_n`` fell).
+   * - ``gsel_regfile``, ``start`` stuck at 1 as the load condition of
+       ``cfg_wdata`` (top 91)
+     - ``cfg_wdata`` then follows the holding register in every cycle. A
+       partition uses it only with ``cfg_valid``, one cycle after the start of
+       an access, and the holding register cannot change between those two
+       edges. It loads only while the ``ctl_clk`` side has no open
+       handshake, which keeps the request low for a whole ``ctl_clk`` period,
+       so the synchronized request that a start needs is low as well. It
+       does not load during a ``ctl_rst_n`` reset either.
+     - The r5_ctl run asserts ``ctl_rst_n`` in every ``clk`` cycle of a write
+       handshake, and it passes with reg_traffic and reset_ctl. A master that
+       changes ``reg_wdata`` while ``reg_req`` is high cannot show the mutant,
+       since the holding register ignores the port while the handshake is
+       open.
+   * - ``gsel_correct``, ``sample_valid`` inverted in ``u_part1`` lane 0
+       (top 106)
+     - The top uses a lane valid only as the load enable of that lane's
+       staging register, and the event builder times its writes from block
+       lane 0. Block lane 2's staging register then loads on every edge
+       except the one that should take the output, and so on the three edges
+       after it. The partition holds the sample for four cycles, so the
+       register holds the right value by the time lanes 2 and 3 are written.
+     - Every top run passes. The partition bench sees the change at the
+       partition's port, and a copy of ``gsel_correct`` with the inverted
+       valid fails the partition latency run with a valid at edge 58, where no
+       output is expected.
+
+Checks seen to fail
+-------------------
+
+Every check added against these mutants was run once on a design that it must
+reject.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - failing input and result
+   * - release phases in the partition reset run
+     - A copy of ``gsel_adc_in`` that takes the channel order from a count
+       started at the release, instead of from ``adc_frame``. The sixteen
+       release-phase events alone give 768 mismatches in 1024 outputs, which
+       are every output of the events whose first frame comes at A1, A2 or
+       A3. The full reset run fails at edge 714, the first output after its
+       second reset. Every other partition run passes on this copy, so the
+       reset run is the only one that catches it.
 
 The scan shift simulation (``scripts/scan_shift.sh``) shifts a pattern through
 every chain at its exact length and checks one capture cycle. It passes on the

@@ -551,8 +551,26 @@ def case_reset():
     edge = case.read(release + model.RESET_RELEASE_EDGES, model.LANE_ADDRESS_LAT)
     edge = case.write(edge, model.LANE_ADDRESS_LAT, model.LAT_MIN)
     case.trigger(release + FIRST_TRIGGER + 3)
+    release_phases(case, release + FIRST_TRIGGER + LAST_OUTPUT + 20)
     case.fill_pileup(rate=0.15)
     return case
+
+
+def release_phases(case, edge):
+    """Resets whose first adc_frame falls on each of the four edges after the internal release.
+
+    Each is followed by the largest LAT and a trigger at the earliest edge that the top can
+    deliver, in each trigger phase, so the deepest window is read as soon as ARMED allows.
+    """
+    for offset in range(model.LANE_CHANNELS):
+        for phase in range(model.LANE_CHANNELS):
+            release = case.reset(edge)
+            first_frame = release + model.RESET_RELEASE_EDGES + offset
+            case.shift(edge + 10, -first_frame % model.LANE_CHANNELS)
+            case.write(release + model.RESET_RELEASE_EDGES, model.LANE_ADDRESS_LAT, model.lat_max(DEPTH))
+            earliest = release + FIRST_TRIGGER
+            trigger = case.trigger(earliest + (first_frame + phase - earliest) % model.LANE_CHANNELS)
+            edge = trigger + LAST_OUTPUT + 20
 
 
 def case_slots():

@@ -106,9 +106,9 @@ if ! iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_tb \
   verdict FAIL
 fi
 
-timeout 1800 vvp -n "$out/scan.vvp" +chains="$out/bench.txt" >"$out/sim.log" 2>&1
+timeout 1800 vvp -n "$out/scan.vvp" +chains="$out/bench.txt" ${SCAN_PLUSARGS:-} >"$out/sim.log" 2>&1
 status=$?
-grep -E '^(chain|capture|MISMATCH)' "$out/sim.log"
+grep -E '^(chain|capture|MISMATCH|PROTOCOL|reset protocol)' "$out/sim.log"
 if [ $status -ne 0 ]; then
   echo "simulation stopped with status $status, see $out/sim.log"
   verdict FAIL

@@ -20,13 +20,13 @@ sdc = ["constraints/gsel_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/gsel_part_shift.sdc"]
 
-# Partition port budgets, from the top's budgets and the clock trunk. They count from the
-# partition's own clk pin, which the trunk delays by up to 1.1 ns after the die's clk port.
+# Partition port budgets. The ADC inputs take the top's budget from the mean register
+# arrival, as at the top. The others come from the top's budgets and the clock trunk and
+# count from the partition's own clk pin.
 [[timing.port]]
 name = ["adc_*"]
 modes = ["func"]
-input_ns = [-1.1, 2.6]
-against = "pin"
+input_ns = [0.0, 2.6]
 
 [[timing.port]]
 name = ["trig", "cfg_*", "scan_in*"]
@@ -39,6 +39,11 @@ name = ["cfg_rdata*", "lane*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.4]
 against = "pin"
+
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["*"]

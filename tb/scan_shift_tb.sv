@@ -50,6 +50,28 @@ module scan_shift_tb;
     integer capture_errors = 0;
     integer hold_checks = 0;
 
+    // Reset protocol in shift. test_mode routes the reset pin to every reset input past
+    // the synchronizers, and the shift constraints give that path no removal check
+    // (set_false_path -hold from rst_n), so the reset may change only while both clocks
+    // are stopped: no clock edge within a shift period of a reset edge, either way.
+    realtime last_edge = -1.0e9;
+    realtime last_reset = -1.0e9;
+    integer protocol_errors = 0;
+    always @(posedge clk or posedge ctl_clk) begin
+        if (test_mode && $realtime - last_reset < 2 * HALF_PERIOD) begin
+            $display("PROTOCOL clock edge at %0t, %0t after a reset edge", $realtime, $realtime - last_reset);
+            protocol_errors = protocol_errors + 1;
+        end
+        last_edge = $realtime;
+    end
+    always @(reset_n) begin
+        if (test_mode && $realtime - last_edge < 2 * HALF_PERIOD) begin
+            $display("PROTOCOL reset edge at %0t, %0t after a clock edge", $realtime, $realtime - last_edge);
+            protocol_errors = protocol_errors + 1;
+        end
+        last_reset = $realtime;
+    end
+
     function automatic reg mix(input integer chain, input integer cycle, input integer seed);
         reg [31:0] x;
         begin
@@ -166,6 +188,14 @@ module scan_shift_tb;
 
         // shift mode, with the resets held by the pins through the bypass
         #100;
+        if ($test$plusargs("reset_near_edge")) begin
+            // a bad input for the reset protocol check: released 1 ns after a shift edge
+            clk = 1'b1;
+            #1;
+            reset_n = 1'b1;
+            #(HALF_PERIOD);
+            clk = 1'b0;
+        end
         reset_n = 1'b1;
         #100;
 
@@ -249,6 +279,8 @@ module scan_shift_tb;
         if (checks[1] + checks[2] + checks[3] == 0)
             errors = errors + 1;
         errors = errors + capture_errors;
+        $display("reset protocol: %0d violations", protocol_errors);
+        errors = errors + protocol_errors;
 
         if (errors == 0)
             $display("SCAN PASS");

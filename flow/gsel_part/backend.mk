@@ -11,3 +11,4 @@ export HOLD_SLACK_MARGIN = 0.03
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/global_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_route.tcl

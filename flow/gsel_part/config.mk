@@ -7,7 +7,7 @@ export DESIGN_NAME = gsel_part
 export DESIGN_NICKNAME = gsel_part
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/gsel_part.json))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/gsel_part_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gsel_part_flow.sdc
 # the flow unsets SDC_FILE after synthesis
 export FLOW_SDC = $(SDC_FILE)
 export NUM_CORES = 8

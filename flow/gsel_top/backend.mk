@@ -14,6 +14,7 @@ export HOLD_SLACK_MARGIN = 0.03
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_antennas.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/pre_route.tcl
 
 # final report and GDS, with the routed partition merged in
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/top_final.tcl

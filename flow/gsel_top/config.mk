@@ -10,7 +10,7 @@ export DESIGN_NAME = gsel_top
 export DESIGN_NICKNAME = gsel_top
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/gsel_part.v,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/gsel_top.json)))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/gsel_top_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/gsel_top_flow.sdc
 # the flow unsets SDC_FILE after synthesis
 export FLOW_SDC = $(SDC_FILE)
 export NUM_CORES = 8

@@ -44,8 +44,10 @@ proc ::trunk_rule {} {
 }
 
 # Legalize the new buffers among the placed cells, then fix them and their nets.
+# global_connect skips dont_touch cells (ODB-0383), so the buffers join the supplies first.
 proc ::fix_trunk {insts nets} {
   detailed_placement
+  global_connect
   foreach inst $insts {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]

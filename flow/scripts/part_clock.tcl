@@ -53,52 +53,12 @@ dict set branches gates_calib $net
 lappend buffers [trunk_buffer clk_branch_gates_calib sg13g2_buf_8 [expr {$centre_x - 2.4}] \
   [expr {[tcl::mathop::+ {*}$calib_y] / [llength $calib_y]}] $trunk $net]
 
-# The ADC data may change 1.1 ns before the edge at the clk pin, and the hold delay
-# between pin and flop must still fit the setup budget at the slow corner, where delay
-# cells are nearly three times slower. That leaves room for only a short insertion delay
-# to the ADC input flops, so they have a trunk of their own from the pin down the centre
-# column to a buffer for each side, with one leaf buffer for each eight flops along the
-# row below it.
-set adc_flops {}
-foreach inst [$block getInsts] {
-  if {[string match u_lane?/u_adc_in/* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend adc_flops [list [iterm_x [$inst findITerm CLK]] $inst]
-  }
-}
-set adc_flops [lsort -real -index 0 $adc_flops]
-set adc_y [expr {[tcl::mathop::+ {*}[lmap entry $adc_flops { [[lindex $entry 1] getBBox] yMin }]] / \
-  double([llength $adc_flops]) / $dbu}]
-set adc_trunk [clock_net clk_trunk_adc]
-set adc_root [trunk_buffer clk_trunk_adc_root sg13g2_buf_16 [expr {$centre_x - 7.2}] \
-  [expr {[$core yMax] / double($dbu) - 2 * $row}] $port_net $adc_trunk]
-foreach side {west east} {
-  set flops [lmap entry $adc_flops {
-    expr {([lindex $entry 0] < $centre_x) == ($side eq "west") ? [lindex $entry 1] : [continue]}
-  }]
-  set side_net [clock_net clk_adc_${side}_leaves]
-  set leaves {}
-  for {set first 0} {$first < [llength $flops]} {incr first 8} {
-    set group [lrange $flops $first [expr {$first + 7}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $group { iterm_x [$flop findITerm CLK] }]] / [llength $group]}]
-    set leaf_net [clock_net clk_adc_${side}_[llength $leaves]]
-    lappend leaves $x
-    lappend adc_tree [trunk_buffer clk_adc_${side}_leaf[expr {[llength $leaves] - 1}] sg13g2_buf_8 $x $adc_y \
-      $side_net $leaf_net]
-    foreach flop $group {
-      [$flop findITerm CLK] disconnect
-      [$flop findITerm CLK] connect $leaf_net
-    }
-  }
-  lappend adc_tree [trunk_buffer clk_adc_$side sg13g2_buf_16 \
-    [expr {[tcl::mathop::+ {*}$leaves] / [llength $leaves]}] [expr {$adc_y + $row}] $adc_trunk $side_net]
-}
-
 # Sinks move from the port net to their branch. Lane flops go by hierarchy, and the
 # partition's own flops by side.
 set moved {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  if {$inst eq $root || $inst eq $adc_root} continue
+  if {$inst eq $root} continue
   set master [$inst getMaster]
   set name [$inst getName]
   set west [expr {[iterm_x $iterm] < $centre_x}]
@@ -119,7 +79,7 @@ foreach iterm [$port_net getITerms] {
 }
 puts "clock: sinks moved to branches: $moved"
 
-fix_trunk [concat $root $adc_root $buffers $adc_tree] [list $port_net $trunk $adc_trunk]
+fix_trunk [concat $root $buffers] [list $port_net $trunk]
 
 # Trees below the branches and below every clock gate. The flow's settings are repeated
 # as flags, because CTS_ARGS replaces them.

@@ -29,6 +29,8 @@ foreach corner $::env(CORNERS) {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 detailed_placement
+# Delay buffers on the top branch and the repair buffers join the supplies.
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 

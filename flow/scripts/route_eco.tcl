@@ -1,14 +1,7 @@
 # Hold repair on the routed database, timed from extracted parasitics. The estimates
 # before routing left the SRAM write pins and the ADC inputs up to 0.15 ns short of hold.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_SCRIPTS)/global_route.tcl
+set ::env(ROUTED_STAGE) 5_route
+source $::env(FLOW_SCRIPTS)/routed_session.tcl
 define_process_corner -ext_model_index 0 X
 
 proc ::extracted_slack {when} {
@@ -30,8 +23,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-# The margin covers the change of the parasitics when every net is routed again below.
-repair_timing -hold -hold_margin 0.05 -verbose
+# The margin covers the change of the parasitics when every net is routed again below,
+# and sign-off's fast corner, which takes the minimum RC about 11% under this extraction.
+repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 
 # The detailed router can't start from the routed wires of another session: it rejects
@@ -64,5 +58,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-extracted_slack "after repair"
+# Extraction rewrites the nets' wires and drops the router's minimum-area patches (the
+# wire data of the routed partition shrank from 1.90 to 0.88 million entries), so the
+# database is written first.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extracted_slack "after repair"

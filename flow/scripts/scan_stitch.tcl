@@ -127,3 +127,47 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
     puts "scan: chain $index on $clock, [llength $chain] flops"
   }
 }
+
+# The flow buffered the ports before the chains were stitched, when the scan ports were
+# still unconnected or tied, so every scan port that has no buffer of its own gets one
+# here, beside its pin. Legalization settles it.
+proc ::port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set ends [expr {$input ? $sinks : $drivers}]
+  if {[llength $ends] == 1 && [string match sg13g2_buf_* [[[[lindex $ends 0] getInst] getMaster] getName]] &&
+      [llength [$net getITerms]] == 2} {
+    return 0
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_port_buffer]
+  set side [odb::dbNet_create $block ${name}_port]
+  if {$input} {
+    foreach iterm $sinks { $iterm disconnect; $iterm connect $side }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $side
+  } else {
+    $bterm disconnect
+    $bterm connect $side
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $side
+  }
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+set buffered 0
+dict for {index clock} $chain_clocks {
+  foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    incr buffered [port_buffer [$block findBTerm $name]]
+  }
+}
+puts "scan: $buffered port buffers added"
+global_connect

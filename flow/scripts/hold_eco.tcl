@@ -1,0 +1,86 @@
+# Last hold repair on the finished database, timed from its own extraction. Only the
+# nets of new, moved or resized cells lose their wires, and the router completes them
+# without disturbing the rest of the layout.
+set ::env(ROUTED_STAGE) 6_final
+source $::env(FLOW_SCRIPTS)/routed_session.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The trunk nets were released for antenna repair before routing. The repairs below must
+# leave them alone.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { $net setDoNotTouch 1 }
+}
+
+proc ::eco_slack {when} {
+  foreach corner $::env(CORNERS) {
+    puts [format "hold_eco: %s, %s setup wns %.3f hold wns %.3f tns %.3f" $when $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
+      [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+eco_slack "before repair"
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc ::net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
+}
+
+# Sign-off times the fast corner with the minimum RC and the slow one with the maximum,
+# about 11% either side of this extraction, hence the margins. Antenna diodes added after
+# routing load some nets past the slew limit, so the design rules are repaired first.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+
+# Nets whose pins changed, nets of new, moved or resized cells, and nets that repair left
+# without pins, which would otherwise keep their old wires.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    odb::dbNet_destroy $net
+    continue
+  }
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+puts "hold_eco: [dict size $touched] nets routed again"
+foreach name [dict keys $touched] {
+  if {[[dict get $touched $name] getSigType] eq "CLOCK"} { puts "hold_eco: clock net $name routed again" }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_hold_eco.log \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
