@@ -69,11 +69,14 @@ stage_report = $(call orfs,$(1),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stag
 	RUN_LOG_NAME_STEM=$(2)_report CHECK_STAGE=$(2) > /dev/null && \
 	head -n 2 $(BUILD)/$(1)/reports/$(2)_timing.rpt
 # Hold is repaired once more on the routed database from extracted parasitics, which
-# writes the filled database that the final report takes.
+# writes the filled database that the final report takes. That result is kept as
+# 6_routed for the last ECO, so that the ECO can run again from it.
 finish = rm -f $(BUILD)/$(1)/results/6_1_fill.odb && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco > /dev/null && \
 	test -f $(BUILD)/$(1)/results/6_1_fill.odb && \
-	$(call orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	cp $(BUILD)/$(1)/results/6_final.odb $(BUILD)/$(1)/results/6_routed.odb && \
+	cp $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/6_routed.spef
 # The last hold misses, left by routing every net again, are mended on the final database
 # with only the touched nets routed again. The GDS comes from its result.
 hold_eco = rm -f $(BUILD)/$(1)/results/6_1_fill.odb && \
@@ -86,7 +89,7 @@ $(eval $(call stage,gsel_part,cts,$(part_backend),legalize,4_cts.odb,\
 $(eval $(call stage,gsel_part,grt,$(part_backend),cts,5_1_grt.odb,$$(call orfs,gsel_part) do-5_1_grt))
 $(eval $(call stage,gsel_part,route,$(part_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_final.odb,$$(call finish,gsel_part)))
+$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_routed.odb,$$(call finish,gsel_part)))
 $(eval $(call stage,gsel_part,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl,final,6_final.gds,$$(call hold_eco,gsel_part)))
 $(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl,eco,../views/gsel_part.lef,\
 	$$(call views,6_final,views)))
@@ -125,7 +128,7 @@ $(eval $(call stage,gsel_top,cts,$(top_backend),legalize,4_cts.odb,\
 $(eval $(call stage,gsel_top,grt,$(top_backend),cts,5_1_grt.odb,$$(call orfs,gsel_top) do-5_1_grt))
 $(eval $(call stage,gsel_top,route,$(top_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_final.odb,$$(call finish,gsel_top)))
+$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_routed.odb,$$(call finish,gsel_top)))
 $(eval $(call stage,gsel_top,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl,final,6_final.gds,$$(call hold_eco,gsel_top)))
 
 top-route: $(BUILD)/gsel_top/eco.hash

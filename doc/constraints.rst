@@ -141,12 +141,15 @@ Clock trees
 The budgets above rest on the clock trees below. Every net from a ``clk`` port to the
 first branch buffers is a trunk net: it carries the non-default rule ``clock_trunk``
 (0.40 um wide and 0.42 um apart on Metal4 and Metal5, twice the minimum), and global
-routing keeps every clock net above the leaves on Metal4 and Metal5. Two gaps are open:
-the hold repair after routing routes every net again without that layer range, which
-leaves up to 530 um of trunk on Metal3, and the drop from the spine into a partition's
-pin ends on a macro pin, counts as a leaf and runs about 28 um on Metal2. Trunk buffers and branch
-buffers are placed by script, legalized once and then fixed and marked ``dont_touch``, so
-no later repair moves or resizes them. CTS builds only the trees below the branch buffers
+routing keeps every clock net above the leaves on Metal4 and Metal5, in the hold repair
+after routing too. Global routing treats a net that ends on a macro pin as a leaf and
+routes it on the signal layers, so the partition's root buffer has its input right under
+the ``clk`` pin, and each drop buffer at the top sits in the row above its partition with
+its output over the pin. Those nets then stay within pin access, and the runs between
+spine and partition belong to the trunk. Trunk buffers and branch buffers are placed by
+script, legalized once and then fixed and marked ``dont_touch``, so no later repair moves
+or resizes them. The trunk nets are released before detailed routing, so that antenna
+repair can add a diode to them, and are held again for the last hold repair. CTS builds only the trees below the branch buffers
 and below each clock gate, with leaf clusters of at most 8 sinks (the library's fanout
 limit) and 200 um between buffers.
 
@@ -187,18 +190,18 @@ the SRAM read path the earlier tap of the specification.
 =========================  ===================
 Sinks                      Latency, slow corner
 =========================  ===================
-lane registers             1.04 to 1.29 ns
-calibration registers      1.30 to 1.40 ns
-code array                 1.16 to 1.23 ns
-ADC input flip-flops       0.60 to 0.66 ns
-SRAM clock pins            0.70 to 0.74 ns
+lane registers             1.05 to 1.15 ns
+ADC input flip-flops       1.09 to 1.14 ns
+calibration registers      1.07 to 1.33 ns
+code array                 1.11 to 1.16 ns
+SRAM clock pins            0.64 to 0.71 ns
 =========================  ===================
 
-Latencies count from the partition's ``clk`` pin on the routed and extracted
-partition (run p10), as the mean of early and late arrival. The slow timing view
-gives an insertion delay of 1.274 ns, the fast one 0.587 ns. The early ADC tap
-makes the spread over all registers 0.80 ns, above the 0.7 ns skew budget, and that tap exists only for
-the ADC hold budget discussed below.
+Latencies count from the partition's ``clk`` pin on the routed partition of run p15,
+timed from the flow's extraction, as the mean of early and late arrival. The slow timing
+view gives an insertion delay of 1.242 ns, the fast one 0.574 ns. The spread over every
+register and SRAM clock pin is 0.69 ns, within the 0.7 ns skew budget, and the SRAMs'
+early tap takes most of it.
 
 Top
 ~~~
@@ -221,17 +224,3 @@ As built (run p11, slow corner, extracted), the four ``clk`` pins are reached at
 against 2.45 ns for the partitions' registers, so no delay was added. The
 derandomizer SRAMs are clocked at 1.52 ns and the ``ctl_clk`` registers at 0.38
 to 0.40 ns.
-
-Known conflict at the ADC inputs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The top's ADC budget counts from the mean arrival at the top's registers
-(``at_mean_arrival``), and those registers are balanced to the partitions' registers, so
-the die budget reaches a partition's pin at 0 to 2.6 ns after that mean arrival, which
-is one partition insertion delay after the partition's own ``clk`` pin. The partition
-budget of -1.1 to 2.6 ns counts from its pin and assumed the die budget counted from the
-die's ``clk`` port. The partition therefore carries a hold delay that the top does not
-need and misses the top's maximum by about the insertion delay. Consistent budgets would
-be about +0.5 to +3.8 ns from the partition's pin, with the ADC flip-flops on the lane
-trees. The change touches the plan review (case S2) and the partition's sign-off
-budgets, and is open.

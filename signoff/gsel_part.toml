@@ -44,6 +44,7 @@ against = "pin"
 name = ["adc_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+against = "mean"
 
 [[timing.port]]
 name = ["*"]

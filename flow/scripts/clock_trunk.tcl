@@ -23,6 +23,13 @@ proc ::clock_net {name} {
   return $net
 }
 
+# x of a pin's centre from the cell's origin, in um
+proc ::pin_offset {master pin} {
+  set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 proc ::iterm_x {iterm} {
   set box [$iterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]

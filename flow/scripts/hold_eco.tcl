@@ -1,9 +1,9 @@
-# Last hold repair on the finished database, timed from its own extraction. Only the
-# nets of new, moved or resized cells lose their wires, and the router completes them
-# without disturbing the rest of the layout.
-set ::env(ROUTED_STAGE) 6_final
+# Last repair on the finished database, which the final stage keeps as 6_routed.odb with
+# its extraction. Only the nets of new, moved or resized cells lose their wires, and the
+# router completes them without disturbing the rest of the layout.
+set ::env(ROUTED_STAGE) 6_routed
 source $::env(FLOW_SCRIPTS)/routed_session.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_routed.spef
 
 # The trunk nets were released for antenna repair before routing. The repairs below must
 # leave them alone.
@@ -36,12 +36,15 @@ foreach net [$block getNets] {
 }
 
 # Sign-off times the fast corner with the minimum RC and the slow one with the maximum,
-# about 11% either side of this extraction, hence the margins. Antenna diodes added after
-# routing load some nets past the slew limit, so the design rules are repaired first.
+# about 11% either side of this extraction, hence the margins. Hold is repaired from the
+# extraction. Antenna diodes added after routing load some nets past the slew limit, and
+# the design rules are repaired from placement estimates, since without an estimate the
+# resizer falls back to wire-load models, which left fanout buffers driving 1.4 ns slews.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -verbose
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
 detailed_placement
 
 # Nets whose pins changed, nets of new, moved or resized cells, and nets that repair left
@@ -76,9 +79,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_hold_eco.log \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/hold_eco_antennas.log
+route_and_repair_antennas 6_hold_eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -20,10 +20,11 @@ set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set centre_y [expr {[$die yMax] / 2.0 / $dbu}]
 set row 3.78
 
-# trunk from the north-edge pin to the centre
+# Trunk from the north-edge pin to the centre. The root's input lies right below the pin,
+# so that the pin's net drops straight down on Metal4.
 trunk_rule
 set trunk [clock_net clk_trunk]
-set root [trunk_buffer clk_trunk_root sg13g2_buf_16 [expr {$centre_x - 2.4}] \
+set root [trunk_buffer clk_trunk_root sg13g2_buf_16 [expr {$centre_x - [pin_offset sg13g2_buf_16 A]}] \
   [expr {[$core yMax] / double($dbu) - 2 * $row}] $port_net $trunk]
 
 # First branch buffers at the centre: one for each lane's flops, one for each lane's

@@ -44,16 +44,7 @@ foreach net [$block getNets] {
 }
 global_route
 
-set drt_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$drt_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$drt_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_and_repair_antennas 5_route_eco
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -62,17 +62,23 @@ foreach inst $partitions {
   set side [expr {$x < $width / 2 ? "west" : "east"}]
   set drop [clock_net clk_[$inst getName]]
   lappend trunk_nets $drop
-  lappend trunk_insts [trunk_buffer clk_drop_[$inst getName] sg13g2_buf_16 $x $spine_y [dict get $quarters $side] $drop]
+  # The drop buffer sits in the row above the partition with its output over the pin. Its
+  # net ends on a macro pin, which global routing treats as a leaf on the signal layers,
+  # so the run down from the spine is left to the quarter's net on Metal4.
+  lappend trunk_insts [trunk_buffer clk_drop_[$inst getName] sg13g2_buf_16 [expr {$x - [pin_offset sg13g2_buf_16 X]}] \
+    [expr {[[$inst getBBox] yMax] / double($dbu)}] [dict get $quarters $side] $drop]
   $pin disconnect
   $pin connect $drop
 }
 
-# The top's own registers and the derandomizer SRAMs hang on a branch of the west
-# quarter, in the spine below the top region. Delay is added ahead of their tree once it
-# is built, so that their latency matches the partitions' (balance_top_registers).
+# The top's own registers and the derandomizer SRAMs hang on a branch of the spine at W/3,
+# below the top region, ahead of the H. Their tree spans the whole top region and is
+# deeper than a partition's, so a tap at the west quarter left them 0.37 ns late. Delay
+# is added ahead of their tree once it is built, so that their latency matches the
+# partitions' (balance_top_registers).
 set registers [clock_net clk_top]
-lappend trunk_insts [trunk_buffer clk_branch_top sg13g2_buf_16 [expr {$width / 4 + 9.6}] [expr {$spine_y + 2 * $row}] \
-  [dict get $quarters west] $registers]
+lappend trunk_insts [trunk_buffer clk_branch_top sg13g2_buf_16 [expr {$width / 3 + 9.6}] [expr {$spine_y + 2 * $row}] \
+  $middle $registers]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq [lindex $trunk_insts 0]} continue
@@ -87,18 +93,25 @@ set ::env(CTS_ARGS) [list -clk_nets [list [$registers getName] [$ctl_net getName
   -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
 
-# Insertion delay of the routed partition, from its slow timing view, added to the arrival
-# at the partition's clk pin gives the latency that the top's registers must match.
+# Insertion delay of the routed partition, midway between the shortest and the longest
+# path of its slow timing view (SRAM clock pins and calibration registers), added to the
+# arrival at the partition's clk pin gives the latency that the top's registers must
+# match. That keeps them inside the partitions' spread, which flat skew counts.
 proc ::partition_insertion {} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {![string match */gsel_part_slow.lib $lib]} continue
     set text [read [set file [open $lib]]]
     close $file
-    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-      return $value
+    set paths {}
+    foreach pattern {
+      {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+      {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+    } {
+      if {[regexp $pattern $text -> value]} { lappend paths $value }
     }
+    if {[llength $paths] == 2} { return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}] }
   }
-  utl::error FLW 920 "clock: no max_clock_tree_path in the slow partition view"
+  utl::error FLW 920 "clock: no min_clock_tree_path and max_clock_tree_path in the slow partition view"
 }
 
 # The top's SDC sources the sign-off procedures, which give the mean register latency
