@@ -23,7 +23,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-read_sdc $::env(FLOW_SDC)
+# The functional SDC, which sign-off reads. The flow's own SDC leaves scan_en free on
+# purpose, so it has an unconstrained input.
+read_sdc constraints/$::env(DESIGN_NAME)_func.sdc
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}
   rename ::checked_$command ::$command
