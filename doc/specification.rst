@@ -811,6 +811,12 @@ gives W = 4,240 um and H = 2,120 um. These figures are an estimate. The first
 synthesis corrects them, and the measured utilization is entered from the run
 that measured it.
 
+The RTL is frozen at the outline measured on the routed partition of run p20:
+1,031.04 x 1,300.32 um (1.341 mm2, 53% utilization), which gives a die of
+4,284.16 x 2,142.08 um. The L leaves 7.648 mm2 of that 9.177 mm2 bounding box
+once the notch (2,142.08 x 714.03 um) is taken out. Both areas are goals of the
+sign-off configurations.
+
 The spine height follows from the partition. With H = W/2 = 2w + 80, the spine
 runs from the partitions' north edges at h + 20 to the keep-out line under the
 notch at 2H/3 - 20, which makes it (4w + 160)/3 - 40 - h tall, 83 um for the

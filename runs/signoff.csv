@@ -1,15 +1,15 @@
 name,figure,value
 gsel_part,bench_latency_cycles,7
-gsel_part,cell_area_um2,390105
+gsel_part,cell_area_um2,386995
 gsel_part,core_area_um2,1.32048e+06
 gsel_part,die_area_um2,1.34068e+06
-gsel_part,excepted_endpoints,6
-gsel_part,exceptions,4
-gsel_part,hold_slack_ns,-0.97078
-gsel_part,max_delays_ns,2
+gsel_part,excepted_endpoints,6006
+gsel_part,exceptions,6
+gsel_part,hold_slack_ns,0.032088
+gsel_part,max_delays_ns,22
 gsel_part,period_ns,7.352
-gsel_part,power_mw,32.8456
-gsel_part,setup_slack_ns,0.095099
+gsel_part,power_mw,32.0716
+gsel_part,setup_slack_ns,0.373912
 gsel_part,synth_cells,20867
-gsel_part,timed_endpoints,18377
-gsel_part,wire_length_um,1.34912e+06
+gsel_part,timed_endpoints,18382
+gsel_part,wire_length_um,1.34864e+06

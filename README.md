@@ -4,53 +4,54 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 ![Routed top level: four partitions along the south edge, the notch in the north-east, the derandomizer SRAMs in the top region](runs/gsel_top_routed.png)
 
-Routed top level from run p11 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition of run p10 is in `runs/gsel_part_routed.png`.
+Routed top level from run p21 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition of run p20 is in `runs/gsel_part_routed.png`.
 
-**Status: not signed off.** Both levels are routed to GDS with no router DRC marker and no antenna violation. The first whole `signoff` run of the partition (on run p10) passes 22 checks (among them structure, equivalence, crossings, gate-level simulation, mutants, power and LVS) and fails on hold at the fast corner by 3 ps, on reset removal in shift mode, on the unbuffered scan enable, on 50 unconnected supply pins, on port skew, and on minimum-area DRC errors left by the routing repeated after hold repair. The top misses setup at every ADC input by up to 1.65 ns, because the partition's ADC budget and the top's disagree by one insertion delay. Every miss stands in `signoff/pending` with its figure.
+**Status: the partition is signed off (SIGNOFF PASS on run p20); the top is not.** The top of run p21 passes sign-off's slack, clocks, grid, ir, routing, antenna, crossings and constraint checks, and fails the data transition at `test_mode`, which the flow left unbuffered. Its DRC, LVS and levels checks and the project's own checks on the final top are still to run. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst` and from the sign-off run named in the last column. Runs p10 and p11 were built from the working tree that became commit "Take both levels through clock tree, routing and GDS".
+Figures come from the runs in `runs/README.rst` and from the sign-off runs named in the last column. Runs p20 and p21 were built from the working tree of commit ef67841 with the later changes of the commit that adds this line (see `git log`).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.125 ns; top -1.648 ns (340 ADC inputs) | runs p10, p11 (routed, extracted) |
-| hold at slow and fast corners | WNS >= 0 | partition +0.098 / +0.009 ns in the flow, -0.003 ns fast in sign-off; top +0.152 / +0.010 ns | runs p10, p11; sign-off of p10 |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.374 ns, top +0.330 ns in sign-off | sign-off of p20 and p21 |
+| hold at slow and fast corners | WNS >= 0 | partition +0.032 ns, top +0.041 ns in sign-off | sign-off of p20 and p21 |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
 | partition size | about 17,500 cells | 19,409 after synthesis without ABC buffers | run p3 |
 | top size (partitions aside) | about 11,500 cells | 2,613 after synthesis without ABC buffers | run p4 |
-| partition utilization | 52% | 52.8% routed | run p10 |
-| partition spacing | <= 60 um | 40 um | floorplan check, run p11 |
-| outline | L, 2:1 bounding box, north-east sixth notched | 4,318.72 x 2,159.36 um L | run p11 |
-| routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check, run p10 |
-| static IR drop | 1% per level (2% per rail) | partition 5.13 mV (0.43%), top 2.41 mV (0.20%) in the flow's analysis; sign-off's ir check could not count 25 unconnected buffers | runs p10, p11 |
-| clock skew | 0.7 ns | 0.80 ns inside a partition, 1.17 ns flat | run p10, flat timing script |
-| clock slew | 0.4 ns | 0.190 ns partition, 0.220 ns top (slow) | clock slew script |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | fails: hold repair after routing moved trunk segments onto Metal3 and the drops into the partitions run on Metal2 | trunk report script |
-| data transition | 0.8 ns | fails at the scan-enable pins (81.5 ns): the flow never buffered `scan_en` | sign-off electrical check of p10 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes | TopMetal2 spacing script |
-| DRC and LVS | clean | partition: LVS passes; DRC fails on 24,272 minimum-area errors (Metal2 to Metal4) and 2 Metal2 spacing errors left by the routing repeated after hold repair | sign-off of p10 |
+| partition utilization | 52% | 53% routed (standard cells and SRAMs over the core) | run p20 |
+| partition spacing | <= 60 um | 40 um | floorplan check |
+| outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | runs p20, p21 |
+| routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
+| static IR drop | 1% per level (2% per rail) | partition passes (sign-off ir), top passes (sign-off ir, TopMetal2 sources) | sign-off ir check |
+| clock skew | 0.7 ns | not measured on these databases (1.165 ns on the databases of session 1) | flat timing script |
+| clock slew | 0.4 ns | partition 0.156 ns (slow), top not measured on p21 | clock slew script |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on 17 segments: Metal3 jogs of the west H half beside the spine and 5.3 um of Metal2 in two drops | trunk report script |
+| data transition | 0.8 ns | partition passes; top fails at test_mode (1.96 ns into the partitions), fixed in the flow for run p22 | sign-off electrical check |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes on the databases of session 1, not run on p21 | TopMetal2 spacing script |
+| DRC and LVS | clean | partition clean; top not run on p21 | sign-off drc and lvs |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, plan review table, integration notes, constraints and the checks in `doc/`.
 - Reference model (`model/`) and the cases it generates (`tests/cases/`).
-- RTL of every unit and wrapper at full size, `DEPTH` 56 (chosen at first synthesis, see the record "Choice of DEPTH").
-- Partition and top testbenches. Sign-off's function checks pass at both levels: bench, coverage (100% of lines at both levels), mutants (27 of 30 and 20 of 20 in the partition, 27 of 30 and 18 of 20 at the top).
-- Scan: four chains per partition and four at the top, shifted at their exact lengths through all 20 chains by `scripts/scan_shift.sh`, with one capture cycle per level.
-- Both levels placed, clock trees built, routed and streamed to GDS. On the partition, sign-off passes structure, equivalence, crossings, parasitics, power, placement, antenna, macros and LVS.
+- RTL of every unit and wrapper at full size, `DEPTH` 56. The RTL is frozen (see below).
+- Partition and top testbenches. Sign-off's function checks pass at both levels: bench, coverage (100% of lines at both levels), mutants (27 of 30 and 20 of 20 in the partition, 27 of 30 and 18 of 20 at the top). Every surviving mutant has a tested reason in `doc/verification.rst`.
+- Scan: four chains per partition and four at the top, shifted at their exact lengths through all 20 chains by `scripts/scan_shift.sh` on the final databases, with one capture cycle per level and a check of the reset protocol in shift.
+- The partition: `signoff run signoff/gsel_part.toml` gives SIGNOFF PASS on run p20, 29 checks passed and none pending, with its figures recorded in `runs/signoff.csv`.
+- Consistent ADC budgets at both levels (review case S2), the buffered scan enable, the reset bound in shift, and a repeatable last ECO on each routed database (record "Consistent budgets and last ECO").
 
 Open (each in `signoff/pending` or listed here):
-- The ADC budget conflict between the partition and the top (review case S2). It causes the top's setup misses, the partition's early ADC clock tap and the port skew.
-- `scan_en` and `test_mode` are left unbuffered because the flow holds them by case analysis.
-- The partition's ADC clock buffers are added after the last `global_connect`, so 50 supply pins float.
-- Hold repair after routing reroutes the clock trunks on lower layers.
-- Reset removal in shift mode (`rst_n` bypasses its synchronizer when `test_mode` is 1).
-- The top's whole sign-off run, gate-level simulation on the final netlists, the `record` check, and RTL freeze.
-- Known weaknesses: the mutants that survive are listed in `doc/verification.rst`. The top is far below its planned cell count and the partition is above its own.
+- The top's whole sign-off run (DRC, LVS, levels, gate-level simulation, record), after the `test_mode` buffering of run p22.
+- The top's trunk report (17 segments below Metal4), flat timing and skew, clock slew and TopMetal2 spacing on the final databases.
+- Known weaknesses: the top is far below its planned cell count and the partition is above its own. Nothing was added to reach a size.
+
+## RTL freeze
+
+The RTL is frozen from commit ef67841 with the later changes of the commit that adds this line (see `git log`). The measured partition outline is 1,031.04 x 1,300.32 um (1.341 mm2), and the die is an L in a 4,284.16 x 2,142.08 um bounding box (9.177 mm2) with its north-east sixth (2,142.08 x 714.03 um) notched, which leaves 7.648 mm2. Sign-off's `die_area_um2` counts the bounding box at the top and the outline at the partition, and both values stand as goals in the sign-off configurations. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
