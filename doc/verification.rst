@@ -250,9 +250,20 @@ reject.
        second reset. Every other partition run passes on this copy, so the
        reset run is the only one that catches it.
 
+   * - reset protocol in the scan shift bench
+     - ``SCAN_PLUSARGS=+reset_near_edge scripts/scan_shift.sh gsel_part`` on
+       the final partition of run p20 releases the reset 1 ns after a shift
+       edge. The bench reports ``reset protocol: 1 violations`` and
+       ``scan shift gsel_part: FAIL``, while every chain still shifts and
+       captures correctly.
+
 The scan shift simulation (``scripts/scan_shift.sh``) shifts a pattern through
-every chain at its exact length and checks one capture cycle. It passes on the
-placed partition and on the placed top with the partition netlist in each of
-the four partition instances (all 20 chains). It has not been run on the final
-databases of runs p10 and p11. Gate-level simulation of the top's final netlist
-and flat timing on the final databases are still to be run.
+every chain at its exact length, checks one capture cycle and asserts the reset
+protocol behind the shift constraints: with ``test_mode`` at 1 the reset reaches
+every reset pin past the synchronizer, and the constraints give that path no
+removal check, so no clock edge may come within a shift period of a reset edge.
+It passes on the final partition of run p20 (four chains of 745, 745, 745 and
+744 flip-flops, 0 mismatches, 0 protocol violations), and on the final top of
+run p22 with the partition's final netlist in all four instances (all 20
+chains, 345 port, 14 constant, 890 flop-to-flop and 52 holding flip-flops
+checked in the capture cycle, 0 mismatches).

@@ -5,8 +5,7 @@ Flow runs
 Every figure is at the slow corner (1.08 V, 125 C) with the long-life derates
 and 220 ps of setup uncertainty, unless the column says otherwise. Hold is
 given at the slow and the fast corner. Before the clock tree the clocks are
-ideal, so hold misses at the ADC inputs are expected (the partition's ADC hold
-budget is -1.1 ns and its hold delay comes with the clock tree). From the clock
+ideal, so hold misses at the ADC inputs are expected until the tree is built. From the clock
 tree on, clocks are propagated. Routed figures come from the flow's extraction
 (SPEF), and the DRC column counts the detailed router's markers.
 
@@ -244,6 +243,47 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - -
+   * - p12
+     - gsel_part
+     - 56
+     - routed, extracted, hold ECO
+     - +0.507
+     - 0
+     - +0.165 / +0.055
+     - 0
+     - 0
+     - 0.693
+   * - p13
+     - gsel_top
+     - 56
+     - routed, extracted
+     - +0.154
+     - 0
+     - +0.141 / +0.054
+     - 0
+     - 0
+     - -
+   * - p20
+     - gsel_part
+     - 56
+     - routed, extracted, last ECO
+     - +0.415
+     - 0
+     - +0.136 / +0.048
+     - 0
+     - 0
+     - 0.694
+   * - p21
+     - gsel_top
+     - 56
+     - routed, extracted, last ECO
+     - +0.275
+     - 0
+     - +0.206 / +0.044
+     - 0
+     - 0
+     - -
+P22_ROW
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -266,3 +306,4 @@ Records:
 * "Hold repair after routing" (runs p7 and p8)
 * "Top clock and route" (runs p9 and p11)
 * "First sign-off runs" (runs p10 and p11)
+* "Consistent budgets and last ECO" (runs p12 to P22_LAST)
