@@ -213,14 +213,18 @@ which drives the centre lines of its two partitions, where a buffer in the spine
 into each partition's ``clk`` pin. Every partition sees the same seven buffers and the
 same wire lengths.
 
-The top's own registers and the derandomizer SRAMs hang on a branch of the west quarter
-buffer, with a CTS tree below it. After the tree is built, delay buffers are added ahead
-of that tree until the mean latency of the top's registers reaches the arrival at the
-partitions' ``clk`` pins plus the insertion delay that the slow partition view gives
-(its ``max_clock_tree_path``). ``ctl_clk`` has its own CTS tree in the top region.
+The top's own registers and the derandomizer SRAMs hang on a branch of the spine at
+W/3, ahead of the H, with a CTS tree below it. After the tree is built, delay buffers
+are added ahead of that tree until the mean latency of the top's registers reaches the
+arrival at the partitions' ``clk`` pins plus the middle of the slow partition view's
+clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``). ``ctl_clk`` has
+its own CTS tree in the top region.
 
-As built (run p11, slow corner, extracted), the four ``clk`` pins are reached at
-1.16 to 1.20 ns. The top's registers lie at 2.27 to 2.64 ns (mean 2.48 ns)
-against 2.45 ns for the partitions' registers, so no delay was added. The
-derandomizer SRAMs are clocked at 1.52 ns and the ``ctl_clk`` registers at 0.38
-to 0.40 ns.
+As built (run p22, slow corner), the four ``clk`` pins are reached at about
+1.29 ns. The top's registers came out at a mean of 2.176 ns against the target of
+2.193 ns (pin arrival plus 0.906 ns, midway between the partition view's shortest
+and longest clock tree path), so no delay was added. Over every register of
+both levels, flat timing on the extracted databases gives a spread of 1.589 ns,
+above the 0.7 ns budget: CTS clocks the derandomizer SRAMs at 0.99 ns and the
+top's registers spread up to 2.17 ns, while the partitions' registers lie at
+1.83 to 2.58 ns. The ``ctl_clk`` registers are clocked at 0.40 to 0.42 ns.

@@ -148,9 +148,10 @@ passed on commit d7672ca.
        the ADC flip-flops on an early tap and left the top 1.65 ns short of
        setup on every ADC input (run p11).
      - partition SDC and sign-off port budgets (early sign-off run in CI).
-       Hold and setup on the ADC paths in the partition, at the top and in
-       flat timing: sign-off's func timing of the partition passes at every
-       corner with the ADC flip-flops on the lane trees (run p12), and the top
-       meets setup with +0.154 ns at the slow corner after routing (run p13,
-       flow extraction), against -1.648 ns in run p11. Flat timing on these
-       databases is open.
+       Hold and setup on the ADC paths pass in the partition's sign-off (run
+       p20, SIGNOFF PASS) and in the top's (run p22, setup +0.109 ns at the
+       slow corner over all paths, against -1.621 ns on the ADC inputs in run
+       p11). In flat timing of both levels the ADC paths have +1.97 ns of
+       setup at the slow corner and +0.25 ns of hold at the fast corner
+       (passes). Flat timing fails elsewhere, on clock skew and the readout
+       budgets (open).

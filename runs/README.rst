@@ -283,7 +283,16 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - -
-P22_ROW
+   * - p22
+     - gsel_top
+     - 56
+     - routed, extracted, last ECO
+     - +0.318
+     - 0
+     - +0.292 / +0.062
+     - 0
+     - 0
+     - -
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -298,6 +307,11 @@ threads, or on four while the other level ran, except p9, whose steps were run
 with the flow's own targets (see its record). The negative figures of the top
 are all ADC inputs.
 
+Runs p12 to p22 were made with ``make part-route``, ``make part-views`` and
+``make top-route`` on eight threads, from the working trees between commit
+c7bf0f7 and the commit that adds this paragraph, with the two levels side by
+side at times. Their record names the runs left out of this table.
+
 Records:
 
 * "Trial netlist and first placement" (runs p1 and p2)
@@ -306,4 +320,4 @@ Records:
 * "Hold repair after routing" (runs p7 and p8)
 * "Top clock and route" (runs p9 and p11)
 * "First sign-off runs" (runs p10 and p11)
-* "Consistent budgets and last ECO" (runs p12 to P22_LAST)
+* "Consistent budgets and last ECO" (runs p12 to p22)

@@ -1,11 +1,11 @@
-==============================
+===============================
 Consistent budgets and last ECO
-==============================
+===============================
 
-Runs p12 to p21 rebuilt both levels after the first sign-off runs (record "First
+Runs p12 to p22 rebuilt both levels after the first sign-off runs (record "First
 sign-off runs"). Every run used ``make`` on eight threads. The partition runs were
-p12, p14, p16, p18 and p20, the top runs p13, p15, p17, p19 and p21. The figures
-below come from p20 and p21 unless a line says otherwise.
+p12, p14, p16, p18 and p20, the top runs p13, p15, p17, p19, p21 and p22. The
+figures below come from p20 and p22 unless a line says otherwise.
 
 Causes and fixes
 ================
@@ -60,6 +60,10 @@ again. Three findings shaped it:
   detailed routing, so that antenna repair can add diodes to them (ODB-0373
   stopped p14 otherwise).
 
+The top of run p21 failed the data transition at the partitions' ``test_mode``
+pins (1.957 ns), because the top flow still held ``test_mode`` by case analysis.
+The top flow now leaves it free as well (run p22).
+
 The top's register branch now taps the spine at W/3 and is balanced to the middle
 of the partition's clock tree paths. At the west quarter its registers came 0.37 ns
 after the partitions' (p17: 2.894 against 2.525 ns).
@@ -72,25 +76,35 @@ Results
 
    * - figure
      - before (p10, p11)
-     - after (p20, p21)
+     - after (p20, p22)
    * - partition setup / hold, flow, slow / fast
      - +0.125 / +0.098 / +0.009 ns
      - +0.415 / +0.136 / +0.048 ns
    * - partition sign-off
      - 22 passed, 6 failed, slack open
-     - PART_SIGNOFF
+     - SIGNOFF PASS, 30 checks, setup +0.374 ns, hold +0.032 ns
    * - top setup / hold, flow
      - -1.648 / +0.152 / +0.010 ns
-     - TOP_FLOW
+     - +0.318 / +0.292 / +0.062 ns
    * - top sign-off
      - partial, slack, electrical, grid and routing failed
-     - TOP_SIGNOFF
+     - 27 checks passed, LVS among them, setup +0.109 ns, hold +0.089 ns; DRC
+       still running when this record was written
    * - partition routing and DRC
      - 24,272 minimum-area errors, 2 Metal2 spacing
      - clean
    * - trunk report
      - fails at both levels
-     - TRUNK
+     - partition passes, top fails on 5 segments (17 in p21)
+   * - clock slew, worst
+     - not measured
+     - partition 0.156 ns, top 0.252 ns (slow)
+   * - flat clock skew, slow
+     - 1.165 ns (session 1 databases)
+     - 1.589 ns
+   * - scan shift, 20 chains
+     - placed databases only
+     - passes on the final databases
 
 Lines from the reports::
 
@@ -102,4 +116,18 @@ Lines from the reports::
 Open and unchecked
 ==================
 
-OPEN_ITEMS
+* Flat timing (``scripts/flat_timing.tcl`` on p20 and p22) fails: the clock
+  skew over all levels is 1.589 ns at the slow corner. CTS clocks the
+  derandomizer SRAMs at 0.99 ns, and the top's registers spread to 2.17 ns,
+  while the partitions' lie at 1.83 to 2.58 ns. The readout budgets fail too
+  (setup -0.280 ns from ``ro_ready``, hold -0.044 ns fast on ``ro_data``),
+  because flat timing counts them from the mean over all levels and the top's
+  sign-off from the top's registers alone. The SRAM clock pins should hang on
+  the register tree after CTS, and the top's tree needs tighter balancing.
+* The top's trunk report fails on 5 segments (see above).
+* The stricter antenna deck for IHP (which counts a diode only where the gate's
+  own metal reaches it) was not run on the top's GDS. Sign-off's antenna check
+  passes at both levels.
+* ``hold_eco.tcl`` routes 500 to 900 nets again, most of them for design-rule
+  repair from placement estimates with 40% margins, which is more than the few
+  violations need.

@@ -4,34 +4,34 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 ![Routed top level: four partitions along the south edge, the notch in the north-east, the derandomizer SRAMs in the top region](runs/gsel_top_routed.png)
 
-Routed top level from run p21 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition of run p20 is in `runs/gsel_part_routed.png`.
+Routed top level from run p22 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition of run p20 is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: the partition is signed off (SIGNOFF PASS on run p20); the top is not.** The top of run p21 passes sign-off's slack, clocks, grid, ir, routing, antenna, crossings and constraint checks, and fails the data transition at `test_mode`, which the flow left unbuffered. Its DRC, LVS and levels checks and the project's own checks on the final top are still to run. Every miss stands in `signoff/pending` with its figure.
+**Status: the partition is signed off; the top is not yet.** The whole sign-off run of the top on run p22 (`build/signoff/gsel_top_final`) had passed 27 checks when this commit was made, LVS, slack, electrical, clocks, grid, ir, routing, gate-level simulation and mutants among them; its DRC, levels, goals and record checks were still running.** Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst` and from the sign-off runs named in the last column. Runs p20 and p21 were built from the working tree of commit ef67841 with the later changes of the commit that adds this line (see `git log`).
+Figures come from the runs in `runs/README.rst` and from the sign-off runs named in the last column. Runs p20 and p22 were built from the working trees of commits fe5d202 and 2b34791, which differ from this commit only in documents and sign-off settings.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.374 ns, top +0.330 ns in sign-off | sign-off of p20 and p21 |
-| hold at slow and fast corners | WNS >= 0 | partition +0.032 ns, top +0.041 ns in sign-off | sign-off of p20 and p21 |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.374 ns, top +0.109 ns | sign-off of p20 and p22 |
+| hold at slow and fast corners | WNS >= 0 | partition +0.032 ns, top +0.089 ns | sign-off of p20 and p22 |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
 | partition size | about 17,500 cells | 19,409 after synthesis without ABC buffers | run p3 |
 | top size (partitions aside) | about 11,500 cells | 2,613 after synthesis without ABC buffers | run p4 |
-| partition utilization | 52% | 53% routed (standard cells and SRAMs over the core) | run p20 |
+| partition utilization | 52% | 52.6% routed (standard cells and SRAMs over the core) | sign-off of p20 |
 | partition spacing | <= 60 um | 40 um | floorplan check |
-| outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | runs p20, p21 |
+| outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | runs p20, p22 |
 | routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
-| static IR drop | 1% per level (2% per rail) | partition passes (sign-off ir), top passes (sign-off ir, TopMetal2 sources) | sign-off ir check |
-| clock skew | 0.7 ns | not measured on these databases (1.165 ns on the databases of session 1) | flat timing script |
-| clock slew | 0.4 ns | partition 0.156 ns (slow), top not measured on p21 | clock slew script |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on 17 segments: Metal3 jogs of the west H half beside the spine and 5.3 um of Metal2 in two drops | trunk report script |
-| data transition | 0.8 ns | partition passes; top fails at test_mode (1.96 ns into the partitions), fixed in the flow for run p22 | sign-off electrical check |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes on the databases of session 1, not run on p21 | TopMetal2 spacing script |
-| DRC and LVS | clean | partition clean; top not run on p21 | sign-off drc and lvs |
+| static IR drop | 1% per level (2% per rail) | partition 0.054%, top 0.68% | sign-off ir check of p20 and p22 |
+| clock skew | 0.7 ns | fails: 1.589 ns over all registers of both levels (slow); 0.72 ns within a partition | flat timing script |
+| clock slew | 0.4 ns | partition 0.156 ns, top 0.252 ns (slow) | clock slew script, every corner and mode |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on 5 short segments | trunk report script |
+| data transition | 0.8 ns | both levels pass | sign-off electrical check |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes | TopMetal2 spacing script |
+| DRC and LVS | clean | partition clean; top LVS passes, DRC still running | sign-off drc and lvs |
 
 ## What is closed and what is open
 
@@ -41,17 +41,18 @@ Closed:
 - RTL of every unit and wrapper at full size, `DEPTH` 56. The RTL is frozen (see below).
 - Partition and top testbenches. Sign-off's function checks pass at both levels: bench, coverage (100% of lines at both levels), mutants (27 of 30 and 20 of 20 in the partition, 27 of 30 and 18 of 20 at the top). Every surviving mutant has a tested reason in `doc/verification.rst`.
 - Scan: four chains per partition and four at the top, shifted at their exact lengths through all 20 chains by `scripts/scan_shift.sh` on the final databases, with one capture cycle per level and a check of the reset protocol in shift.
-- The partition: `signoff run signoff/gsel_part.toml` gives SIGNOFF PASS on run p20, 29 checks passed and none pending, with its figures recorded in `runs/signoff.csv`.
-- Consistent ADC budgets at both levels (review case S2), the buffered scan enable, the reset bound in shift, and a repeatable last ECO on each routed database (record "Consistent budgets and last ECO").
-
+- The partition: `signoff run signoff/gsel_part.toml` gives SIGNOFF PASS on run p20, 30 checks passed and none pending, with its figures recorded in `runs/signoff.csv`.
+- Consistent ADC budgets at both levels (review case S2), the buffered scan enable and test mode, the reset bound in shift, and a repeatable last ECO on each routed database (record "Consistent budgets and last ECO").
 Open (each in `signoff/pending` or listed here):
-- The top's whole sign-off run (DRC, LVS, levels, gate-level simulation, record), after the `test_mode` buffering of run p22.
-- The top's trunk report (17 segments below Metal4), flat timing and skew, clock slew and TopMetal2 spacing on the final databases.
+- The end of the top's whole sign-off run (DRC, levels, goals, record).
+- Flat timing across both levels fails on clock skew (1.589 ns against 0.7 ns) and on the readout budgets, which flat timing counts from the mean over all levels. CTS clocks the derandomizer SRAMs at 0.99 ns, well ahead of every register.
+- The top's trunk report fails on 5 segments: a 3.1 um Metal3 jog of the spine and 5.3 um of Metal2 in two drops into partitions.
+- The stricter IHP antenna deck was not run on the top's GDS.
 - Known weaknesses: the top is far below its planned cell count and the partition is above its own. Nothing was added to reach a size.
 
 ## RTL freeze
 
-The RTL is frozen from commit ef67841 with the later changes of the commit that adds this line (see `git log`). The measured partition outline is 1,031.04 x 1,300.32 um (1.341 mm2), and the die is an L in a 4,284.16 x 2,142.08 um bounding box (9.177 mm2) with its north-east sixth (2,142.08 x 714.03 um) notched, which leaves 7.648 mm2. Sign-off's `die_area_um2` counts the bounding box at the top and the outline at the partition, and both values stand as goals in the sign-off configurations. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of commit 7698f3d, its last change, on which runs p20 and p22 were built. The measured partition outline is 1,031.04 x 1,300.32 um (1.341 mm2), and the die is an L in a 4,284.16 x 2,142.08 um bounding box (9.177 mm2) with its north-east sixth (2,142.08 x 714.03 um) notched, which leaves 7.648 mm2. Sign-off's `die_area_um2` counts the bounding box at the top and the outline at the partition, and both values stand as goals in the sign-off configurations. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
