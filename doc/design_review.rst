@@ -149,7 +149,7 @@ passed on commit d7672ca.
        setup on every ADC input (run p11).
      - partition SDC and sign-off port budgets (early sign-off run in CI).
        Hold and setup on the ADC paths pass in the partition's sign-off (run
-       p20, SIGNOFF PASS) and in the top's (run p22, setup +0.109 ns at the
+       p20, SIGNOFF PASS) and in the top's (run p22, SIGNOFF PASS, setup +0.109 ns at the
        slow corner over all paths, against -1.621 ns on the ADC inputs in run
        p11). In flat timing of both levels the ADC paths have +1.97 ns of
        setup at the slow corner and +0.25 ns of hold at the fast corner

@@ -88,8 +88,8 @@ Results
      - +0.318 / +0.292 / +0.062 ns
    * - top sign-off
      - partial, slack, electrical, grid and routing failed
-     - 27 checks passed, LVS among them, setup +0.109 ns, hold +0.089 ns; DRC
-       still running when this record was written
+     - SIGNOFF PASS, 30 checks, setup +0.109 ns, hold +0.086 ns, IR 0.68%,
+       0 DRC violations
    * - partition routing and DRC
      - 24,272 minimum-area errors, 2 Metal2 spacing
      - clean

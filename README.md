@@ -6,7 +6,7 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 Routed top level from run p22 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition of run p20 is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: the partition is signed off; the top is not yet.** The whole sign-off run of the top on run p22 (`build/signoff/gsel_top_final`) had passed 27 checks when this commit was made, LVS, slack, electrical, clocks, grid, ir, routing, gate-level simulation and mutants among them; its DRC, levels, goals and record checks were still running.** Every miss stands in `signoff/pending` with its figure.
+**Status: both levels are signed off.** `signoff run` gives SIGNOFF PASS for the partition on run p20 (30 checks) and for the top on run p22 (30 checks, DRC, LVS and levels among them), with no pending item of either level. The project's own flat timing across both levels still fails on clock skew and on the readout budgets, and the top's trunk report on 5 short segments. These stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -15,12 +15,12 @@ Figures come from the runs in `runs/README.rst` and from the sign-off runs named
 | target | specification | measured | source |
 |---|---|---|---|
 | setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.374 ns, top +0.109 ns | sign-off of p20 and p22 |
-| hold at slow and fast corners | WNS >= 0 | partition +0.032 ns, top +0.089 ns | sign-off of p20 and p22 |
+| hold at slow and fast corners | WNS >= 0 | partition +0.032 ns, top +0.086 ns | sign-off of p20 and p22 |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
 | partition size | about 17,500 cells | 19,409 after synthesis without ABC buffers | run p3 |
-| top size (partitions aside) | about 11,500 cells | 2,613 after synthesis without ABC buffers | run p4 |
+| top size (partitions aside) | about 11,500 cells | 2,613 after synthesis without ABC buffers; 80,182 placed cells over all levels | run p4; sign-off levels check of p22 |
 | partition utilization | 52% | 52.6% routed (standard cells and SRAMs over the core) | sign-off of p20 |
 | partition spacing | <= 60 um | 40 um | floorplan check |
 | outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | runs p20, p22 |
@@ -31,7 +31,7 @@ Figures come from the runs in `runs/README.rst` and from the sign-off runs named
 | clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on 5 short segments | trunk report script |
 | data transition | 0.8 ns | both levels pass | sign-off electrical check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes | TopMetal2 spacing script |
-| DRC and LVS | clean | partition clean; top LVS passes, DRC still running | sign-off drc and lvs |
+| DRC and LVS | clean | clean at both levels (0 DRC violations at the top, partitions merged) | sign-off drc and lvs of p20 and p22 |
 
 ## What is closed and what is open
 
@@ -42,9 +42,9 @@ Closed:
 - Partition and top testbenches. Sign-off's function checks pass at both levels: bench, coverage (100% of lines at both levels), mutants (27 of 30 and 20 of 20 in the partition, 27 of 30 and 18 of 20 at the top). Every surviving mutant has a tested reason in `doc/verification.rst`.
 - Scan: four chains per partition and four at the top, shifted at their exact lengths through all 20 chains by `scripts/scan_shift.sh` on the final databases, with one capture cycle per level and a check of the reset protocol in shift.
 - The partition: `signoff run signoff/gsel_part.toml` gives SIGNOFF PASS on run p20, 30 checks passed and none pending, with its figures recorded in `runs/signoff.csv`.
+- The top: `signoff run signoff/gsel_top.toml` gives SIGNOFF PASS on run p22, 30 checks passed and none pending, levels among them (80,182 cells over all levels), with its figures recorded in `runs/signoff.csv`.
 - Consistent ADC budgets at both levels (review case S2), the buffered scan enable and test mode, the reset bound in shift, and a repeatable last ECO on each routed database (record "Consistent budgets and last ECO").
 Open (each in `signoff/pending` or listed here):
-- The end of the top's whole sign-off run (DRC, levels, goals, record).
 - Flat timing across both levels fails on clock skew (1.589 ns against 0.7 ns) and on the readout budgets, which flat timing counts from the mean over all levels. CTS clocks the derandomizer SRAMs at 0.99 ns, well ahead of every register.
 - The top's trunk report fails on 5 segments: a 3.1 um Metal3 jog of the spine and 5.3 um of Metal2 in two drops into partitions.
 - The stricter IHP antenna deck was not run on the top's GDS.
