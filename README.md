@@ -60,6 +60,6 @@ The test command is:
 
     make ci
 
-It runs `scripts/ci.sh`: the sign-off checks lock, design, bench, coverage and mutants of both levels, the four-state Icarus runs after reset, the partition through global placement with the flow's checks and the floorplan check, the scan shift simulation of the placed partition, and `signoff run --early` on the placed partition and the synthesized top. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of each (it takes hours). Other targets: `make part-place`, `make part-route`, `make part-views`, `make top-place`, `make top-route`, `make cases` (regenerates `tests/cases/` from the model). The own checks are described in `doc/checks.rst`.
+It runs `scripts/ci.sh`: the sign-off checks lock, design, bench, coverage and mutants of both levels, the four-state Icarus runs after reset, the partition through global placement with the flow's checks and the floorplan check, the scan shift simulation of the placed partition, and `signoff run --early` on the placed partition and the synthesized top. `make signoff` rebuilds both levels to GDS and runs the whole sign-off of each and the project's own checks (about two hours on eight threads). Each level's flow saves a database at every stage and reruns a stage only when the content of its inputs changed. After routing, `flow/scripts/route_eco.tcl` repairs hold from the extraction and routes again, and `flow/scripts/hold_eco.tcl` makes the last repair on the final database, routing only the nets it touched. Other targets: `make part-place`, `make part-route`, `make part-views`, `make top-place`, `make top-route`, `make cases` (regenerates `tests/cases/` from the model). The own checks are described in `doc/checks.rst`.
 
 Tools that the project needs, all installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, Python 3.11 and the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. `build/` holds every generated file and may be a link to a cache folder.
