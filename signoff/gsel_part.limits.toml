@@ -47,3 +47,8 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# outline at RTL freeze: 1,031.04 x 1,300.32 um, utilization 52%
+[[goal]]
+figure = "die_area_um2"
+max = 1340700

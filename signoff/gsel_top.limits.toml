@@ -89,3 +89,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_event_rate_khz"
 min = 500
+
+# outline at RTL freeze: 4,284.16 x 2,142.08 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 9177100

@@ -127,8 +127,3 @@ sources.VSS = [
   ["TopMetal2", 11.08, 1759.96], ["TopMetal2", 11.08, 1835.56], ["TopMetal2", 11.08, 1911.16], ["TopMetal2", 11.08, 1986.76],
   ["TopMetal2", 11.08, 2062.36],
 ]
-
-# RTL freeze: the measured die, as its bounding box (runs p20 and p22), may not grow
-[[goal]]
-figure = "die_area_um2"
-max = 9177014
