@@ -251,28 +251,41 @@ Trigger
 =======
 
 ``trig`` is sampled by a flop at the pin. A request is an edge T0 at which the
-sampled ``trig`` is 1 after a 0 at the edge before. A request is accepted when
-all of the following hold:
+sampled ``trig`` is 1 after a 0 at the edge before, so ``trig`` held at 1 for
+several cycles is one request. A request is accepted when all of the following
+hold:
 
 * ``ARMED``, that is T0 - R >= 4 x ``DEPTH`` + 16, where R is the edge at which
   the top's synchronized ``rst_n`` is released (the second ``clk`` edge that
   samples ``rst_n`` high, or the third if the first sample is metastable). At
   ``DEPTH`` 56 this is 240 cycles.
-* T0 - T0prev >= 128, where T0prev is the
-  previous accepted request.
-* Fewer than two events are held in the
-  derandomizer. An event is held from its acceptance until its last word has
-  been read from the derandomizer.
+* T0 - T0prev >= 128, where T0prev is the previous accepted request. A dropped
+  request does not restart the count.
+* Fewer than two events are held in the derandomizer at T0. An event is held
+  from its acceptance until the edge after its last word has been read from the
+  derandomizer.
 
 An accepted request increments ``TRIG_ACCEPTED`` and produces one event of 256
-words. Any other request is dropped and increments ``TRIG_DROPPED``. Both
-counters are 16 bits wide. ``TRIG_ACCEPTED`` wraps and ``TRIG_DROPPED`` stops at
-0xFFFF.
+words. Any other request is dropped and increments ``TRIG_DROPPED`` by one, also
+when more than one rule fails. Both counters are 16 bits wide. ``TRIG_ACCEPTED``
+wraps and ``TRIG_DROPPED`` stops at 0xFFFF.
+
+The pin flop is held in reset until R. A 1 on ``trig`` at the first or second
+edge that samples ``rst_n`` high is therefore not seen and not counted, and
+``trig`` held at 1 across the release makes one request at the third edge.
+
+The edge F at which a slot is released is not seen at the ports, but the words
+of its event bound it. With W251 and L the edges at which words 251 and 255 of
+the event transfer, W251 + 1 <= F <= L - 3. A request at T0 >= F finds the slot
+free. A request at F - 1 meets the last derandomizer read in the same cycle and
+finds the slot still held. When words 251 to 255 transfer at consecutive edges,
+as they do with ``ro_ready`` at 1, F = L - 3.
 
 At the partition, ``trig`` is a one-cycle pulse. A pulse captured while the
 lanes are idle starts a readout, and one captured before E0 + 128 of the
-readout in progress is ignored. The top's spacing rule means the partitions
-do not receive such a pulse.
+readout in progress is ignored. A pulse at E0 + 128 starts the next readout.
+The top's spacing rule means the partitions do not receive a pulse that is
+ignored.
 
 
 Lane outputs
@@ -346,8 +359,8 @@ Register port
 The register port is a four-phase handshake on ``ctl_clk``:
 
 #. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
-   ``reg_wdata`` stable. They must stay stable until the master has seen
-   ``reg_ack`` at 1.
+   ``reg_wdata`` valid. They must be stable at the ``ctl_clk`` edge that
+   registers the request, and later changes are ignored.
 #. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read and 0 for a
    write.
 #. The master drops ``reg_req``.
@@ -355,14 +368,28 @@ The register port is a four-phase handshake on ``ctl_clk``:
 #. The master may raise ``reg_req`` again only after it has seen ``reg_ack``
    at 0.
 
-The access is done once per handshake in the ``clk`` domain. With both domains
-out of reset, ``reg_ack`` rises at most 6 ``ctl_clk`` edges after the edge that
-registers ``reg_req`` high, and falls at most 6 edges after the edge that
-registers it low. A read returns the register's value at the ``clk`` cycle of
-the access, which lies between the rise of ``reg_req`` and the rise of
-``reg_ack``. The 16 bits are taken in one ``clk`` cycle, and a counter cannot
-be read half old and half new. A write has taken effect in all four partitions
-before ``reg_ack`` rises.
+K0 is the ``ctl_clk`` edge that registers ``reg_req`` high. The port takes
+``reg_we``, ``reg_addr`` and ``reg_wdata`` at K0 and ignores them from then
+until ``reg_ack`` has fallen, so a master that changes them during the handshake
+still gets the access that it requested, also when the ``clk`` side starts it
+only after a reset.
+
+The access is done once per handshake in the ``clk`` domain, starting at the
+third ``clk`` edge after K0 at the earliest (the fourth if the first sample is
+metastable, and later while the ``clk`` side is in reset). With both domains out
+of reset, ``reg_ack`` rises at most 6 ``ctl_clk`` edges after K0, and falls at
+most 6 edges after the edge that registers ``reg_req`` low.
+
+A read returns the value that the register holds after one ``clk`` edge. That
+edge is the sixth ``clk`` edge after K0 or later and comes before ``reg_ack``
+rises. The 16 bits are taken at that one edge, so a counter or ``STATUS`` read
+while it changes returns one of the values that it held in that span, never
+bits of two of them.
+
+A write changes the register in all four partitions at one ``clk`` edge W. W is
+the seventh ``clk`` edge after K0 or later and comes before ``reg_ack`` rises.
+Which uses of the register see the new value is given in `Writes while the
+value is in use`_.
 
 cfg bus
 -------
@@ -371,7 +398,9 @@ The top is the master of each partition's ``cfg_`` bus. An access is
 ``cfg_valid`` at 1 for one cycle, with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata``. For an access captured by the partition's port flop at edge C:
 
-* A write takes effect at edge C + 2 and is visible from then on.
+* A write changes the register at edge C + 2. Logic that samples the register
+  at C + 3 or later sees the new value, and logic that samples it at C + 2 or
+  earlier sees the old one.
 * A read puts the data on ``cfg_rdata`` at edge C + 2, and ``cfg_rdata`` holds
   them until the next read's data. A write leaves ``cfg_rdata`` unchanged.
 
@@ -530,34 +559,50 @@ Partition register map
 Writes while the value is in use
 --------------------------------
 
-C is the edge at which the partition's port flop captures the write, and the
-write takes effect at C + 2.
+A lane takes each calibration and lane register at a fixed edge. C is the edge
+at which the partition's port flop captures the write, so the register holds the
+new value from C + 2 on. A is the edge at which the ADC input flops capture a
+sample, and E0 the edge at which the partition captures ``trig``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 20 36 44
 
    * - register written
-     - outcome
+     - taken by the lane
+     - outcome of a write captured at C
    * - ``THR_H``, ``THR_M``, ``THR_L``
-     - samples captured at the ADC input flops at C + 3 or later are coded with
-       the new value, and those captured at C + 1 or earlier keep the code from
-       the old value. The sample captured at C + 2 may take either. A window can
-       therefore mix codes from both values
-   * - ``PED_*``, ``RATIO_*`` during a readout
-     - each corrected sample of that channel uses, for each register, either
-       the old or the new value. Other channels are not affected
+     - for the sample captured at A, the value held after edge A
+     - samples captured at C + 2 or later are coded with the new value, and those
+       captured at C + 1 or earlier with the old one. A window can therefore mix
+       codes from both values
+   * - ``PED_*``, ``RATIO_*``
+     - for lane channel c, once per trigger, the value held after edge
+       E0 + 32c + 1, used for all eight samples of the channel
+     - with C <= E0 + 32c - 1 the channel's samples all use the new value, and
+       with C >= E0 + 32c they all use the old one. Other channels, and the
+       gains that the window does not select, are not affected
    * - ``LAT``
-     - a trigger captured at E0 uses the new value if C + 2 is before E0 and
-       the old one if it is after E0. For C + 2 = E0 the order is free. A
-       readout in progress keeps the value that its trigger sampled
+     - once per trigger, the value held after edge E0 - 1
+     - the trigger uses the new value if C <= E0 - 3 and the old one if
+       C >= E0 - 2. A readout in progress keeps the value that its trigger took
    * - ``TEST.PARITY_INJECT``
-     - applies to raw-store writes from C + 2 on. A window can mix samples
-       written before and after, and each sample reports the check of its
-       stored parity bits
+     - for the sample captured at A, the value held after edge A, when its
+       raw-store word is formed
+     - samples captured at C + 2 or later are stored with the new setting, and
+       each output reports the check of its own stored parity bits. A window
+       can mix samples stored with both settings
 
-Seen from the top, a write whose ``reg_ack`` has risen applies to all requests
-captured at the ``trig`` pin after that rise.
+Seen from the top, the partitions' ``trig`` and ADC input flops capture at
+E0 = T0 + 2 and at the edge at which the ADC pins are sampled, and the write
+reaches the partitions at the edge W of `Register port`_, with C + 2 = W. A
+request at T0 therefore uses the new ``LAT`` if W <= T0 + 1, the new pedestal
+and ratio of lane channel c if W <= T0 + 32c + 3, and a new threshold for every
+sample captured at W or later. W lies between the seventh ``clk`` edge after K0
+and the rise of ``reg_ack``, and within that span the order of the write and a
+use of the register is free. A write whose ``reg_ack`` has risen applies to all
+requests captured at the ``trig`` pin after that rise, and a request at T0 no
+later than the fifth ``clk`` edge after K0 uses the old ``LAT``.
 
 
 Resets at the ports
@@ -601,10 +646,36 @@ transfer while the logic behind it is in reset.
      - valids 0
      -
 
-After ``rst_n`` is released, requests on ``trig`` are dropped and counted until
-``ARMED``. After ``ctl_rst_n`` is released, ``reg_req`` is first registered at
-the third ``ctl_clk`` edge that samples ``ctl_rst_n`` high, two edges being
-taken by the reset synchronizer.
+The first cycles after a release are counted in edges that sample the released
+reset high, R1 being the first. The counts hold when R1 samples it cleanly, and
+each moves one edge later when R1 samples it metastable. The partitions' port
+flops capture from A1 = R3 on, one edge later if their own synchronizer samples
+``rst_n`` metastable.
+
+.. list-table:: First cycles after a reset
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset released
+     - ``trig``
+     - register port
+   * - ``rst_n`` alone
+     - a 1 at R1 or R2 is not seen and not counted. A request from R3 on is
+       dropped and counted until ``ARMED``. ``trig`` held at 1 across the
+       release is one request at R3
+     - a request raised in the first ``ctl_clk`` cycle after the release, or
+       held through the reset, is started by the ``clk`` side at R5 at the
+       earliest and acknowledged as usual. The partitions capture its ``cfg_``
+       access at R7 or later
+   * - ``ctl_rst_n`` alone
+     - not affected. A request in the first ``clk`` cycle after the release is
+       accepted or dropped by the usual rules
+     - ``reg_req`` is first registered at the ``ctl_clk`` edge R4. The reset
+       synchronizer takes two edges and the port's ready flop one more. The
+       access is then done and acknowledged as usual
+   * - both
+     - as for ``rst_n`` alone
+     - as for each reset alone, whichever comes later
 
 .. list-table:: Reset during a register handshake
    :header-rows: 1
@@ -635,47 +706,102 @@ taken by the reset synchronizer.
 Requests that meet
 ==================
 
+The testbench runs that check each case are named by their ``+test`` value in
+``designs/gsel_top.json`` (top) and ``designs/gsel_part.json`` (partition).
+
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 50 20
 
    * - case
      - outcome
+     - run
    * - trigger while an event is being read out
      - accepted if the three rules hold. The new event leaves after the
        current one
-   * - trigger while two events are held
+     - top ``workload``, ``reg_traffic``
+   * - request 125 to 127 cycles after an accepted one
+     - dropped and counted. A request 128 or more cycles after it is accepted
+     - top ``back_to_back``
+   * - request inside the 128 cycles after a dropped request
+     - decided by the distance to the last accepted request only
+     - top ``back_to_back``
+   * - request while two events are held
      - dropped and counted. The held events are not affected
-   * - trigger before ``ARMED``
+     - top ``ready_low``
+   * - request in the cycle of the last derandomizer read of a held event
+     - dropped and counted, since the slot is released at the next edge. A
+       request at that edge is accepted (see `Trigger`_)
+     - top ``back_to_back``
+   * - request inside the 128 cycles with no free slot
+     - dropped, and ``TRIG_DROPPED`` counts it once
+     - top ``ready_low``
+   * - request before ``ARMED``
      - dropped and counted
-   * - two requests less than 128 cycles apart
-     - the second is dropped and counted. The 128 cycles count from the last
-       accepted request only
+     - top ``early_trig``
+   * - more than 65,535 dropped requests
+     - ``TRIG_DROPPED`` stops at 0xFFFF
+     - top ``ready_low``
    * - ``trig`` held at 1 for several cycles
      - one request
+     - top ``early_trig``
+   * - partition ``trig`` pulse during a readout
+     - ignored before E0 + 128, and at E0 + 128 it starts the next readout
+     - partition ``readout``
+   * - calibration or lane register written while a lane uses it
+     - see `Writes while the value is in use`_
+     - partition ``readout``, ``lat``, ``parity``, ``random``
+   * - register write from ``ctl_clk`` against a trigger or a sample on ``clk``
+     - the order is free between the seventh ``clk`` edge after K0 and the
+       rise of ``reg_ack``, and fixed outside it (see `Writes while the value
+       is in use`_)
+     - top ``reg_traffic``, ``calibration``
+   * - read of a counter or ``STATUS`` while it changes
+     - one of the values that it held between the sixth ``clk`` edge after K0
+       and the rise of ``reg_ack``, with all 16 bits from one edge
+     - top ``ready_low``, ``reg_traffic``
+   * - ``reg_we``, ``reg_addr`` or ``reg_wdata`` changed after K0
+     - ignored until ``reg_ack`` has fallen, also when the ``clk`` side starts
+       the access only after ``rst_n`` is released
+     - top ``reset_clk``
+   * - ``LAT`` written out of range
+     - ignored by all four partitions and acknowledged normally
+     - top ``reg_traffic``, partition ``lat``
+   * - write to a read-only or unmapped address
+     - ignored and acknowledged normally
+     - top ``reg_traffic``, partition ``regs``
+   * - reset in any cycle of a register handshake
+     - see `Resets at the ports`_
+     - top ``r5_rst``, ``r5_ctl``
+   * - access or trigger in the first cycle after a reset
+     - see `Resets at the ports`_
+     - top ``early_trig``, ``reset_clk``, ``reset_ctl``, ``reset_both``,
+       partition ``reset``
+   * - ``ro_ready`` at 0 in mid-event
+     - ``ro_valid`` and ``ro_data`` hold, and the held word transfers at the
+       next edge with ``ro_ready`` at 1. No word is lost or repeated
+     - top ``ready_gaps``
    * - ``ro_ready`` at 0 for a long time
-     - ``ro_valid`` and ``ro_data`` hold. The output FIFO fills, derandomizer
-       reads stop and events stay held. Once two are held, requests are dropped
-       and counted. When ``ro_ready`` returns, the words continue in order with
-       none lost or repeated
-   * - ``ro_ready`` toggling at random
-     - each word leaves once and in order
+     - the output FIFO fills with four words, derandomizer reads stop and
+       events stay held. Once two are held, requests are dropped and counted.
+       When ``ro_ready`` returns, the words continue in order
+     - top ``ready_low``
+   * - ``ro_ready`` toggling, at random or in every cycle, also across the
+       change from one event to the next
+     - each word leaves once and in order, at an edge with ``ro_ready`` at 1
+     - top ``ready_gaps``
    * - raw store read and write of one address in one cycle
      - cannot occur for 11 <= ``LAT`` <= ``DEPTH`` - 26 ("Rognac-GSEL
        specification, Depth and LAT range")
+     - partition ``deep_slots``, top ``calibration``
    * - code array look-back write and window read of one entry in one cycle
      - cannot occur in the same ``LAT`` range, since the sample written during a
        decision is at least three samples newer than the window
+     - partition ``slots``, ``deep_slots``
    * - derandomizer read and write of one address in one cycle
      - cannot occur. A slot is written only by the event that holds it, and
        read only once that event is complete
+     - top ``back_to_back``, ``ready_gaps``
    * - two events in the event builder's staging registers
      - cannot occur, since accepted requests are at least 128 cycles apart
-   * - ``LAT`` written out of range
-     - ignored by all four partitions and acknowledged normally
-   * - write to a read-only or unmapped address
-     - ignored and acknowledged normally
-   * - read of a counter while it counts
-     - the value at the access cycle, with all 16 bits from that cycle
-   * - register write while a lane uses the value
-     - see `Writes while the value is in use`_
+     - top ``back_to_back``

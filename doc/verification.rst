@@ -6,10 +6,15 @@ Both levels are verified against a reference model written from "Rognac-GSEL
 specification" and "Rognac-GSEL interface". The model (``model/``) turns ADC
 streams, triggers and register accesses into the exact partition outputs and
 readout words. Its generators write the stimuli and the expected values into
-``tests/cases/``, which the testbenches read. Where the interface leaves a
-choice open (a calibration write during a readout, the exact edge at which a
-slot is freed), the model accepts each allowed value, or refuses stimulus that
-would depend on the choice.
+``tests/cases/``, which the testbenches read. The partition model takes every
+register at the edge that "Rognac-GSEL interface, Writes while the value is in
+use" gives, so a write in any cycle of a readout has exactly one expected
+outcome. At the top, the crossing of the register port and the readout's
+latency are known only within the bounds that the interface gives at the ports.
+There the model refuses stimulus whose outcome would depend on where in those
+bounds an access or a slot release falls, and a request that must meet a slot
+release in one cycle is placed by the testbench relative to a word on the
+stream.
 
 Testbenches
 ===========
@@ -35,11 +40,15 @@ second.
      - pile-up of saturations with calibration, ``LAT`` and ``TEST`` writes during
        events, triggers during a readout
    * - lat
-     - ``LAT`` at 11 and ``DEPTH`` - 26, out-of-range writes ignored
+     - ``LAT`` at 11 and ``DEPTH`` - 26, out-of-range writes ignored, writes
+       captured three and two edges before a trigger (taken and not taken)
    * - parity
-     - ``PARITY_INJECT`` on and off
+     - ``PARITY_INJECT`` on and off, set two edges and cleared one edge before
+       a window sample is captured
    * - readout
-     - triggers during a readout are ignored
+     - triggers during a readout are ignored, threshold writes two edges and
+       one edge before the marked sample is captured, pedestal and ratio
+       writes one edge before and at each lane channel's decision edge
    * - regs
      - reads of every register kind through the cfg bus
    * - reset
@@ -62,21 +71,30 @@ second.
      - a trigger every 272 cycles with ``ro_ready`` high, saturating channels,
        prints ``FIGURE event_rate_khz``, gives the activity for power
    * - ready_gaps
-     - random ``ro_ready`` gaps, every word once and in order (R3)
+     - random ``ro_ready`` gaps, every word once and in order (R3), then
+       ``ro_ready`` toggled every cycle, one cycle in three and two in three
    * - early_trig
-     - a request in each cycle from 0 to 4 x ``DEPTH`` after the release (R4)
+     - a request in each cycle from 0 to 4 x ``DEPTH`` after the release (R4),
+       then a 1 on ``trig`` at R1, R2, R3 and R4 and held across the release,
+       after ``rst_n`` alone and after both resets
    * - back_to_back
-     - second requests 125 to 131 cycles after an accepted one (R6)
+     - second requests 125 to 131 cycles after an accepted one (R6), a request
+       between them that is dropped, and requests on the edge of the last
+       derandomizer read of a held event and one edge later
    * - ready_low
-     - ``ro_ready`` low for long, derandomizer full, drops counted up to the
-       counter's saturation
+     - ``ro_ready`` low for long, derandomizer full, a request that breaks two
+       rules at once, drops counted up to the counter's saturation, counter
+       reads while it counts
    * - reg_traffic, calibration
      - register reads and writes during events, ``LAT`` in and out of range,
        and a sweep at the largest ``LAT`` that puts a window edge on every
        code-array slot of every lane
    * - reset_clk, reset_ctl, reset_both
      - each reset alone in mid-traffic and both together at the minimum length,
-       from random traffic, with an access in the first cycle after each reset
+       from random traffic, with an access in the first cycle after each reset,
+       a trigger in the first ``clk`` cycle after ``ctl_rst_n`` alone, and in
+       ``reset_clk`` requests whose port inputs the master changes after K0
+       while ``rst_n`` holds the ``clk`` side
    * - r5_rst, r5_ctl
      - each reset at its minimum length starting in every ``clk`` cycle of a
        register write and of a read (R5, S1)
@@ -90,7 +108,9 @@ Results
 =======
 
 These are the sign-off bench, coverage and mutant checks on the current
-sources (``DEPTH`` 56), with the release-phase checks in the reset run.
+sources (``DEPTH`` 56), with the release-phase checks in the reset run and the
+cycle-exact checks of "Rognac-GSEL interface, Requests that meet" in the runs
+that it names.
 
 .. list-table::
    :header-rows: 1
@@ -113,10 +133,13 @@ sources (``DEPTH`` 56), with the release-phase checks in the reset run.
 
 The one branch left uncovered is the ``test_mode`` arm of ``gsel_reset_sync``,
 which only a scan-mode run reaches. The mutant figures are the same as before
-the release-phase checks were added, with the same draw at both levels. The
+the release-phase and cycle-exact checks were added, with the same draw and
+the same survivors at both levels. The
 extended reset run was repeated on the synthesized and the final netlist of
 run p10 from the same four start states, and it passes. It also passes in the
-four-state Icarus run.
+four-state Icarus run. With the cycle-exact checks, every run of both benches
+passes the sign-off gate-level check on the synthesized and final netlists of
+both levels from the flow folder.
 
 Both benches are at the sign-off command's limit of twelve runs, so new checks
 extend an existing run instead of adding one.
@@ -229,11 +252,31 @@ partition's logic is out of reset, one edge after the synchronized release.
        valid fails the partition latency run with a valid at edge 58, where no
        output is expected.
 
+Some outcomes of "Rognac-GSEL interface" are checked only in part:
+
+* ``TRIG_ACCEPTED`` wrapping is not run, since 65,536 events take about 17
+  million cycles.
+* A counter read is held to the values that the counter took between the
+  request and the acknowledge. A read torn at a carry would fail that range,
+  but a run lands a read on a carry edge only by chance.
+* The edge at which a slot is released is checked exactly (F = L - 3) only with
+  ``ro_ready`` high. With gaps, only the bounds that the top model keeps are
+  checked.
+* At the top, a register write against a trigger is checked only outside the
+  span in which the interface leaves the order free. The cycle-exact outcomes
+  are checked at the partition.
+* The variants that move one edge later after a metastable first sample are not
+  simulated, since the benches change inputs half a period away from the
+  sampling edges.
+
 Checks seen to fail
 -------------------
 
-Every check added against these mutants was run once on a design that it must
-reject.
+Every check added against these mutants, and every check added for the
+outcomes of "Rognac-GSEL interface, Requests that meet", was run once on a
+design or on expected data that it must reject. Faulty copies of the model,
+the generator or an RTL file were made in a build folder, and the repository's
+files were left as they are.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +292,53 @@ reject.
        A3. The full reset run fails at edge 714, the first output after its
        second reset. Every other partition run passes on this copy, so the
        reset run is the only one that catches it.
+
+   * - cycle-exact register use in the partition ``lat``, ``parity`` and
+       ``readout`` runs
+     - The cases generated again from a copy of the lane model in which a
+       write takes effect one edge late (C + 3). ``lat`` fails at edge 1185,
+       the first output of the trigger whose ``LAT`` write came three edges
+       before it, ``parity`` at edge 546 (an earlier write that also lands on
+       the boundary) and, in the new windows, at edges 1151 and 1400, and
+       ``readout`` at edge 1024, in the window of the first threshold write
+       (code 1 seen, 0 expected). With the write one edge early the three runs
+       fail at edges 1319, 514 and 1272.
+       With pedestal and ratio taken one edge before or after E0 + 32c + 1,
+       ``readout`` fails at edge 1424 or 1456.
+
+   * - requests at R1 and R2 in ``early_trig``
+     - Expected data from a copy of the top model that counts a request from
+       the first edge after the release. The bench reports ``read of 0x003
+       returned 1, expected 2 to 2``.
+
+   * - request on the last derandomizer read in ``back_to_back``
+     - Expected data with the outcomes of the two relative requests swapped
+       fail the count read after the first round (``returned 17, expected 18
+       to 18``). With both expected as dropped, the bench reports an
+       unexpected word after the 4,864 expected.
+
+   * - dropped request inside the 128 cycles in ``back_to_back``
+     - Expected data from a model copy in which a dropped request restarts the
+       count. Word 3584 (the event that the copy drops) is reported as a
+       mismatch.
+
+   * - request that breaks two rules in ``ready_low``
+     - Expected data that count it twice. The bench reports ``returned 3,
+       expected 4 to 4``.
+
+   * - counter reads while ``TRIG_DROPPED`` counts in ``ready_low``
+     - Expected ranges replaced by a value just above them. The first such read
+       reports ``returned 166, expected 197 to 197``.
+
+   * - trigger in the first ``clk`` cycle after ``ctl_rst_n`` in ``reset_ctl``
+     - Expected data without its event. Word 1536 is reported as a mismatch.
+
+   * - port inputs changed after K0 in ``reset_clk``
+     - A copy of ``gsel_reg_port`` in the build folder whose holding flops load
+       in every cycle. ``reset_clk`` reports ``read of 0x263 returned
+       0x3fff, expected 0x0000``, the write that the changed read became. Every
+       other top run passes on this copy, because out of reset the ``clk``
+       side starts an access within one ``ctl_clk`` period of K0.
 
    * - reset protocol in the scan shift bench
      - ``SCAN_PLUSARGS=+reset_near_edge scripts/scan_shift.sh gsel_part`` on

@@ -135,6 +135,7 @@ class Case:
         self.release = 0
         self.known = {key: model.reset_value(key) for key in model.all_keys()}
         self.intended = []
+        self.intended_at = []
         self.result = None
 
     def reset(self, edge, length=RESET_EDGES):
@@ -164,6 +165,12 @@ class Case:
             self.known[key] = data & model.register_mask(key)
         return edge
 
+    def write_at(self, edge, address, data):
+        """A write captured at exactly this edge, for checks that depend on the cycle."""
+        if self.write(edge, address, data) != edge:
+            raise RuntimeError(f"{self.name}: write at edge {edge} comes too soon after the access before")
+        return edge
+
     def write_channel(self, edge, channel, kind, gain, data):
         return self.write(edge, model.channel_address(channel, kind, gain), data)
 
@@ -186,9 +193,9 @@ class Case:
                    for frame in range(first, last + 1) for lane in range(2)
                    for channel in range(model.LANE_CHANNELS))
 
-    def set_sample(self, frame, lane, channel, word):
+    def set_sample(self, frame, lane, channel, word, replace=False):
         slot = self.ring[frame % self.ring_frames][lane]
-        if slot[channel] is not None and slot[channel] != word:
+        if slot[channel] is not None and slot[channel] != word and not replace:
             raise RuntimeError(f"{self.name}: ring frame {frame % self.ring_frames} assigned twice")
         slot[channel] = word
 
@@ -243,7 +250,9 @@ class Case:
             commands.append((edge, op, address, data))
         commands.append((end, OP_END, 0, 0))
         self.commands = sorted(commands, key=lambda item: (item[0], item[1]))
-        for event, lane, channel, code in self.intended:
+        by_edge = [(self.result.accepted.index(edge), lane, channel, code)
+                   for edge, lane, channel, code in self.intended_at]
+        for event, lane, channel, code in self.intended + by_edge:
             for item in self.result.outputs:
                 if item.event == event and item.lane == lane and item.index // 8 == channel:
                     if (item.sample >> 20) & 3 != code:
@@ -426,7 +435,17 @@ def case_lat():
     case.read(following + 60, model.LANE_ADDRESS_LAT)
     last = case.trigger(following + model.READOUT_EDGES + 2)
     edge = case.write(last + 10, model.LANE_ADDRESS_LAT, model.LAT_MIN)
-    case.trigger(last + model.READOUT_EDGES + 3)
+    final = case.trigger(last + model.READOUT_EDGES + 3)
+
+    # the window start is formed in the cycle before the trigger edge, so a LAT write captured
+    # three edges before the trigger applies to it and one captured two edges before does not
+    taken = final + model.READOUT_EDGES + 9
+    case.write_at(taken - 3, model.LANE_ADDRESS_LAT, 25)
+    case.trigger(taken)
+    missed = taken + model.READOUT_EDGES + 6
+    case.write_at(missed - 2, model.LANE_ADDRESS_LAT, 17)
+    case.trigger(missed)
+    case.trigger(missed + model.READOUT_EDGES + 1)
     case.fill_pileup(rate=0.15)
     return case
 
@@ -446,7 +465,16 @@ def case_parity():
     case.write(second + 64, model.LANE_ADDRESS_TEST, 0x0001)
     third = case.trigger(second + model.READOUT_EDGES + 2)
     case.write(third + 100, model.LANE_ADDRESS_TEST, 0x0000)
-    case.trigger(third + model.READOUT_EDGES + 3 + 4 * DEPTH)
+    fourth = case.trigger(third + model.READOUT_EDGES + 3 + 4 * DEPTH)
+
+    # PARITY_INJECT set two edges before a window sample is captured marks that sample and all
+    # after it, and cleared one edge before a sample is captured still marks that sample
+    lat = case.known[("lat",)]
+    for number, (value, sample, channel, lead) in enumerate(((1, 3, 1, 2), (0, 4, 2, 1))):
+        trigger = fourth + (number + 1) * (model.READOUT_EDGES + 60) + number
+        captured = 4 * (trigger // 4 - lat + sample) + channel
+        case.write_at(captured - lead, model.LANE_ADDRESS_TEST, value)
+        case.trigger(trigger)
     case.fill_pileup(rate=0.2)
     return case
 
@@ -478,9 +506,69 @@ def case_readout():
     case.trigger(third + model.READOUT_EDGES - 1)
     case.write_channel(third + 50, 0, "ratio", 0, 0xFFFF)
     case.write_channel(third + 54, 0, "pedestal", 0, 0)
-    case.trigger(third + model.READOUT_EDGES)
+    fourth = case.trigger(third + model.READOUT_EDGES)
+    same_cycle_writes(case, fourth + LAST_OUTPUT + 8)
     case.fill_pileup(rate=0.15)
     return case
+
+
+def same_cycle_writes(case, edge):
+    """Calibration writes that take effect in the cycle in which the lane uses them.
+
+    A threshold write captured at C codes the samples captured at C + 2 and later. The
+    pedestal and ratio of lane channel c are taken after edge E0 + 32c + 1, so a write
+    captured at E0 + 32c - 1 applies to all eight samples of the channel and one captured
+    at E0 + 32c to none.
+    """
+    # an own generator, so that the case's pile-up background stays as it was
+    rng = random.Random(case.seed + 1)
+    lat = case.known[("lat",)]
+    quiet_limit = (9000, 9000, 9000)
+    # local channel, gain, threshold, codes of the marked sample, sample in the window
+    marked = ((0, 0, 9000, (10000, None, None), 1),
+              (3, 2, 9000, (CODE_MAX, CODE_MAX, 10000), 3),
+              (6, 1, 9000, (CODE_MAX, 10000, None), 5))
+    for local, *_ in marked:
+        for gain in range(model.GAINS):
+            edge = case.write_channel(edge, local, "threshold", gain, 12000)
+
+    def quiet_window(earliest):
+        trigger, w0 = case.next_window(earliest, lat)
+        for frame in range(w0 - model.LOOK, w0 + model.WINDOW_SAMPLES + model.LOOK):
+            for local in range(8):
+                lane, channel = divmod(local, 4)
+                case.set_sample(frame, lane, channel, model.join_adc(*codes_for(rng, 0, quiet_limit)))
+        return trigger, w0
+
+    # thresholds: first written two edges before the marked sample, then restored one edge before
+    for event, lead in enumerate((2, 1)):
+        trigger, w0 = quiet_window(edge + 4 * lat + 16)
+        for local, gain, threshold, codes, sample in marked:
+            lane, channel = divmod(local, 4)
+            filled = [code if code is not None else rng.randrange(quiet_limit[0]) for code in codes]
+            case.set_sample(w0 + sample, lane, channel, model.join_adc(*filled), replace=True)
+            value = threshold if event == 0 else 12000
+            case.write_at(4 * (w0 + sample) + channel - lead, model.channel_address(local, "threshold", gain), value)
+            case.intended_at.append((trigger, lane, channel, gain + 1))
+        case.trigger(trigger)
+        edge = trigger + LAST_OUTPUT + 1
+
+    # pedestals and ratios of the high gain, each in the cycle before or at the channel's decision
+    plans = (((0, "pedestal", -1), (5, "ratio", 0), (2, "ratio", -1), (7, "pedestal", 0)),
+             ((4, "ratio", 0), (1, "pedestal", -1), (6, "pedestal", 0), (3, "ratio", -1)))
+    for plan in plans:
+        trigger, w0 = quiet_window(max(edge + 20, case.last_access + 8))
+        for local, kind, offset in plan:
+            old = case.known[(kind, local, 0)]
+            value = old
+            while value == old:
+                value = rng.randrange(3000) if kind == "pedestal" else typical_ratio(rng, 0)
+            write_edge = trigger + model.DECISION_STEP * (local % 4) + offset
+            case.write_at(write_edge, model.channel_address(local, kind, 0), value)
+        for local in range(8):
+            case.intended_at.append((trigger, local // 4, local % 4, 0))
+        case.trigger(trigger)
+        edge = trigger + LAST_OUTPUT + 1
 
 
 def case_regs():

@@ -24,6 +24,10 @@ TABLE_FRAMES = 127
 MAX_COMMANDS = 8192
 MAX_WORDS = 32768
 
+# counter reads whose window is held short, so that the expected range stays narrow
+READ_SPACING = 160
+READ_DEADLINE = 85
+
 # minimum reset length, whole clk cycles, still 400 ns with the clock 1% fast
 MIN_RESET_NS = 400
 MIN_RESET_CYCLES = math.ceil(MIN_RESET_NS / (PERIOD_NS * 0.99))
@@ -42,9 +46,15 @@ OP_RANGE = 0x08
 OP_SEGMENT = 0x09
 OP_END = 0x0A
 OP_R5 = 0x0B
+OP_TRIG_AFTER = 0x0C
 
 FLAG_MAY_ABORT = 1
 FLAG_AFTER_RESET = 2
+FLAG_SCRAMBLE = 4
+
+# about the edges from an accepted request to its first word with the readout idle; it only orders
+# a relative request among the others
+FIRST_WORD_EDGES = 145
 
 THR_H, THR_M, THR_L, PED_H, PED_M, PED_L, RATIO_H, RATIO_M, RATIO_L = range(9)
 
@@ -174,24 +184,37 @@ class Run:
         self.stimulus.triggers += [edge + step * spacing for step in range(count)]
         return self.command(edge, OP_TRIG, 1, count, spacing)
 
-    def switch_table(self, edge, sweep):
+    def held_trigger(self, edge, width, request):
+        """trig held at 1 for width edges from edge, which the sequencer takes as one request at request."""
+        self.stimulus.triggers.append(request)
+        return self.command(edge, OP_TRIG, width, 1, 2)
+
+    def trigger_after(self, anchor, word, offset, accepted):
+        """A request captured offset edges after the edge that transfers word of the event of anchor."""
+        nominal = anchor + FIRST_WORD_EDGES + word + offset
+        relative = top.RelativeTrigger(anchor, word, offset, accepted, nominal)
+        self.stimulus.relative.append(relative)
+        relative.command = self.command(anchor, OP_TRIG_AFTER, offset)
+        return relative
+
+    def switch_table(self, edge, sweep, base=TABLE_FRAMES):
         if (edge - FRAME_OFFSET) % lane.LANE_CHANNELS:
             raise ValueError(f"{self.name}: table switch at edge {edge} is not on a frame start")
         frame = (edge - FRAME_OFFSET) // lane.LANE_CHANNELS
         self.stimulus.adc = SwitchedTable(self.stimulus.adc.frames, frame, sweep)
-        self.command(edge, OP_CONFIG, edge, len(sweep), TABLE_FRAMES)
+        self.command(edge, OP_CONFIG, edge, len(sweep), base)
 
     def ready(self, edge, level):
         self.stimulus.ready.append((edge, level))
         self.command(edge, OP_READY, level)
 
     def access(self, edge, write, address, data=0, command_edge=None, may_abort=False, after_reset=False,
-               deadline=None):
+               deadline=None, scramble=False):
         start = max(edge, self.master_free)
         if deadline is None:
             deadline = start + top.ACCESS_CYCLES
         self.master_free = max(self.master_free, deadline)
-        access = top.Access(edge, write, address, data, deadline, after_reset, may_abort)
+        access = top.Access(edge, write, address, data, deadline, after_reset, may_abort, scramble=scramble)
         self.stimulus.accesses.append(access)
         access.command = self.command(edge if command_edge is None else command_edge,
                                       OP_WRITE if write else OP_READ, address, data)
@@ -242,6 +265,7 @@ class Run:
             entry = access.command
             flags = FLAG_MAY_ABORT if access.may_abort else 0
             flags |= FLAG_AFTER_RESET if access.first_after_reset else 0
+            flags |= FLAG_SCRAMBLE if access.scramble else 0
             entry[6] = access.deadline
             if access.write:
                 entry[5] = flags
@@ -262,6 +286,11 @@ class Run:
             total += len(words)
         if total > MAX_WORDS:
             raise ValueError(f"{self.name}: {total} words, more than {MAX_WORDS}")
+        for relative in self.stimulus.relative:
+            event = next(event for event in model.events if event.trigger == relative.anchor)
+            ours = [other for other in model.events if other.segment == event.segment]
+            position = starts[event.segment] + top.EVENT_WORDS * ours.index(event) + relative.word
+            relative.command[4] = position
         for number, (reset, entry) in enumerate(self.segment_markers):
             fewest, most = model.delivered_bounds(reset) if number else (0, 0)
             entry[4] = (fewest << 16) | most
@@ -337,6 +366,20 @@ def ready_gaps(adc):
     for number in range(10):
         run.trigger(first + 701 * number)
     random_ready(run, 300, first + 701 * 10 + 600, long_every=12)
+
+    # ro_ready toggled in fixed patterns over two events each: every cycle, one high in three, two high
+    # in three; each pattern runs across the change from one event to the next
+    edge = first + 701 * 10 + 700
+    for high, low in ((1, 1), (1, 2), (2, 1)):
+        run.trigger(edge)
+        run.trigger(edge + 300)
+        stop = edge + 150 + 512 * (high + low) // high + 100
+        level_edge = edge + 100
+        while level_edge < stop:
+            run.ready(level_edge, 0)
+            run.ready(level_edge + low, 1)
+            level_edge += high + low
+        edge = stop + 200
     run.end()
     return run
 
@@ -361,6 +404,23 @@ def early_triggers(adc):
     run.trigger(accepted)
     for address in (top.ADDRESS_DROPPED, top.ADDRESS_ACCEPTED, top.ADDRESS_STATUS):
         run.read(accepted + 300, address)
+
+    # The pin flop is still in reset at the first two edges that sample rst_n high, and takes a
+    # request from the third on. Each round ends with TRIG_DROPPED at exactly 1.
+    edge = run.master_free + 50
+    for both, pulses in ((False, (0, 2)), (False, (1, 3)), (True, (0, 2)), (True, None)):
+        reset = run.clock_reset(edge)
+        release = reset.release_edge
+        if both:
+            release = max(release, run.control_reset(edge))
+        if pulses:
+            for pulse in pulses:
+                run.trigger(reset.release_edge + pulse)
+        else:
+            run.held_trigger(reset.release_edge - 8, 14, reset.running_edge)
+        run.master_free = release
+        run.read(release + 20, top.ADDRESS_DROPPED)
+        edge = run.master_free + 50
     run.end()
     return run
 
@@ -378,6 +438,28 @@ def back_to_back(adc):
         run.trigger(start + top.TRIGGER_SPACING * step)
     for address in (top.ADDRESS_ACCEPTED, top.ADDRESS_DROPPED, top.ADDRESS_STATUS):
         run.read(start + 1200, address)
+
+    # a dropped request does not restart the 128 cycles
+    start = run.master_free + 100
+    for offset in (0, 100, top.TRIGGER_SPACING):
+        run.trigger(start + offset)
+
+    # A request in the cycle in which the last derandomizer read of a held event frees its slot
+    # still finds both slots taken. With ro_ready high, that read comes one edge after word 251
+    # of the event leaves, so a request on that edge is dropped and one an edge later accepted.
+    # The ADC table is held on one frame, so that every event has the same words.
+    switch = start + 700
+    switch += (FRAME_OFFSET - switch) % lane.LANE_CHANNELS
+    busiest = max(range(TABLE_FRAMES), key=lambda frame: sum(max(codes) == lane.CODE_MAX for codes in adc[frame]))
+    run.switch_table(switch, [adc[busiest]], base=busiest)
+    first = switch + 200
+    for number, offset in enumerate((0, 1)):
+        anchor = first + 1300 * number
+        run.trigger(anchor)
+        run.trigger(anchor + 130)
+        run.trigger_after(anchor, top.EVENT_WORDS - 5, offset, accepted=offset > 0)
+        for address in (top.ADDRESS_ACCEPTED, top.ADDRESS_DROPPED):
+            run.read(anchor + 900, address)
     run.end()
     return run
 
@@ -386,7 +468,8 @@ def ready_low(adc):
     run = Run("ready_low", adc, seed=5)
     run.prologue()
     run.ready(300, 0)
-    for edge in (400, 700, 1000, 1300):
+    # 760 is inside the 128 cycles and finds no free slot, and counts once
+    for edge in (400, 700, 760, 1000, 1300):
         run.trigger(edge)
     for address in (top.ADDRESS_STATUS, top.ADDRESS_ACCEPTED, top.ADDRESS_DROPPED):
         run.read(1400, address)
@@ -395,6 +478,13 @@ def ready_low(adc):
     count = top.COUNTER_MAX + 4
     run.trigger(train, count=count, spacing=2)
     resume = train + 2 * count + 200
+
+    # reads while TRIG_DROPPED counts every other cycle, across the carries into bits 8 and 9 and
+    # into saturation; each must return a value that the counter held in the access
+    edges = list(range(2400, 3400, READ_SPACING)) + [resume - 2 * READ_SPACING - 130, resume - READ_SPACING - 130]
+    for number, edge in enumerate(edges):
+        address = top.ADDRESS_STATUS if number == 2 else top.ADDRESS_DROPPED
+        run.read(edge, address, deadline=edge + READ_DEADLINE)
     for address in (top.ADDRESS_DROPPED, top.ADDRESS_ACCEPTED, top.ADDRESS_STATUS):
         run.read(resume - 150, address)
     run.ready(resume, 1)
@@ -553,7 +643,10 @@ def reset_clock(adc):
     held = long_reset.assert_edge + ACK_GRACE_CYCLES + 20
     running = long_reset.running_edge
     run.master_free = held
-    run.read(held, register(7, PED_H), deadline=running + top.ACCESS_CYCLES + 20)
+    # once registered, the master changes the request to a write of 0xFFFF to channel 6, which the
+    # clk side, starting only after the release, must not see
+    run.read(held, register(7, PED_H), deadline=running + top.ACCESS_CYCLES + 20, scramble=True)
+    run.read(running + 220, register(6, PED_H))
     run.read(running + 220, top.ADDRESS_DROPPED)
     run.read(running + 220, top.ADDRESS_ACCEPTED)
     run.read(running + 220, top.ADDRESS_STATUS)
@@ -572,6 +665,14 @@ def reset_clock(adc):
     for number in range(2):
         run.trigger(rearmed + 601 * number)
     run.read(rearmed + 700, top.ADDRESS_ACCEPTED)
+
+    # a write raised during rst_n and then changed into a read of channel 19 by the master
+    last_reset = run.clock_reset(run.master_free + 600)
+    run.master_free = last_reset.assert_edge + 8
+    run.write(last_reset.assert_edge + 8, register(18, PED_M), 0x0777, scramble=True,
+              deadline=last_reset.running_edge + top.ACCESS_CYCLES)
+    for address in (register(18, PED_M), register(19, PED_M)):
+        run.read(last_reset.running_edge + 300, address)
     run.end()
     return run
 
@@ -605,9 +706,11 @@ def reset_control(adc):
     run.read(release, register(2, THR_H), command_edge=trigger + 185, after_reset=True,
              deadline=release + top.ACCESS_CYCLES + 20)
 
-    # ctl_rst_n while a readout streams and no access is open
+    # ctl_rst_n while a readout streams and no access is open, then a request in the first clk
+    # cycle after ctl_rst_n rises, which the clk side takes as usual
     trigger = first + spacing * 5
     run.control_reset(trigger + 250)
+    run.trigger(trigger + 250 + math.ceil(MIN_RESET_NS / PERIOD_NS - 0.5))
     run.read(trigger + 500, top.ADDRESS_ACCEPTED)
 
     after = first + spacing * 8

@@ -20,7 +20,6 @@ RATIO_ONE = 0x0800
 SAMPLE_BITS = 20
 SAMPLE_MASK = (1 << SAMPLE_BITS) - 1
 LANE_SAMPLE_MASK = (1 << 23) - 1
-PARITY_ERROR_BIT = 22
 
 LANE_CHANNELS = 4
 GAINS = 3
@@ -39,6 +38,9 @@ RATIO_RESET = RATIO_ONE
 
 WRITE_DELAY = 2
 READ_DELAY = 2
+# edges from E0 to the edge after which a channel's pedestal and ratio are taken, per lane channel
+CALIBRATION_EDGE = 1
+DECISION_STEP = 32
 RESET_RELEASE_EDGES = 2
 MIN_RESET_NS = 400.0
 STORE_DELAY_MAX = 8
@@ -303,31 +305,23 @@ class RingStream:
 
 
 class Timeline:
-    """Values of one register over edges, with the band in which a change is not yet settled."""
+    """Values of one register over edges. A change at edge k is held from edge k on, so logic
+    that samples the register at edge k + 1 is the first to see it."""
 
     def __init__(self, key):
         self.key = key
-        self.changes = [(-10**9, -10**9, reset_value(key))]
+        self.changes = [(-10**9, reset_value(key))]
 
-    def add(self, first_uncertain, first_certain, value):
-        self.changes.append((first_uncertain, first_certain, value))
+    def add(self, edge, value):
+        self.changes.append((edge, value))
 
-    def values_over(self, first, last):
-        """Every value that logic sampling at an edge in [first, last] may see."""
-        result = []
-        for index, (uncertain, certain, value) in enumerate(self.changes):
-            following = self.changes[index + 1] if index + 1 < len(self.changes) else None
-            begins = uncertain
-            ends = following[1] - 1 if following else 10**12
-            if begins <= last and ends >= first and value not in result:
-                result.append(value)
-        return result
-
-    def value_at(self, edge):
-        values = self.values_over(edge, edge)
-        if len(values) != 1:
-            raise AmbiguousCase(f"{self.key} read at edge {edge} within a write's settling band")
-        return values[0]
+    def value_after(self, edge):
+        """Value held between edge and edge + 1."""
+        value = self.changes[0][1]
+        for change, changed_value in self.changes:
+            if change <= edge:
+                value = changed_value
+        return value
 
 
 def frame_starts(stream, end, resets=()):
@@ -413,7 +407,7 @@ def partition_outputs(stream, triggers, writes=(), reads=(), resets=(), depth=DE
             if (release - first) < 1:
                 raise AmbiguousCase("reset shorter than one cycle")
             for key in all_keys():
-                timeline(key).add(first, first, reset_value(key))
+                timeline(key).add(first - 1, reset_value(key))
             busy_until = None
         elif kind == "write":
             c, address, data = item
@@ -429,9 +423,7 @@ def partition_outputs(stream, triggers, writes=(), reads=(), resets=(), depth=DE
                     raise AmbiguousCase(f"LAT write of 0x{data:04x} sets bits above 5")
                 if not lat_legal(data, depth):
                     continue
-            # the register changes at edge C + 2, so logic clocked by that edge may see either value
-            update = c + WRITE_DELAY
-            timeline(key).add(update, update + 1, data & register_mask(key))
+            timeline(key).add(c + WRITE_DELAY, data & register_mask(key))
         elif kind == "trigger":
             if in_reset(edge):
                 ignored.append(edge)
@@ -446,15 +438,13 @@ def partition_outputs(stream, triggers, writes=(), reads=(), resets=(), depth=DE
             if in_reset(c) or in_reset(c + READ_DELAY):
                 raise AmbiguousCase(f"read at edge {c} meets a reset")
             key = decode_address(address)
-            value = 0 if key is None else timeline(key).value_at(c)
+            value = 0 if key is None else timeline(key).value_after(c + READ_DELAY - 1)
             read_results.append(ReadResult(c, address, value))
 
     outputs = []
     for number, e0 in enumerate(accepted):
-        lat_values = timeline(("lat",)).values_over(e0, e0)
-        if len(lat_values) != 1:
-            raise AmbiguousCase(f"LAT changes at trigger edge {e0}")
-        lat = lat_values[0]
+        # the window start is formed in the cycle before the trigger edge
+        lat = timeline(("lat",)).value_after(e0 - 1)
         n0 = newest_frame(starts, e0)
         w0 = n0 - lat
         if w0 - LOOK < 0:
@@ -475,41 +465,22 @@ def partition_outputs(stream, triggers, writes=(), reads=(), resets=(), depth=DE
                 for n in range(w0 - LOOK, w0 + WINDOW_SAMPLES + LOOK):
                     captured = starts[n] + channel
                     codes[n] = split_adc(stream[captured][1 + lane])
-                    candidates = set()
-                    thresholds = [timeline(("threshold", local, g)).values_over(captured, captured)
-                                  for g in range(GAINS)]
-                    for thr_h in thresholds[0]:
-                        for thr_m in thresholds[1]:
-                            for thr_l in thresholds[2]:
-                                candidates.add(raw_code(*codes[n], thr_h, thr_m, thr_l))
-                    if len(candidates) != 1:
-                        raise AmbiguousCase(f"threshold write settles while sample {n} of lane {lane}"
-                                            f" channel {channel} is captured")
-                    raw[n] = candidates.pop()
+                    thresholds = [timeline(("threshold", local, g)).value_after(captured) for g in range(GAINS)]
+                    raw[n] = raw_code(*codes[n], *thresholds)
                 code = window_code(raw, w0)
                 gain = gain_of(code)
+                taken = e0 + DECISION_STEP * channel + CALIBRATION_EDGE
+                pedestal = timeline(("pedestal", local, gain)).value_after(taken)
+                ratio = timeline(("ratio", local, gain)).value_after(taken)
                 for i in range(WINDOW_SAMPLES):
                     j = channel * WINDOW_SAMPLES + i
                     edge = output_edge(e0, j)
                     if cancel is not None and edge >= cancel:
                         continue
                     n = w0 + i
-                    captured = starts[n] + channel
-                    injects = timeline(("inject",)).values_over(captured + 1, captured + STORE_DELAY_MAX)
-                    mask = LANE_SAMPLE_MASK
-                    if len(injects) > 1:
-                        mask &= ~(1 << PARITY_ERROR_BIT)
-                    pedestals = timeline(("pedestal", local, gain)).values_over(e0, edge - 1)
-                    ratios = timeline(("ratio", local, gain)).values_over(e0, edge - 1)
-                    values = []
-                    for pedestal in pedestals:
-                        for ratio in ratios:
-                            value = lane_sample(injects[-1], code, correct(codes[n][gain], pedestal, ratio))
-                            if value not in values:
-                                values.append(value)
-                    if len(values) > 4:
-                        raise AmbiguousCase(f"more than four acceptable values at edge {edge}")
-                    outputs.append(Expected(edge, lane, tuple(values), mask, number, j))
+                    inject = timeline(("inject",)).value_after(starts[n] + channel)
+                    value = lane_sample(inject, code, correct(codes[n][gain], pedestal, ratio))
+                    outputs.append(Expected(edge, lane, (value,), LANE_SAMPLE_MASK, number, j))
     outputs.sort(key=lambda item: (item.edge, item.lane))
     return PartitionResult(outputs, read_results, accepted, ignored)
 

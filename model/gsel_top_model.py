@@ -181,6 +181,7 @@ class Access:
     low: int = 0
     high: int = 0
     ranged: bool = False
+    scramble: bool = False
 
 
 @dataclass
@@ -206,6 +207,18 @@ class ClockReset:
 
 
 @dataclass
+class RelativeTrigger:
+    """A request placed by the testbench relative to the transfer of a word of the event of trigger
+    anchor. The outcome is given by the generator, and edge is a nominal edge for ordering."""
+
+    anchor: int
+    word: int
+    offset: int
+    accepted: bool
+    edge: int = 0
+
+
+@dataclass
 class Stimulus:
     adc: AdcTable
     frame_offset: int = 1
@@ -214,6 +227,7 @@ class Stimulus:
     clock_resets: list = field(default_factory=list)
     control_resets: list = field(default_factory=list)
     accesses: list = field(default_factory=list)
+    relative: list = field(default_factory=list)
 
 
 class TopModel:
@@ -332,13 +346,30 @@ class TopModel:
     def accept_triggers(self):
         accepted_last = None
         segment = -1
-        for trigger in sorted(self.stimulus.triggers):
+        requests = [(trigger, None) for trigger in self.stimulus.triggers]
+        requests += [(relative.edge, relative) for relative in self.stimulus.relative]
+        for trigger, relative in sorted(requests, key=lambda request: request[0]):
+            if relative is not None:
+                accepted_last, segment = self.decide_relative(relative, accepted_last, segment)
+                continue
             try:
                 accepted_last, segment = self.decide(trigger, accepted_last, segment)
             except AmbiguousCase:
                 if not self.lenient:
                     raise
                 self.unresolved.append(trigger)
+
+    def decide_relative(self, relative, accepted_last, segment):
+        if self.segment_of(relative.edge) != segment:
+            raise AmbiguousCase(f"relative request near edge {relative.edge} crosses a reset")
+        if accepted_last is not None and relative.edge - accepted_last < TRIGGER_SPACING + DECISION_BAND:
+            raise AmbiguousCase(f"relative request near edge {relative.edge} depends on the spacing rule")
+        if not relative.accepted:
+            self.dropped.append(relative.edge)
+            return accepted_last, segment
+        held = [event for event in self.events if event.segment == segment]
+        self.schedule(Event(relative.edge, segment), held[-1] if held else None)
+        return relative.edge, segment
 
     def decide(self, trigger, accepted_last, segment):
         reset = self.reset_before(trigger)
@@ -347,11 +378,10 @@ class TopModel:
         if self.segment_of(trigger) != segment:
             segment = self.segment_of(trigger)
             accepted_last = None
-        if trigger < reset.release_edge:
+        # the pin flop is held in reset until the synchronized release, two edges after rst_n rises
+        if trigger < reset.running_edge:
             self.ignored.append(trigger)
             return accepted_last, segment
-        if trigger < reset.running_edge:
-            raise AmbiguousCase(f"trigger at edge {trigger} while the reset synchronizer releases")
         since = trigger - reset.running_edge
         if ARM_CYCLES - ARM_BAND <= since < ARM_CYCLES + ARM_BAND:
             raise AmbiguousCase(f"trigger at edge {trigger} lands on the ARMED edge")

@@ -25,9 +25,11 @@ module gsel_top_tb;
   localparam logic [7:0] OP_SEGMENT = 8'h09;
   localparam logic [7:0] OP_END = 8'h0A;
   localparam logic [7:0] OP_R5 = 8'h0B;
+  localparam logic [7:0] OP_TRIG_AFTER = 8'h0C;
 
   localparam int FLAG_MAY_ABORT = 1;
   localparam int FLAG_AFTER_RESET = 2;
+  localparam int FLAG_SCRAMBLE = 4;
 
   localparam logic [9:0] ADDRESS_STATUS = 10'h001;
 
@@ -192,6 +194,9 @@ module gsel_top_tb;
   int rst_assert_edge = -1;
   int rst_release_edge = -1;
   int offered = 0;
+  bit relative_armed = 1'b0;
+  int relative_word = 0;
+  int relative_offset = 0;
   int first_offer_edge = 0;
   int last_offer_edge = 0;
 
@@ -234,6 +239,7 @@ module gsel_top_tb;
   access_t current;
   typedef enum int {MASTER_IDLE, MASTER_REQUEST, MASTER_RELEASE} master_state_t;
   master_state_t master_state = MASTER_IDLE;
+  bit scrambled = 1'b0;
   int accesses_done = 0;
   int release_count = 0;
   bit last_acked = 1'b0;
@@ -331,6 +337,7 @@ module gsel_top_tb;
     reg_addr = current.address;
     reg_wdata = current.write ? current.data : 16'h0000;
     reg_req = 1'b1;
+    scrambled = 1'b0;
     request_ns = $realtime;
     request_edge = edge_count;
     request_count = request_count + 1;
@@ -367,6 +374,13 @@ module gsel_top_tb;
         fail("reg_ack rose with no request open");
       case (master_state)
         MASTER_REQUEST: begin
+          // the port took the request at the ctl_clk edge before, so later changes must be ignored
+          if ((current.flags & FLAG_SCRAMBLE) != 0 && !scrambled && !ack) begin
+            reg_we = !reg_we;
+            reg_addr = reg_addr ^ 10'h010;
+            reg_wdata = ~reg_wdata;
+            scrambled = 1'b1;
+          end
           if (ack) begin
             last_ack_ns = ack_rise_ns;
             last_data = data;
@@ -598,6 +612,8 @@ module gsel_top_tb;
     if (word_index != segment_end)
       fail($sformatf("%0d of %0d words of the last segment delivered", word_index - segment_start,
                      segment_end - segment_start));
+    if (relative_armed)
+      fail($sformatf("word %0d for a relative trigger never transferred", relative_word));
     x = field_x(end_command);
     if (x[0]) begin
       if (events_seen < 2)
@@ -666,6 +682,13 @@ module gsel_top_tb;
           native_command = command_index;
           native_request = 1'b1;
         end
+        OP_TRIG_AFTER: begin
+          if (relative_armed)
+            fail("relative trigger armed twice");
+          relative_offset = x;
+          relative_word = y;
+          relative_armed = 1'b1;
+        end
         OP_END: begin
           end_command = command_index;
           end_request = 1'b1;
@@ -693,19 +716,6 @@ module gsel_top_tb;
           adc_lane[lane] = adc_table[row + 4 * lane + phase];
       end
 
-      if (train_left != 0 && next_edge == train_next) begin
-        trig = 1'b1;
-        train_pulse_end = next_edge + train_width;
-        train_left = train_left - 1;
-        train_next = next_edge + train_spacing;
-        if (offered == 0)
-          first_offer_edge = next_edge;
-        last_offer_edge = next_edge;
-        offered = offered + 1;
-      end else if (next_edge >= train_pulse_end) begin
-        trig = 1'b0;
-      end
-
       if (next_edge == rst_assert_edge)
         rst_n_command = 1'b0;
       if (next_edge == rst_release_edge)
@@ -730,10 +740,33 @@ module gsel_top_tb;
             last_word_ns = $realtime;
             events_seen = events_seen + 1;
           end
+          if (relative_armed && word_index == relative_word) begin
+            if (train_left != 0)
+              fail("relative trigger overlaps a trigger train");
+            relative_armed = 1'b0;
+            train_width = 1;
+            train_left = 1;
+            train_spacing = 2;
+            train_next = next_edge + relative_offset;
+          end
           word_index = word_index + 1;
         end
       end else begin
         stalled = 1'b0;
+      end
+
+      // after the transfer check, so that a request can be placed on the edge of a transfer
+      if (train_left != 0 && next_edge == train_next) begin
+        trig = 1'b1;
+        train_pulse_end = next_edge + train_width;
+        train_left = train_left - 1;
+        train_next = next_edge + train_spacing;
+        if (offered == 0)
+          first_offer_edge = next_edge;
+        last_offer_edge = next_edge;
+        offered = offered + 1;
+      end else if (next_edge >= train_pulse_end) begin
+        trig = 1'b0;
       end
     end
   end
