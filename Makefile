@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 
 .PHONY: part-synth part-floorplan part-place part-abstract part-route part-views top-synth top-floorplan top-place \
-	top-route signoff ci-flow check-floorplan FORCE
+	top-route signoff signoff-part signoff-top own-checks ci-flow check-floorplan handoff handoff-check FORCE
 
 # each level runs the flow in its own folders under build/flow
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(2) \
@@ -137,14 +137,19 @@ top-route: $(BUILD)/gsel_top/eco.hash
 	$(call stage_report,gsel_top,6_final)
 
 # Every level from a clean checkout to GDS, then sign-off of each level and the
-# project's own checks.
+# project's own checks. The partition's sign-off runs beside the top's flow, and the own
+# checks beside the top's sign-off. SIGNOFF_ARGS=--record keeps the figures.
 signoff:
-	$(MAKE) --no-print-directory part-route part-views top-route
-	@status=0; \
-	signoff run signoff/gsel_part.toml --out build/signoff/gsel_part || status=1; \
-	signoff run signoff/gsel_top.toml --out build/signoff/gsel_top || status=1; \
-	scripts/own_checks.sh || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j3 signoff-part signoff-top own-checks
+
+signoff-part: part-views
+	signoff run signoff/gsel_part.toml --out build/signoff/gsel_part $(SIGNOFF_ARGS)
+
+signoff-top: top-route
+	signoff run signoff/gsel_top.toml --out build/signoff/gsel_top $(SIGNOFF_ARGS)
+
+own-checks: part-route top-route
+	scripts/own_checks.sh
 
 # The partition through global placement, held to its constraints, macros, supplies and
 # floorplan targets. A report without its verdict line counts as a failure.
@@ -175,3 +180,5 @@ ci:
 cases:
 	python3 model/gen_part_cases.py
 	python3 model/gen_top_cases.py
+
+include flow/handoff.mk
