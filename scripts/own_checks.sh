@@ -31,6 +31,11 @@ for corner in slow fast; do
   done
 done
 
+# the kit's antenna deck on both levels' GDS, the top's with the partitions merged
+for level in gsel_part gsel_top; do
+  scripts/antenna_deck.sh $results/$level/results/6_final.gds $level build/checks/antenna/$level || status=1
+done
+
 # TopMetal2 spacing
 python3 scripts/check_tm2_spacing.py $results/gsel_top/results/6_final.gds || status=1
 
