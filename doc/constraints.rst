@@ -28,23 +28,101 @@ functional reset bound. Sign-off reads the mode SDCs alone.
 Long-life grade
 ---------------
 
-The grade only tightens the kit (Rognac-GSEL requirements, Long-life grade). It is sourced
-after the clocks are created, because the clock transition limit is set on every clock.
+The long-life grade (Rognac-GSEL requirements, Long-life grade) is the technology script
+``constraints/longlife.tcl``. It is sourced right after the clocks are created, because
+its clock transition limit is set on every clock, and it applies in both modes at every
+corner. Neither the kit nor the flow's platform sets a derate or a design-wide transition
+limit, so without the script every derate is 1 and only the Liberty limits apply. Where the
+script and a pin's own Liberty limit differ, the timer takes the lower of the two. The
+trunk rule cannot be written in an SDC, so the flow sets it (``flow/scripts/clock_trunk.tcl``
+and the clock layers of ``flow/scripts/global_route.tcl``).
 
-===============================  ===========  ======================================
-Setting                          Value        Reason
-===============================  ===========  ======================================
-cell delay, late                 1.113        5% OCV times 6% aging
-cell delay, early                0.95         5% OCV
-cell check (setup, recovery)     1.113 late   setup margins age with the cell
-cell check (hold, removal)       none         a derate below 1 would relax them
-net delay                        1.05 / 0.95  5% OCV, late and early
-maximum transition, data         0.8 ns       the kit allows 2.5 ns (cells), 1.0 ns (SRAM)
-maximum transition, clock paths  0.4 ns       SRAM clock pins allow 0.595 ns
-===============================  ===========  ======================================
+.. list-table:: The kit against the long-life grade
+   :header-rows: 1
+   :widths: 20 42 38
 
-The tighter of the SDC value and a pin's own Liberty limit binds, so the SRAM data pins
-keep their 0.595 ns limit.
+   * - Item
+     - Kit and flow
+     - Long-life grade
+   * - cell delay, late
+     - 1
+     - 1.113 (5% OCV times 6% aging)
+   * - cell delay, early
+     - 1
+     - 0.95 (5% OCV)
+   * - setup and recovery checks
+     - the library's value
+     - 1.113 times the library's value, because the margins age with the cell
+   * - hold and removal checks
+     - the library's value
+     - the library's value, because an early derate below 1 would shrink them
+   * - net delay, late and early
+     - 1 and 1
+     - 1.05 and 0.95
+   * - maximum transition, data
+     - 0.38 to 2.507 ns. Standard cells 2.507 ns at every corner. SRAM inputs 0.595 ns
+       slow, 0.476 ns typical and 0.38 ns fast. SRAM outputs and the ``A_DLY``,
+       ``B_DLY`` and BIST enable inputs 1.0 ns
+     - 0.8 ns on every net. The SRAM inputs keep their own lower limit
+   * - maximum transition, clock paths
+     - no limit of their own. Clock pins have the limits above, the SRAM clock pins
+       (``A_CLK``, ``B_CLK``) 0.595, 0.476 and 0.38 ns
+     - 0.4 ns on every clock. The SRAM clock pins keep 0.38 ns at the fast corner
+   * - trunk layers
+     - any signal layer, Metal2 to Metal5
+     - Metal4 and Metal5, from each ``clk`` port to the first branch buffers
+   * - trunk width and spacing
+     - Metal4 and Metal5 at least 0.20 um wide and 0.21 um apart (0.24 um beside a wire of
+       0.39 um or more)
+     - rule ``clock_trunk``, 0.40 um wide and 0.42 um apart on both layers
+
+Every late factor is at least 1 and every early factor at most 1, so each derate takes
+slack away from what the kit alone gives, and no check is derated in the direction that
+would relax it. Each transition limit binds only where it lies below the Liberty limit of
+the pin, and the trunk rule doubles the kit's minimum width and spacing, which is also
+above the 0.24 um that the kit asks beside a 0.40 um wire. The Liberty limits are those
+of ``sg13g2_stdcell_*`` and of ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_2P_256x16_c2_bm_bist`` (both alike) at the slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast corners (1.32 V, at -40 C for the cells and -55 C for the SRAMs),
+and the layer rules those of the kit's technology LEF.
+
+.. list-table:: Where the script is read
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reader
+     - Use
+   * - mode SDCs
+     - ``gsel_part_func.sdc``, ``gsel_part_shift.sdc``, ``gsel_top_func.sdc`` and
+       ``gsel_top_shift.sdc`` source it after their clocks and uncertainty
+   * - flow SDCs
+     - ``gsel_part_flow.sdc`` and ``gsel_top_flow.sdc`` source the ``func`` SDC, and the
+       script with it
+   * - synthesis
+     - Yosys and ABC take only the clock period (``ABC_CLOCK_PERIOD_IN_PS``)
+   * - flow stages
+     - the step that writes ``1_synth.odb`` reads the flow SDC and writes it out whole as
+       ``1_synth.sdc``. Floorplan, placement, clock tree, global and detailed routing and
+       the final report each read the SDC that the stage before them wrote, derates and
+       limits included
+   * - flow hooks
+     - ``scan_replace.tcl`` (floorplan), ``part_clock.tcl`` and ``top_clock.tcl`` (before
+       CTS), ``post_cts.tcl`` (before timing repair), ``route_eco.tcl`` and
+       ``hold_eco.tcl`` (repair on the routed database), ``abstract.tcl`` (the
+       partition's timing views) and ``stage_report.tcl`` read the flow SDC again
+   * - sign-off
+     - modes ``func`` and ``shift`` of ``signoff/gsel_part.toml`` and
+       ``signoff/gsel_top.toml`` read the mode SDCs at the slow, typical and fast corners
+       for the timing checks (corners, parasitics, slack, clocks, electrical, sdc,
+       constrained, exceptions). CI's ``--early`` run reads them for sdc, constrained and
+       exceptions
+   * - own checks
+     - ``check_clock_slew.tcl`` (clock slew at every tree pin, each level, mode and
+       corner), ``flat_timing.tcl`` (the top's mode SDCs), ``ci_checks.tcl`` (``func``)
+       and ``handoff_sdc.tcl``, which writes the hand-off SDCs from the mode SDCs
+
+The Makefile counts the script among each level's inputs, so a change to it runs the flow
+again from synthesis.
 
 Top-level ports
 ---------------

@@ -611,18 +611,75 @@ trunk stand in the spine and in each partition's centre column.
 Trees below the trunk
 ---------------------
 
-Below the first branch buffers the tree is built by CTS, one half per lane, with
-leaf clusters of at most 8 (the fanout limit of the library). The top's own
-``clk`` registers hang on a trunk branch, balanced to the insertion delay that
-the partitions' timing views give. The skew budget is 0.7 ns, and the clock
-uncertainty is 220 ps for setup and 50 ps for hold.
+Below the first branch buffers the tree is built by CTS, with leaf clusters of
+at most 8 (the fanout limit of the library). A partition has one branch buffer
+for each lane's registers, one for each lane's code-array clock gates, one for
+the calibration clock gates and one for the SRAMs on each side. The top's own
+registers hang on three branches of the spine, one for each region of the top
+(west, centre and the spine rows over partitions 2 and 3), and the
+derandomizer SRAMs on a fourth. Once the trees are built, each branch whose
+sinks arrive early is delayed by buffers at its branch buffer's output until
+it meets its target in the clock budget below. The clock uncertainty is 220 ps
+for setup and 50 ps for hold.
 
-The SRAM clock pins take an earlier tap. The SRAM read is the longest path in
-the design: 5.3 ns clock to data at the slow corner before derates is 5.90 ns
-after the late derate of 1.113, against 7.352 - 0.22 = 7.13 ns. That leaves
-1.23 ns for the route to the capture flops and their setup, and the earlier tap
-adds up to the 0.7 ns skew budget to it. The write side of the SRAM loses what
-the tap gains, and its address and data come from flops placed beside it.
+Clock budget
+------------
+
+The skew limit of 0.7 ns holds over every sink of ``clk`` on both levels
+together, every register clock pin and every SRAM clock pin of the four
+partitions and the top. It is met at the slow corner (1.08 V, 125 C), with each
+sink's arrival taken midway between its early and late derated arrival, and
+the fast corner is reported beside it. The reference is the partitions' mean
+register arrival R, the latency from which the partitions' and the top's port
+budgets count.
+
+.. list-table:: Shares of the skew limit, slow corner
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - sinks
+     - target against R
+     - share
+   * - a partition's registers
+     - -0.12 to +0.12 ns
+     - 0.24 ns
+   * - a partition's SRAM clock pins
+     - -0.30 +- 0.06 ns
+     - 0.12 ns
+   * - the four partitions' ``clk`` pins, matched by the trunk
+     - within 0.05 ns
+     - 0.05 ns
+   * - the top's registers
+     - mean within 0.06 ns, each within 0.12 ns
+     - 0.05 ns
+   * - the derandomizer SRAM clock pins
+     - -0.30 +- 0.06 ns
+     - 0
+   * - margin from the CTS estimate to extraction
+     -
+     - 0.12 ns
+
+A branch's mean is matched to its target within half the delay of one buffer,
+0.06 ns at this corner, and the trees below the branches spread by up to
+0.12 ns at CTS. The earliest sink may then lie at R - 0.36 - 0.05 ns and the
+latest register at R + 0.12 + 0.05 ns, so the budget spends 0.58 ns of the
+0.7 ns and keeps 0.12 ns for the change from the CTS estimate to the
+extracted layout.
+
+The SRAM clock pins are the only sinks with a planned offset. The SRAM's own
+timing data place its internal clock well after its clock pin. At the slow
+corner its read data follow the pin by 5.3 ns before derates (5.90 ns with the
+late derate of 1.113, against 7.352 - 0.22 = 7.13 ns), and its write port's
+address and data must be held for up to 1.03 ns after the pin. Clocking the pin
+0.30 ns ahead of the registers that capture its read data and launch its write
+data gives the read path 0.30 ns more and the write port's hold 0.30 ns more,
+and costs the write port's setup and the read address, which have 2.6 ns or
+more to spare. The derandomizer SRAMs take the same offset as the partitions' SRAMs.
+
+At the slow corner the trunk delivers ``clk`` to the partition pins about
+1.2 ns after the die pin, and the partition adds about 1.3 ns to its
+registers, so R is about 2.5 ns. The measured insertion delays and skew of the
+final layout are listed in "Rognac-GSEL integration notes".
 
 ``ctl_clk`` (10 MHz) has a small tree in the top region for the
 ``ctl_clk`` side of the register port and its synchronizers.
@@ -782,7 +839,7 @@ y > 2H/3). No cells lie within 20 um of the notch and no pins on its edges.
 
 The partition sets the size. Each partition is placed at 52% utilization
 (standard cells and macros over the core, on the routed database), and
-W = 4 w + 3 x 40 + 2 x 20 um for a partition width w. The first estimate comes
+W = 4 w + 3 x 40 + 2 x 20 um for a partition width w. The first estimate came
 from the planned cell count:
 
 .. list-table:: Partition area, first estimate
@@ -806,58 +863,165 @@ from the planned cell count:
    * - core at 52%
      - 1.30 mm2
 
-The outline is 1,020 x 1,290 um (1.316 mm2, 51.3% by this estimate), which
-gives W = 4,240 um and H = 2,120 um. These figures are an estimate. The first
-synthesis corrects them, and the measured utilization is entered from the run
-that measured it.
+That gave an outline of 1,020 x 1,290 um (51.3% by the estimate), with
+W = 4,240 um and H = 2,120 um.
 
-The RTL is frozen at the outline measured on the routed partition of run p20:
-1,031.04 x 1,300.32 um (1.341 mm2, 53% utilization), which gives a die of
-4,284.16 x 2,142.08 um. The L leaves 7.648 mm2 of that 9.177 mm2 bounding box
-once the notch (2,142.08 x 714.03 um) is taken out. Both areas are goals of the
-sign-off configurations.
+The flow sizes the partition from its synthesized netlist
+(``flow/scripts/part_outline.tcl``). The core height holds one lane's SRAM pair
+end to end (702.83 + 419.95 um), 7.56 um between the two and a band of 80 um of
+rows at each end, rounded up to 342 rows of 3.78 um (1,292.76 um). The core
+area is the standard-cell area without ABC's buffers, with every flip-flop
+counted at the area of its scan twin and 15% added for the clock tree and
+repair, plus the SRAMs, at 52%: (329,542 x 1.15 + 307,574) / 0.52 = 1,320,283
+um2. On the 0.48 um site this gives a core width of 1,021.44 um, and margins of
+4.8 um at the sides and 3.78 um at the ends make the partition 1,031.04 x
+1,300.32 um. The RTL was frozen at this outline, and the die follows from it.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - partition
+     - 1,031.04 x 1,300.32 um (1.341 mm2), core 1,021.44 x 1,292.76 um
+   * - partition utilization, routed (run p20)
+     - 52.6% (386,995 um2 of cells and antenna diodes and 307,574 um2 of SRAM
+       over 1,320,477 um2)
+   * - die bounding box
+     - 4,284.16 x 2,142.08 um (9.177 mm2)
+   * - notch
+     - x > 2,142.08 um and y > 1,428.05 um (2,142.08 x 714.03 um)
+   * - die, the L
+     - 7.648 mm2
+   * - top core
+     - x = 10.08 to 4,273.92 um and y = 7.56 to 2,131.92 um, cut back around
+       the notch to x = 2,122.08 um (20 um from its west edge) and
+       y = 1,406.16 um (21.89 um below its south edge)
+
+The partition's die area and the die's bounding box are goals of the sign-off
+configurations.
 
 The spine height follows from the partition. With H = W/2 = 2w + 80, the spine
 runs from the partitions' north edges at h + 20 to the keep-out line under the
-notch at 2H/3 - 20, which makes it (4w + 160)/3 - 40 - h tall, 83 um for the
-first outline. Keeping it at least 80 um tall needs h <= (4w + 160)/3 - 120,
-which is 1,293 um at w = 1,020. If the first synthesis enlarges the partition,
-the width grows and not the height, since each micrometre of width allows 4/3
-um more height.
+notch at 2H/3 - 20, which makes it (4w + 160)/3 - 40 - h tall. That is
+87.73 um as built, and was 83 um for the first outline. Keeping it at least
+80 um tall needs h <= (4w + 160)/3 - 120, which is 1,308.05 um at the built
+width, 7.73 um above the built height. The outline script therefore fixes the
+height from the SRAM stack and lets the width take any growth, since each
+micrometre of width allows 4/3 um more height.
+
+Planned size
+------------
+
+The plan estimated 17,500 cells for each partition and 11,500 for the top,
+81,500 over the four partitions and the top. The first synthesis at the chosen
+``DEPTH`` of 56 (runs p3 and p4) corrected the split. At 64 (runs p1 and p2) a
+partition had 21,110 cells. The RTL has not changed since, so every later run
+synthesizes to the same netlists.
+
+.. list-table:: Cells by level
+   :header-rows: 1
+   :widths: 28 12 16 20 24
+
+   * - level
+     - planned
+     - synthesized
+     - synthesized, buffers and ties aside
+     - final database, standard cells
+   * - ``gsel_part``, each
+     - 17,500
+     - 20,867
+     - 19,395
+     - 24,571 (run p20)
+   * - ``gsel_top``, its own cells
+     - 11,500
+     - 2,785
+     - 2,602
+     - 6,417 (run p22)
+   * - all levels, four partitions and the top
+     - 81,500
+     - 86,253
+     - 80,182
+     - 104,701
+
+The split differs from the estimate because the per-channel calibration
+registers (three thresholds, three pedestals and three gain ratios per channel)
+sit in ``gsel_calib_regs`` inside each partition, beside the lanes that read
+them in every cycle, and not in the top's register file. They take about 6,100
+of each partition's synthesized cells. The top keeps the register port, the
+address decode and the global registers. Nothing was added to or removed from
+the design to meet either figure. The logic over all levels, buffers and ties
+aside, is 80,182 cells, 1.6% under the estimate of 81,500.
+
+The final databases add about 5,200 cells to each partition and 3,800 to the
+top: clock tree buffers, buffers of timing and design-rule repair, hold delay
+cells and a tie cell for each tied input. By area the partition's standard
+cells grow by 17% from synthesis (329,542 um2, flip-flops at their scan area)
+to the routed partition (385,242 um2 without the antenna diodes), against the
+15% kept in the outline. Over all levels the final databases place 104,701
+standard cells, 28% above the estimate, which counted logic only. They also
+hold 18 SRAMs (four in each partition, two at the top), and fill cells and
+antenna diodes (49,119 in each partition and 118,955 at the top).
+
+The synthesized counts are those of ``1_synth.odb`` (sign-off's ``synth_cells``
+and ``logic_cells``). The final counts are from the final database of run p20
+(partition) and run p22 (top), without fill cells and antenna diodes, as
+``scripts/cell_counts.tcl`` prints them for a database given in ``CHECK_DB``.
 
 Placement
 ---------
 
-.. list-table:: Die regions, first estimate
+.. list-table:: Die regions as built
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 16 42 42
 
    * - region
      - position
      - content
    * - partitions P0 to P3
-     - one row along the south edge, west to east in channel order, 40 um apart
-       (60 allowed), 20 um from the south, west and east edges
-     - ``u_part0`` to ``u_part3``. Their ADC pins lie directly above the die's
-       ADC pins
+     - one row along the south edge, lower left corners at x = 20, 1,091.04,
+       2,162.08 and 3,233.12 um and y = 20 um, 40 um apart (60 allowed) and
+       20 um from the south, west and east edges
+     - ``u_part0`` to ``u_part3`` in channel order, unrotated. Their ADC pins
+       lie directly above the die's ADC pins
+   * - south rows
+     - two rows along the south edge, south of the partitions, y = 7.56 to
+       15.12 um
+     - an input buffer for each of the 340 ADC pins, and the hold delay cells
+       that the top's repair puts ahead of them
    * - spine
-     - top-level rows along the partitions' north edges across the full width,
-       ending at the keep-out line under the notch, about 80 um tall
-     - clock trunk, repeaters, and any pipeline stage between P2 or P3 and the
-       top region. A stage added for one partition is added for all four
+     - 21 rows across the full width, y = 1,326.78 to 1,406.16 um, between the
+       partitions' north edges (1,320.32 um) and the keep-out line under the
+       notch (1,408.05 um)
+     - the clock trunk and its repeaters, the buffers of the nets between the
+       partitions and the top region, and part of the top's logic. No
+       pipeline stage is needed between P2 or P3 and the top region
    * - top region
-     - north-west piece, about 2,100 x 700 um usable, cells 20 um from the
-       notch's west edge
-     - derandomizer SRAMs side by side along the north edge with pins facing
-       south (1,406 x 137 um together). Readout, trigger and register port
-       logic against the west edge near their pins
+     - north-west piece, x = 10.08 to 2,122.08 um and y = 1,406.16 to
+       2,131.92 um (2,112 x 726 um)
+     - the derandomizer SRAMs side by side along the north edge at
+       y = 1,995.84 um and x = 352.80 and 1,075.63 um, 20 um apart and centred
+       on the region, unrotated with their pins facing south. The readout,
+       trigger and register port logic lies near the west-edge pins
 
-Inside a partition, lane 0's SRAM pair stands end to end along the west edge
-and lane 1's along the east edge, rotated so that the pins face the centre. A
-pair is 1,123 um long, which leaves 167 um of the partition's height for halos
-and channels. Each lane's logic fills the half of the centre column (746 um wide
-before halos) beside its SRAMs, from the ADC pins in the south to the north-edge
-pins. Signals use Metal1 to Metal5, and nothing crosses an SRAM below Metal5.
+The 126 signal pins of the west edge start in the spine at y = 1,350.30 um and
+follow every 5.88 um up to 2,085.30 um, on Metal3, with ``clk`` lowest on
+Metal5. The 340 ADC pins are on Metal2 along the south edge.
+
+Inside a partition, lane 0's SRAM pair stands end to end against the west edge
+(R90) and lane 1's against the east edge (R270), so that their pins face the
+centre column. Each stack runs from y = 83.16 to 1,213.75 um, the 256x32 to the
+south, which leaves bands of rows 79.38 um tall to the south and 82.79 um to
+the north. The rows beyond the ends of each stack, which can only be reached
+around the macro, are blocked, and a 20 um strip along each pin edge is held
+to half density for the pin escapes. Each lane's logic fills the half of the
+centre column beside its SRAMs, 726.72 um wide between the SRAM halos, from the
+ADC pins in the south to the north-edge pins. The ADC pins lie on Metal2 along
+the south edge in channel order. The other signal pins lie on Metal2 along the
+north edge, lane 0's west and lane 1's east of ``clk``, which sits at
+x = 515.52 um on Metal4 with ``rst_n`` 4.8 um east of it. Signals use Metal1 to
+Metal5, and nothing crosses an SRAM below Metal5.
 
 Partition boundary
 ------------------
@@ -869,11 +1033,12 @@ port except ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
 an output driven straight from a flop. The port budgets are set so that each
 crossing is a flop-to-flop path with a known share on each side:
 
-* ADC inputs come from the die pins with no top flop. Their minimum and maximum
-  arrival are given relative to the partition's own ``clk`` pin with the trunk
-  latency subtracted at each corner, and the hold delay is placed inside the
-  partition, since the top has no rows south of the partitions (Rognac-GSEL
-  design review, S2).
+* ADC inputs come from the die pins with no top flop. Their budget counts from
+  the mean clock arrival at the partition's own registers, as the top's counts
+  from its own, and any hold delay that the ADC flip-flops need sits inside the
+  partition, between pin and flip-flop (Rognac-GSEL design review, S2). The top
+  adds only its input buffers and hold delay cells in its two rows along the
+  south edge.
 * ``trig`` and the ``cfg_`` inputs come from top flops in the top region. The
   partition keeps only its port flop's setup and hold, and the top gets the rest
   of the period for the route along the spine to the farthest partition.
@@ -889,11 +1054,57 @@ against them, and flat timing across the hierarchy checks that they add up.
 Power plan
 ----------
 
-Each partition has Metal1 rails, Metal5 straps and TopMetal1 straps. Its SRAMs'
-supply pins run upright on Metal4, and Metal5 straps cross them to reach
-TopMetal1. The partition's supply pins are on TopMetal1. The top adds Metal5 and
-TopMetal1 in its own rows, Metal5 straps across the derandomizer SRAMs' pins,
-and TopMetal2 straps across the whole die. TopMetal2 lines wider than 5 um that
-run side by side for more than 50 um are kept 5 um apart, straps and rings
-included. The static IR drop of 2% per rail is shared as 1% in each partition
-and 1% at the top, since the drops of the two levels add.
+The partition's grid ends on TopMetal1, which carries its supply pins, and the
+top adds TopMetal2 across the whole die. No Metal5 strap runs over the rows.
+There a Metal5 strap would lie along the Metal1 rails and block the via stacks
+to the rails beneath it, so Metal5 is left to the signals and used only over the
+SRAMs. The rotated SRAMs of a partition have their Metal4 supply pins running
+east to west, like Metal5, so a Metal5 strap is laid along each pin and the
+TopMetal1 straps cross it. The derandomizer SRAMs stand upright, and Metal5
+straps cross their Metal4 pins.
+
+.. list-table:: Power grid as built
+   :header-rows: 1
+   :widths: 12 13 45 30
+
+   * - level
+     - layer
+     - straps
+     - width and pitch
+   * - both
+     - Metal1
+     - rails along every row
+     - 0.44 um
+   * - partition
+     - TopMetal1
+     - upright over the whole core, joined to the rails by via stacks, and the
+       partition's supply pins
+     - 4 um, 75.6 um for each net, VDD and VSS 37.8 um apart, the first 13.6 um
+       from the core's west edge
+   * - partition
+     - Metal5
+     - along each Metal4 supply pin of the rotated SRAMs, over its full length
+     - the pin's own width, 2.81 to 4.43 um
+   * - top
+     - TopMetal1
+     - upright in the top's own rows (south rows, the gaps between the
+       partitions, spine and top region)
+     - 4 um, 75.6 um for each net, 37.8 um apart
+   * - top
+     - Metal5
+     - across the derandomizer SRAMs' Metal4 supply pins
+     - 3 um, 20 um for each net, VDD and VSS 10 um apart
+   * - top
+     - TopMetal2
+     - across the die from the west edge, joined to the partitions' TopMetal1
+       pins where they cross, and the block's supply pins at the west edge and,
+       south of the notch, at the east edge
+     - 4 um, 75.6 um for each net, 37.8 um apart, and one 2 um strap of each
+       net along the south edge
+
+No TopMetal2 line is wider than 5 um, so the 5 um spacing that the kit asks
+between wider lines running side by side for more than 50 um (TM2.bR) does not
+arise, and the nearest parallel TopMetal2 lines are 2.0 um apart (run p22). The
+static IR drop of 2% per rail is shared as 1% in each partition and 1% at the
+top, since the drops of the two levels add. Sign-off measured 0.05% in the
+partition (run p20) and 0.68% at the top (run p22).
