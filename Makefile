@@ -15,8 +15,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(2) \
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 constraints = constraints/longlife.tcl $(wildcard constraints/$(1)_*.sdc)
-part_scripts = $(addprefix flow/scripts/,clock_trunk.tcl part_clock.tcl post_cts.tcl global_route.tcl pre_route.tcl)
-top_scripts = $(addprefix flow/scripts/,clock_trunk.tcl top_clock.tcl post_cts.tcl global_route.tcl pre_route.tcl top_antennas.tcl \
+part_scripts = $(addprefix flow/scripts/,clock_trunk.tcl clock_balance.tcl part_clock.tcl post_cts.tcl global_route.tcl \
+	pre_route.tcl)
+top_scripts = $(addprefix flow/scripts/,clock_trunk.tcl clock_balance.tcl top_clock.tcl post_cts.tcl global_route.tcl pre_route.tcl top_antennas.tcl \
 	top_final.tcl)
 flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl %/stage_report.tcl %/route_eco.tcl %/hold_eco.tcl %/routed_session.tcl \
 	$(part_scripts) $(top_scripts),$(wildcard flow/scripts/*.tcl))

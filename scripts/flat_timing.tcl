@@ -112,6 +112,16 @@ foreach pin [all_registers -clock_pins] {
 }
 if {![dict size $arrivals]} { fail "no clock arrival at any register in $mode $corner" }
 
+# every sink's arrival, for the clock budget's breakdown by branch
+set out [open build/checks/flat_${mode}_${corner}_arrivals.txt w]
+dict for {clock pins} $arrivals {
+  foreach pin $pins {
+    lassign $pin name owner middle late early
+    puts $out [format "%s %s %s %.4f %.4f %.4f" $clock $owner $name $middle $late $early]
+  }
+}
+close $out
+
 set out [open $report a]
 puts $out [format "\n%-10s %-8s %8s %10s %10s %10s %10s" clock level pins min_ns max_ns skew_ns ocv_ns]
 set skews {}

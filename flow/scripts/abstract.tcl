@@ -22,6 +22,13 @@ set_clock_latency -source 0 [all_clocks]
 
 set views $::env(ABSTRACT_DIR)
 file mkdir $views
+# The routed partition's mean register latency at the slow corner, which the top's
+# registers are balanced to
+if {$routed && $corner eq "slow"} {
+  set out [open $views/$::env(DESIGN_NAME)_clock.tcl w]
+  puts $out [format "set ::partition_register_latency %.4f" [mean_clock_arrival clk]]
+  close $out
+}
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

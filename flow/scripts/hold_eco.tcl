@@ -35,44 +35,11 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
 }
 
-# Antenna diodes added after routing load some nets past the slew limit. The design rules
-# are repaired from placement estimates, since without an estimate the resizer falls back
-# to wire-load models, which left fanout buffers driving 1.4 ns slews. Hold is repaired
-# after them, from the extraction again, because their upsizing shortens some hold paths.
-# Sign-off times the fast corner with the minimum RC and the slow one with the maximum,
-# about 11% either side of this extraction, hence the margins.
+# The final stage upsized every driver near the slew limit, so only hold is repaired
+# here, from the extraction. Sign-off times the fast corner with the minimum RC, about 11%
+# below this extraction, hence the margin.
 remove_fillers
 global_route -start_incremental
-
-# Placement estimates miss a few long nets, so every driver that the extraction puts
-# within 12% of the data slew limit is upsized one step first.
-set_max_transition 0.7 [current_design]
-with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set upsized {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  if {[dict exists $upsized [$inst getName]] || [$inst isDoNotTouch]} continue
-  if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
-  foreach step {2 4 8 16} {
-    set master [[ord::get_db] findMaster ${family}_$step]
-    if {$step > $size && $master ne "NULL"} {
-      $inst swapMaster $master
-      dict set upsized [$inst getName] ${family}_$step
-      break
-    }
-  }
-}
-puts "hold_eco: [dict size $upsized] drivers upsized: $upsized"
-set_max_transition 0.8 [current_design]
-
-estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 40
-read_spef $::env(RESULTS_DIR)/6_routed.spef
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
@@ -100,57 +67,62 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco: [dict size $touched] nets routed again"
-foreach name [dict keys $touched] {
-  if {[[dict get $touched $name] getSigType] eq "CLOCK"} { puts "hold_eco: clock net $name routed again" }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-
-proc ::wire_sizes {} {
-  set sizes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set sizes [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+# With nothing changed the routing is left as it is.
+if {![dict size $touched]} {
+  global_route -end_incremental
+} else {
+  foreach name [dict keys $touched] {
+    if {[[dict get $touched $name] getSigType] eq "CLOCK"} { puts "hold_eco: clock net $name routed again" }
   }
-  return $sizes
-}
-set kept [wire_sizes]
-route_and_repair_antennas 6_hold_eco
-
-# The router may rip up a neighbour's wire and leave it incomplete: the top's clk port
-# net lost its Metal5 run from the pin. Any untouched net whose wire changed is routed
-# again from new guides, made by reconnecting one of its pins.
-set changed {}
-dict for {name size} [wire_sizes] {
-  if {![dict exists $touched $name] && [dict exists $kept $name] && [dict get $kept $name] ne $size} { lappend changed $name }
-}
-dict for {name size} $kept {
-  if {![dict exists $touched $name] && ([$block findNet $name] eq "NULL" || [[$block findNet $name] getWire] eq "NULL")} {
-    lappend changed $name
-  }
-}
-puts "hold_eco: [llength $changed] untouched nets changed by the router: [lrange $changed 0 9]"
-if {[llength $changed]} {
-  global_route -start_incremental
-  foreach name $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+  dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    set inst [$iterm getInst]
-    set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
-    $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch [lindex $held 0]
-    $inst setDoNotTouch [lindex $held 1]
   }
   global_route -end_incremental
-  route_and_repair_antennas 6_hold_eco_again
+
+  proc ::wire_sizes {} {
+    set sizes {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      dict set sizes [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+    }
+    return $sizes
+  }
+  set kept [wire_sizes]
+  route_and_repair_antennas 6_hold_eco
+
+  # The router may rip up a neighbour's wire and leave it incomplete: the top's clk port
+  # net lost its Metal5 run from the pin. Any untouched net whose wire changed is routed
+  # again from new guides, made by reconnecting one of its pins.
+  set changed {}
+  dict for {name size} [wire_sizes] {
+    if {![dict exists $touched $name] && [dict exists $kept $name] && [dict get $kept $name] ne $size} { lappend changed $name }
+  }
+  dict for {name size} $kept {
+    if {![dict exists $touched $name] && ([$block findNet $name] eq "NULL" || [[$block findNet $name] getWire] eq "NULL")} {
+      lappend changed $name
+    }
+  }
+  puts "hold_eco: [llength $changed] untouched nets changed by the router: [lrange $changed 0 9]"
+  if {[llength $changed]} {
+    global_route -start_incremental
+    foreach name $changed {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm eq ""} continue
+      set inst [$iterm getInst]
+      set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+      $net setDoNotTouch 0
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch [lindex $held 0]
+      $inst setDoNotTouch [lindex $held 1]
+    }
+    global_route -end_incremental
+    route_and_repair_antennas 6_hold_eco_again
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -28,7 +28,9 @@ set root [trunk_buffer clk_trunk_root sg13g2_buf_16 [expr {$centre_x - [pin_offs
   [expr {[$core yMax] / double($dbu) - 2 * $row}] $port_net $trunk]
 
 # First branch buffers at the centre: one for each lane's flops, one for each lane's
-# code-array clock gates, and the early taps of the SRAMs on each side.
+# code-array clock gates, and the early taps of the SRAMs on each side. Each side's three
+# inputs are fixed in one column, in three rows, so that the trunk reaches them with one
+# Metal4 run and a via stack to each.
 set branches {}
 foreach {name dx dy} {lane0 -14.4 0 lane1 9.6 0 gates_lane0 -14.4 1 gates_lane1 9.6 1 sram_west -14.4 -1 \
     sram_east 9.6 -1} {
@@ -36,8 +38,11 @@ foreach {name dx dy} {lane0 -14.4 0 lane1 9.6 0 gates_lane0 -14.4 1 gates_lane1 
   dict set branches $name $net
   # A net driven by a buffer from CTS's own list is taken as built and skipped (CTS-0105).
   set master [expr {[string match gates_* $name] ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-  lappend buffers [trunk_buffer clk_branch_$name $master [expr {$centre_x + $dx}] \
-    [expr {$centre_y + $dy * $row}] $trunk $net]
+  set x [expr {$centre_x + $dx - [pin_offset $master A]}]
+  set y [expr {$centre_y + $dy * $row}]
+  set inst [trunk_buffer clk_branch_$name $master $x $y $trunk $net]
+  fix_at_site $inst $x $y
+  lappend buffers $inst
 }
 
 # The trunk passes the calibration clock gates on its way south, and their registers

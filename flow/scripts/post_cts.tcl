@@ -5,10 +5,9 @@ set_wire_rc -clock -layer Metal4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The top's registers are balanced to the partitions' before any budget is taken from them.
-if {[info procs ::balance_top_registers] ne ""} {
-  balance_top_registers
-}
+# Branches are balanced to the clock budget before any port budget is taken from the tree.
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+balance_clock
 
 # Port budgets follow the built tree, so the constraints are read again with the clock
 # tree marked as built before timing and hold are repaired.

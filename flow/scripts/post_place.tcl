@@ -21,11 +21,23 @@ foreach macro [$block getInsts] {
       south { set y [expr {[$box yMin] - $reach}] }
       north { set y [expr {[$box yMax] + $reach}] }
     }
-    foreach sink [[$iterm getNet] getITerms] {
-      set flop [$sink getInst]
-      if {[[$sink getMTerm] getName] ne "D" || [$flop findITerm CLK] eq "NULL" || [$flop isFixed]} continue
-      $flop setLocation $x $y
-      incr captured
+    # Timing-driven placement may already have buffered the wire to the flop, so the
+    # buffers move to the pin with it.
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach sink [$net getITerms] {
+        set load [$sink getInst]
+        if {![$sink isInputSignal] || [$load isFixed]} continue
+        if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+          $load setLocation $x $y
+          lappend pending [[$load findITerm X] getNet]
+        } elseif {[[$sink getMTerm] getName] eq "D" && [$load findITerm CLK] ne "NULL"} {
+          $load setLocation $x $y
+          incr captured
+        }
+      }
     }
   }
 }

@@ -22,6 +22,48 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Clock branches are trimmed to the budget from the extraction, since the tree stage's
+# placement estimates put some branches 0.1 to 0.25 ns off. Every net is routed again
+# below, the new delay buffers' among them.
+source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+trim_clock
+
+# Sign-off times the slow corner with the maximum RC, about 11% above this extraction.
+# Every driver that the extraction puts within 12% of the data slew limit is upsized one
+# step.
+set_max_transition 0.7 [current_design]
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set upsized {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  if {[dict exists $upsized [$inst getName]] || [$inst isDoNotTouch]} continue
+  if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+  foreach step {2 4 8 16} {
+    set master [[ord::get_db] findMaster ${family}_$step]
+    if {$step > $size && $master ne "NULL"} {
+      $inst swapMaster $master
+      dict set upsized [$inst getName] ${family}_$step
+      break
+    }
+  }
+}
+puts "route_eco: [dict size $upsized] drivers upsized: $upsized"
+set_max_transition 0.8 [current_design]
+
+# Design rules once more with the margins of the global route stage, from placement
+# estimates, since every net is routed again below. The SRAM capture flops stand at the
+# macros' pins, and their outputs reach the lane logic over 150 um or more, which sign-off's
+# maximum RC put 3% over the limit where the extraction alone did not.
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+read_spef $::env(RESULTS_DIR)/5_route_eco.spef
+
 remove_fillers
 # The margin covers the change of the parasitics when every net is routed again below,
 # and sign-off's fast corner, which takes the minimum RC about 11% under this extraction.

@@ -42,14 +42,17 @@ set middle $net
 # A balanced H from the middle: each half runs to W/4 or 3W/4 through a repeater at
 # 3W/8 or 5W/8, then splits to the centre lines of its two partitions and drops into
 # their clk pins. Every partition sees the same buffers and the same lengths of wire.
+# The H runs two rows below the spine, since the spine's last segment and the west half
+# share their course and would otherwise compete for one Metal5 track at double spacing.
+set h_y [expr {$spine_y - 2 * $row}]
 set quarters {}
 foreach {side eighth quarter} {west 3 1 east 5 3} {
   set half [clock_net clk_h_$side]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_centre sg13g2_buf_16 [expr {$width / 2}] $spine_y $middle $half]
+  lappend trunk_insts [trunk_buffer clk_h_${side}_centre sg13g2_buf_16 [expr {$width / 2}] $h_y $middle $half]
   set mid [clock_net clk_h_${side}_mid]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_eighth sg13g2_buf_16 [expr {$width * $eighth / 8}] $spine_y $half $mid]
+  lappend trunk_insts [trunk_buffer clk_h_${side}_eighth sg13g2_buf_16 [expr {$width * $eighth / 8}] $h_y $half $mid]
   set branch [clock_net clk_h_${side}_quarter]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_branch sg13g2_buf_16 [expr {$width * $quarter / 4}] $spine_y \
+  lappend trunk_insts [trunk_buffer clk_h_${side}_branch sg13g2_buf_16 [expr {$width * $quarter / 4}] $h_y \
     $mid $branch]
   lappend trunk_nets $half $mid $branch
   dict set quarters $side $branch
@@ -69,78 +72,60 @@ foreach inst $partitions {
     [expr {[[$inst getBBox] yMax] / double($dbu)}] [dict get $quarters $side] $drop]
   $pin disconnect
   $pin connect $drop
+  # Metal2 and Metal3 are kept out of the gap between the partition and the drop buffer's
+  # row, so that the detailed router takes the drop down on Metal4 from the buffer's pin.
+  # The final report deletes the obstructions.
+  foreach layer {Metal2 Metal3} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {round(($x - 2.5) * $dbu)}] \
+      [$box yMax] [expr {round(($x + 2.5) * $dbu)}] [expr {[[$inst getBBox] yMax] + round(6.0 * $dbu)}]
+  }
 }
 
-# The top's own registers and the derandomizer SRAMs hang on a branch of the spine at W/3,
-# below the top region, ahead of the H. Their tree spans the whole top region and is
-# deeper than a partition's, so a tap at the west quarter left them 0.37 ns late. Delay
-# is added ahead of their tree once it is built, so that their latency matches the
-# partitions' (balance_top_registers).
-set registers [clock_net clk_top]
-lappend trunk_insts [trunk_buffer clk_branch_top sg13g2_buf_16 [expr {$width / 3 + 9.6}] [expr {$spine_y + 2 * $row}] \
-  $middle $registers]
+# The top's own registers hang on one branch of the spine at W/3, ahead of the H, which
+# splits beside it into the west and centre of the top region. The derandomizer SRAMs
+# take a third split without a tree. The spine rows east of the middle are 1.3 mm away,
+# so their branch buffer sits among them, on a stub of the spine's last segment. Delay
+# is added once the trees are built (balance_clock), shared ahead of the split as far
+# as possible so that the branches keep most of their clock path in common.
+set sinks {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq [lindex $trunk_insts 0]} continue
-  $iterm disconnect
-  $iterm connect $registers
+  set x [iterm_x $iterm]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend sinks top_sram $iterm
+  } elseif {$x < $width / 4} {
+    dict lappend sinks top_west $iterm
+  } elseif {$x < $width / 2} {
+    dict lappend sinks top_centre $iterm
+  } else {
+    dict lappend sinks top_east $iterm
+  }
+}
+set top_root [trunk_buffer clk_branch_top sg13g2_buf_16 [expr {$width / 3 + 9.6}] [expr {$spine_y + 2 * $row}] \
+  $middle [clock_net clk_top]]
+lappend trunk_insts $top_root
+set index 1
+dict for {name iterms} $sinks {
+  set net [clock_net clk_$name]
+  if {$name eq "top_east"} {
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_x $iterm }]] / [llength $iterms]}]
+    set input $middle
+  } else {
+    set x [expr {$width / 3 + 9.6 + 14.4 * $index}]
+    set input [[$top_root findITerm X] getNet]
+    incr index
+  }
+  lappend trunk_insts [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] $input $net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 fix_trunk $trunk_insts $trunk_nets
 
 set ctl_net [[$block findBTerm ctl_clk] getNet]
-set ::env(CTS_ARGS) [list -clk_nets [list [$registers getName] [$ctl_net getName]] -sink_clustering_enable \
+set ::env(CTS_ARGS) [list -clk_nets [list clk_top_west clk_top_centre clk_top_east [$ctl_net getName]] -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
-
-# Insertion delay of the routed partition, midway between the shortest and the longest
-# path of its slow timing view (SRAM clock pins and calibration registers), added to the
-# arrival at the partition's clk pin gives the latency that the top's registers must
-# match. That keeps them inside the partitions' spread, which flat skew counts.
-proc ::partition_insertion {} {
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if {![string match */gsel_part_slow.lib $lib]} continue
-    set text [read [set file [open $lib]]]
-    close $file
-    set paths {}
-    foreach pattern {
-      {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-      {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-    } {
-      if {[regexp $pattern $text -> value]} { lappend paths $value }
-    }
-    if {[llength $paths] == 2} { return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}] }
-  }
-  utl::error FLW 920 "clock: no min_clock_tree_path and max_clock_tree_path in the slow partition view"
-}
-
-# The top's SDC sources the sign-off procedures, which give the mean register latency
-# and the latency at a pin, both in seconds per corner.
-proc ::partition_pin_arrival {} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin [get_pins u_part*/clk] {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    lappend times [dict get $arrival clk slow]
-  }
-  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-}
-
-proc ::balance_top_registers {} {
-  set block [ord::get_db_block]
-  set branch [$block findInst clk_branch_top]
-  lassign [$branch getLocation] x y
-  set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-  set target [expr {[partition_pin_arrival] + [partition_insertion]}]
-  set latency [mean_clock_arrival clk slow]
-  puts [format "clock: top registers at %.3f ns, partition registers at %.3f ns" $latency $target]
-  set count 0
-  while {$latency < $target - 0.05 && $count < 20} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$branch findITerm X] getNet] getName] \
-      -buffer_name clk_top_delay$count -location $location
-    estimate_parasitics -placement
-    set latency [mean_clock_arrival clk slow]
-    incr count
-  }
-  puts [format "clock: %d delay buffers on the top branch, top registers at %.3f ns" $count $latency]
-}
