@@ -5,7 +5,8 @@ Rognac-GSEL layout checks
 The sign-off command times each level alone and reads the top's partitions
 through their Liberty views. It does not look at the clock trunk's layers, the
 clock slew at every tree pin, timing across the hierarchy, or the kit's
-recommended TopMetal2 rule TM2.bR. Four scripts of the project measure these on
+recommended TopMetal2 rule TM2.bR, and its antenna check is the tool's own
+rather than the kit's rule deck. Five scripts of the project measure these on
 the routed databases. Each prints one verdict line, which starts with the
 script's name, writes its report to ``build/checks/``, and exits with status 1
 on a violation or on an input that it cannot read.
@@ -29,6 +30,10 @@ on a violation or on an input that it cannot read.
    * - ``scripts/check_tm2_spacing.py``
      - spacing of TopMetal2 lines beside a line wider than 5 um
      - 5 um where the lines run side by side for more than 50 um
+   * - ``scripts/antenna_deck.sh``
+     - the kit's antenna rule deck on a level's GDS, the top's with the
+       partitions merged
+     - no marker
 
 The limits are those of "Rognac-GSEL specification, Long-life grade" and
 "Rognac-GSEL specification, Power plan".
@@ -150,7 +155,20 @@ late against early arrival for reference.
 
 Other netlists or parasitics can be named with ``FLAT_PART_NETLIST``,
 ``FLAT_TOP_NETLIST``, ``FLAT_SPEF_gsel_part`` and ``FLAT_SPEF_gsel_top``. The
-report is ``build/checks/flat_MODE_CORNER.rpt``.
+report is ``build/checks/flat_MODE_CORNER.rpt``, and every sink's arrival is
+listed in ``build/checks/flat_MODE_CORNER_arrivals.txt`` for the clock budget's
+breakdown by branch.
+
+The trees of both levels are judged before routing in the same way.
+``scripts/cts_views.tcl`` writes a level's netlist and placement-estimate
+parasitics from its clock tree database into ``build/checks/cts/``::
+
+    CTS_LEVEL=gsel_part CTS_CORNER=slow openroad -exit scripts/cts_views.tcl
+    CTS_LEVEL=gsel_top CTS_CORNER=slow openroad -exit scripts/cts_views.tcl
+    FLAT_PART_NETLIST=build/checks/cts/gsel_part.v FLAT_TOP_NETLIST=build/checks/cts/gsel_top.v \
+      FLAT_SPEF_gsel_part=build/checks/cts/gsel_part_slow.spef \
+      FLAT_SPEF_gsel_top=build/checks/cts/gsel_top_slow.spef \
+      FLAT_CORNER=slow FLAT_MODE=func sta -exit scripts/flat_timing.tcl
 
 
 TopMetal2 spacing
@@ -172,3 +190,22 @@ and the verdict line gives the nearest one. A layout without TopMetal2 fails.
 ::
 
     python3 scripts/check_tm2_spacing.py build/flow/gsel_top/results/6_final.gds
+
+
+Antenna rule deck
+=================
+
+Sign-off's antenna check and the router's both take the antenna areas of the
+LEF views. The script runs the kit's own rule deck (``antenna.drc`` of the
+PDK's KLayout decks) on the GDS instead, the top's with the partitions merged,
+and fails on any marker, or when the deck leaves no report::
+
+    scripts/antenna_deck.sh build/flow/gsel_top/results/6_final.gds gsel_top build/checks/antenna/gsel_top
+
+With ``ANTENNA_STRICT=1`` it runs a copy of the deck, made at run time, that
+credits a diffusion only at the layers that already join it to the gate. That
+reading is stricter than the kit's, and its markers are listed in the run
+records rather than failing the own checks. ``scripts/antenna_probe.py``
+writes a one-gate GDS with a 400 um2 Metal1 plate, on which the script was
+seen to fail.
+

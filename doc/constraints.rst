@@ -148,6 +148,20 @@ Values are minimum / maximum delay in ns. The chains carry nothing in ``func``. 
 ns there keeps the ports timed, with room for the run from the east partitions to the
 west edge. In ``shift`` the tester drives the resets like any other input.
 
+Two references
+~~~~~~~~~~~~~~
+
+Sign-off of the top counts every budget above from the mean arrival at the top's
+own registers, because it times the top alone with the partitions as views. The
+project's flat timing reads both levels together and counts the same budgets
+from the mean arrival over the registers of all levels. The chip sees the second
+reference, and the top's registers are about one twentieth of the die's, so both views
+must pass. The clock budget keeps the two references within 0.06 ns of each
+other, since it matches the top's mean register arrival to the partitions'.
+Before that budget the two differed by 0.2 ns, and the readout budgets passed at
+the top's sign-off (setup +0.109 ns on ``ro_ready``) while flat timing failed
+them by 0.280 ns (run p22).
+
 Partition ports
 ---------------
 

@@ -6,7 +6,9 @@ The plan was reviewed against "Rognac-GSEL requirements" before design work,
 by working concrete cases through it and recomputing its budgets. Each entry
 below is a fault shown with its failing case. R1 to R10 are the cases of
 "Rognac-GSEL plan review". S1 and S2 were found in the corrected plan, and S1
-changes the register port fix of R5. The plan in "Rognac-GSEL specification"
+changes the register port fix of R5. S3 to S6 were found when the clock budget
+of the specification was reviewed in the same way, before the first run that
+used it. That review read only the specification, the plan and the constraints. The plan in "Rognac-GSEL specification"
 includes the fixes.
 
 A test or run marked open has not yet passed. A test marked passes has
@@ -155,3 +157,46 @@ passed on commit d7672ca.
        setup at the slow corner and +0.25 ns of hold at the fast corner
        (passes). Flat timing fails elsewhere, on clock skew and the readout
        budgets (open).
+   * - S3
+     - The top balanced its registers to the clock pin arrival plus the middle
+       of the partition view's shortest and longest clock tree path. The
+       shortest is an SRAM clock pin, which the budget puts 0.30 ns ahead of
+       the registers, so the target lies 0.09 to 0.17 ns under the partitions'
+       mean register arrival R and outside the top's share of +-0.06 ns.
+     - serious
+     - The routed partition's mean register latency at the slow corner is
+       written beside its timing views, and the top balances its registers to
+       the pin arrival plus that latency. The derandomizer SRAMs take their own
+       branch, since one tree cannot give them the SRAM offset.
+     - flat timing of runs p23 and p24 by sink group (see the run record).
+   * - S4
+     - Delay added separately on each of the top's branches leaves 1.6 to
+       1.9 ns of clock path that the SRAM branch and the staging registers do
+       not share. The derate then takes about 0.28 ns from the write port's
+       planned hold gain of 0.30 ns, and the top's register-to-register paths
+       between branches need about 0.59 ns of minimum data delay.
+     - minor
+     - The top's registers and SRAMs hang on one root buffer at W/3. The delay
+       that every branch needs is added ahead of the split, and only the
+       remainder on each branch.
+     - top hold in sign-off of run p24.
+   * - S5
+     - The partition repairs ADC hold against its own mean register arrival,
+       which may lie up to 0.04 ns from R. The top's budget counts from its own
+       mean, within 0.06 ns of R, and the derate on the 1.2 ns trunk, which the
+       partition never sees, adds about 0.10 ns. ADC data may then reach the
+       capture flops up to 0.19 ns earlier than the partition allowed for, and
+       the top has no rows south of the partitions to repair it.
+     - serious
+     - No change to the budgets. The ADC hold is measured in flat timing at
+       both corners, where it must keep more than 0.19 ns.
+     - flat timing of run p24, ADC paths at the fast corner.
+   * - S6
+     - At run p15 the calibration registers spread over 0.26 ns, wider than the
+       register share of 0.24 ns.
+     - minor
+     - None needed at the balanced tree, where the calibration registers span
+       0.064 ns at CTS (run p23). The spread is measured again on the
+       extracted layout.
+     - flat timing of run p24 by sink group.
+
