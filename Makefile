@@ -4,8 +4,9 @@ BUILD := build/flow
 .PHONY: part-synth part-floorplan part-place part-abstract part-route part-views top-synth top-floorplan top-place \
 	top-route signoff signoff-part signoff-top own-checks ci-flow check-floorplan handoff handoff-check FORCE
 
-# each level runs the flow in its own folders under build/flow
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(2) \
+# Each level runs the flow in its own folders under build/flow, one stage target at a
+# time, since the flow's stage targets do not depend on each other.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile $(2) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
