@@ -38,7 +38,10 @@ proc ::clock_targets {} {
   if {[$block findInst clk_branch_top] ne "NULL"} {
     set registers [expr {[partition_pin_arrival] + [partition_latency]}]
     puts [format "clock: partition registers at %.3f ns" $registers]
-    foreach name {top_west top_centre top_east} { dict set targets clk_branch_$name $registers }
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^clk_branch_top_(west|centre|east_inner|east_outer)$} $name]} { dict set targets $name $registers }
+    }
     dict set targets clk_branch_top_sram [expr {$registers - $::clock_sram_offset}]
   } else {
     foreach name {lane0 lane1 gates_lane0 gates_lane1 gates_calib} {

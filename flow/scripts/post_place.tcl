@@ -21,8 +21,11 @@ foreach macro [$block getInsts] {
       south { set y [expr {[$box yMin] - $reach}] }
       north { set y [expr {[$box yMax] + $reach}] }
     }
-    # Timing-driven placement may already have buffered the wire to the flop, so the
-    # buffers move to the pin with it.
+    # Timing-driven placement may already have buffered an SRAM's wire to the flop, so
+    # those buffers move to the pin with it. A partition's outputs are followed only to
+    # the flops that they drive directly, since their buffers also carry the scan outputs
+    # across the die.
+    set sram [string match RM_IHPSG13_* [[$macro getMaster] getName]]
     set pending [list [$iterm getNet]]
     while {[llength $pending]} {
       set net [lindex $pending 0]
@@ -30,7 +33,7 @@ foreach macro [$block getInsts] {
       foreach sink [$net getITerms] {
         set load [$sink getInst]
         if {![$sink isInputSignal] || [$load isFixed]} continue
-        if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        if {$sram && [string match sg13g2_buf* [[$load getMaster] getName]]} {
           $load setLocation $x $y
           lappend pending [[$load findITerm X] getNet]
         } elseif {[[$sink getMTerm] getName] eq "D" && [$load findITerm CLK] ne "NULL"} {

@@ -83,10 +83,12 @@ foreach inst $partitions {
 
 # The top's own registers hang on one branch of the spine at W/3, ahead of the H, which
 # splits beside it into the west and centre of the top region. The derandomizer SRAMs
-# take a third split without a tree. The spine rows east of the middle are 1.3 mm away,
-# so their branch buffer sits among them, on a stub of the spine's last segment. Delay
-# is added once the trees are built (balance_clock), shared ahead of the split as far
-# as possible so that the branches keep most of their clock path in common.
+# take a third split without a tree. The spine rows east of the middle hold two groups,
+# over partitions 2 and 3, 1.3 mm from W/3 and 1 mm apart. Each has its branch buffer
+# among its registers, fed from the H's east quarter, because one tree over the thin
+# strip of both left leaf nets 1 mm long. Delay is added once the trees are built
+# (balance_clock), shared ahead of the split as far as possible so that the branches
+# keep most of their clock path in common.
 set sinks {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
@@ -98,8 +100,10 @@ foreach iterm [$port_net getITerms] {
     dict lappend sinks top_west $iterm
   } elseif {$x < $width / 2} {
     dict lappend sinks top_centre $iterm
+  } elseif {$x < 3 * $width / 4} {
+    dict lappend sinks top_east_inner $iterm
   } else {
-    dict lappend sinks top_east $iterm
+    dict lappend sinks top_east_outer $iterm
   }
 }
 set top_root [trunk_buffer clk_branch_top sg13g2_buf_16 [expr {$width / 3 + 9.6}] [expr {$spine_y + 2 * $row}] \
@@ -108,9 +112,9 @@ lappend trunk_insts $top_root
 set index 1
 dict for {name iterms} $sinks {
   set net [clock_net clk_$name]
-  if {$name eq "top_east"} {
+  if {[string match top_east_* $name]} {
     set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_x $iterm }]] / [llength $iterms]}]
-    set input $middle
+    set input [dict get $quarters east]
   } else {
     set x [expr {$width / 3 + 9.6 + 14.4 * $index}]
     set input [[$top_root findITerm X] getNet]
@@ -126,6 +130,7 @@ dict for {name iterms} $sinks {
 fix_trunk $trunk_insts $trunk_nets
 
 set ctl_net [[$block findBTerm ctl_clk] getNet]
-set ::env(CTS_ARGS) [list -clk_nets [list clk_top_west clk_top_centre clk_top_east [$ctl_net getName]] -sink_clustering_enable \
+set ::env(CTS_ARGS) [list -clk_nets [concat [lmap name [dict keys $sinks] { expr {$name eq "top_sram" ? [continue] : "clk_$name"} }] \
+  [$ctl_net getName]] -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
