@@ -140,14 +140,15 @@ top-route: $(BUILD)/gsel_top/eco.hash
 
 # Every level from a clean checkout to GDS, then sign-off of each level and the
 # project's own checks. The partition's sign-off runs beside the top's flow, and the own
-# checks beside the top's sign-off. SIGNOFF_ARGS=--record keeps the figures.
+# checks beside the top's sign-off. The top's sign-off waits for the partition's, whose
+# report its levels check reads when it starts. SIGNOFF_ARGS=--record keeps the figures.
 signoff:
 	$(MAKE) --no-print-directory -k -j3 signoff-part signoff-top own-checks
 
 signoff-part: part-views
 	signoff run signoff/gsel_part.toml --out build/signoff/gsel_part $(SIGNOFF_ARGS)
 
-signoff-top: top-route
+signoff-top: top-route signoff-part
 	signoff run signoff/gsel_top.toml --out build/signoff/gsel_top $(SIGNOFF_ARGS)
 
 own-checks: part-route top-route
