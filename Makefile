@@ -143,10 +143,14 @@ top-route: $(BUILD)/gsel_top/eco.hash
 # checks beside the top's sign-off. The top's sign-off waits for the partition's, whose
 # report its levels check reads when it starts. SIGNOFF_ARGS=--record keeps the figures.
 signoff:
+	rm -f build/signoff/gsel_part.failed
 	$(MAKE) --no-print-directory -k -j3 signoff-part signoff-top own-checks
+	test ! -f build/signoff/gsel_part.failed
 
+# A failed partition sign-off is noted, so that the top's still runs.
 signoff-part: part-views
-	signoff run signoff/gsel_part.toml --out build/signoff/gsel_part $(SIGNOFF_ARGS)
+	mkdir -p build/signoff
+	signoff run signoff/gsel_part.toml --out build/signoff/gsel_part $(SIGNOFF_ARGS) || touch build/signoff/gsel_part.failed
 
 signoff-top: top-route signoff-part
 	signoff run signoff/gsel_top.toml --out build/signoff/gsel_top $(SIGNOFF_ARGS)
