@@ -51,6 +51,23 @@ foreach partition [$block getInsts] {
 }
 puts "antennas: $count diodes at the partitions' pins and the gates they drive"
 
+# An input port has no diffusion on its net until the chip connects it, so a wire of
+# 50 um or more from the port to its input buffer gets a diode beside the buffer (the
+# kit's deck found reg_wdata[9] at a ratio of 202 with its buffer 77 um from the port).
+set ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+  lassign [centre [$bterm getBBox]] x y
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+    lassign [centre [[$sink getInst] getBBox]] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) < $short} continue
+    add_diode antenna_port_[incr ports] $net $sink_x $sink_y
+  }
+}
+puts "antennas: $ports diodes at input buffers 50 um or more from their ports"
+
 global_connect
 detailed_placement
 check_placement -verbose
