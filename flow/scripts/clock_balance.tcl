@@ -93,3 +93,32 @@ proc ::trim_clock {} {
     puts [format "clock: %s at %.3f ns against %.3f ns, %d delay buffers added" $name $latency $goal $count]
   }
 }
+
+# A clock buffer that drives more than the library's fanout limit of 8 gets a twin on the
+# same input net, which takes the loads beyond the eighth. CTS gives a tree over a small
+# region a root that drives every cluster. Both buffers see the same input, so the split
+# adds no latency.
+proc ::split_clock_fanout {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$inst isDoNotTouch] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {[llength $loads] <= 8} continue
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [clock_net [$net getName]_twin]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr split
+  }
+  puts "clock: $split clock buffers over the fanout limit split in two"
+}

@@ -34,6 +34,15 @@ set connections {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
 }
+proc ::wire_sizes {} {
+  set sizes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set sizes [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+  }
+  return $sizes
+}
+set kept [wire_sizes]
 
 # The final stage upsized every driver near the slew limit, so only hold is repaired
 # here, from the extraction. Sign-off times the fast corner with the minimum RC, about 11%
@@ -67,62 +76,51 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco: [dict size $touched] nets routed again"
-# With nothing changed the routing is left as it is.
-if {![dict size $touched]} {
-  global_route -end_incremental
-} else {
-  foreach name [dict keys $touched] {
-    if {[[dict get $touched $name] getSigType] eq "CLOCK"} { puts "hold_eco: clock net $name routed again" }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-
-  proc ::wire_sizes {} {
-    set sizes {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      dict set sizes [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
-    }
-    return $sizes
-  }
-  set kept [wire_sizes]
+# With nothing changed no net is routed here.
+foreach name [dict keys $touched] {
+  if {[[dict get $touched $name] getSigType] eq "CLOCK"} { puts "hold_eco: clock net $name routed again" }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+if {[dict size $touched]} {
   route_and_repair_antennas 6_hold_eco
+}
 
-  # The router may rip up a neighbour's wire and leave it incomplete: the top's clk port
-  # net lost its Metal5 run from the pin. Any untouched net whose wire changed is routed
-  # again from new guides, made by reconnecting one of its pins.
-  set changed {}
-  dict for {name size} [wire_sizes] {
-    if {![dict exists $touched $name] && [dict exists $kept $name] && [dict get $kept $name] ne $size} { lappend changed $name }
+# The router may rip up a neighbour's wire and leave it incomplete (the top's clk port
+# net lost its Metal5 run from the pin), and incremental global routing dropped the wire
+# of one untouched net in release run s3. Any untouched net whose wire changed or went
+# is routed again from new guides, made by reconnecting one of its pins.
+set changed {}
+dict for {name size} [wire_sizes] {
+  if {![dict exists $touched $name] && [dict exists $kept $name] && [dict get $kept $name] ne $size} { lappend changed $name }
+}
+dict for {name size} $kept {
+  if {![dict exists $touched $name] && ([$block findNet $name] eq "NULL" || [[$block findNet $name] getWire] eq "NULL")} {
+    lappend changed $name
   }
-  dict for {name size} $kept {
-    if {![dict exists $touched $name] && ([$block findNet $name] eq "NULL" || [[$block findNet $name] getWire] eq "NULL")} {
-      lappend changed $name
-    }
+}
+puts "hold_eco: [llength $changed] untouched nets changed by the router: [lrange $changed 0 9]"
+if {[llength $changed]} {
+  global_route -start_incremental
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    set inst [$iterm getInst]
+    set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch [lindex $held 0]
+    $inst setDoNotTouch [lindex $held 1]
   }
-  puts "hold_eco: [llength $changed] untouched nets changed by the router: [lrange $changed 0 9]"
-  if {[llength $changed]} {
-    global_route -start_incremental
-    foreach name $changed {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm eq ""} continue
-      set inst [$iterm getInst]
-      set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
-      $net setDoNotTouch 0
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $net
-      $net setDoNotTouch [lindex $held 0]
-      $inst setDoNotTouch [lindex $held 1]
-    }
-    global_route -end_incremental
-    route_and_repair_antennas 6_hold_eco_again
-  }
+  global_route -end_incremental
+  route_and_repair_antennas 6_hold_eco_again
 }
 
 filler_placement $::env(FILL_CELLS)
