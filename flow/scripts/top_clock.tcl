@@ -83,10 +83,12 @@ foreach inst $partitions {
 
 # The top's own registers hang on one branch of the spine at W/3, ahead of the H, which
 # splits beside it into the west and centre of the top region. The derandomizer SRAMs
-# take a third split without a tree. The spine rows east of the middle hold two groups,
+# take a third split without a tree. The spine rows east of the middle can hold two groups,
 # over partitions 2 and 3, 1.3 mm from W/3 and 1 mm apart. Each has its branch buffer
-# among its registers, fed from the H's east quarter, because one tree over the thin
-# strip of both left leaf nets 1 mm long. Delay is added once the trees are built
+# among its registers, on a stub of the spine's last segment, because one tree over
+# the thin strip of both left leaf nets 1 mm long. Fed from the H's east quarter
+# instead, the stub ran beside the H and pushed its trunk onto Metal3 (release run s3).
+# Delay is added once the trees are built
 # (balance_clock), shared ahead of the split as far as possible so that the branches
 # keep most of their clock path in common.
 set sinks {}
@@ -114,7 +116,7 @@ dict for {name iterms} $sinks {
   set net [clock_net clk_$name]
   if {[string match top_east_* $name]} {
     set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_x $iterm }]] / [llength $iterms]}]
-    set input [dict get $quarters east]
+    set input $middle
   } else {
     set x [expr {$width / 3 + 9.6 + 14.4 * $index}]
     set input [[$top_root findITerm X] getNet]
