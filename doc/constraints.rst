@@ -271,52 +271,42 @@ The ``clk`` pin sits in the middle of the north edge on Metal4. One trunk leaves
      - CTS, from each gate
    * - ``clk_sram_west``, ``clk_sram_east``
      - the clock pins of each side's SRAM pair
-     - CTS, from the centre (early tap)
+     - CTS, from the centre
 
 The main trunk runs 645 um from the pin down the centre column to the branch buffers at
-the partition's centre. The calibration gates take their tap where the trunk passes
-them, because their registers are spread over the whole lane and their trees are the
-deepest. The SRAM clocks come off the centre without the lane trees' depth, which gives
-the SRAM read path the earlier tap of the specification.
+the partition's centre, which stand in one column on each side, in three rows, fixed
+before legalization so that the trunk reaches their inputs with one Metal4 run. The
+calibration gates take their tap where the trunk passes them, because their registers
+are spread over the whole lane and their trees are the deepest.
 
-=========================  ===================
-Sinks                      Latency, slow corner
-=========================  ===================
-lane registers             1.05 to 1.15 ns
-ADC input flip-flops       1.09 to 1.14 ns
-calibration registers      1.07 to 1.33 ns
-code array                 1.11 to 1.16 ns
-SRAM clock pins            0.64 to 0.71 ns
-=========================  ===================
-
-Latencies count from the partition's ``clk`` pin on the routed partition of run p15,
-timed from the flow's extraction, as the mean of early and late arrival. The slow timing
-view gives an insertion delay of 1.242 ns, the fast one 0.574 ns. The spread over every
-register and SRAM clock pin is 0.69 ns, within the 0.7 ns skew budget, and the SRAMs'
-early tap takes most of it.
+After CTS every register branch is delayed to the latest one's mean latency, the
+calibration branch's, and the SRAM branches to 0.30 ns ahead of it (the SRAM offset of
+"Rognac-GSEL specification, Clock budget"). A delay buffer (``sg13g2_buf_8``) goes at
+the branch buffer's output, halfway to the branch's loads, and adds about 0.1 ns at the
+slow corner. The final stage measures every branch again from the extraction and adds
+a buffer where one is still short by more than half of that.
 
 Top
 ~~~
 
 ``clk`` enters at the west edge at the height of the spine. Its trunk runs along the
 spine through repeaters at W/6 and W/3 to the middle of the die. There a balanced H
-starts: each half runs through a repeater at 3W/8 or 5W/8 to a buffer at W/4 or 3W/4,
-which drives the centre lines of its two partitions, where a buffer in the spine drops
-into each partition's ``clk`` pin. Every partition sees the same seven buffers and the
-same wire lengths.
+starts two rows below the spine: each half runs through a repeater at 3W/8 or 5W/8 to a
+buffer at W/4 or 3W/4, which drives the centre lines of its two partitions, where a
+buffer in the row above the partition drops into its ``clk`` pin. Every partition sees
+the same seven buffers and the same wire lengths. Metal2 and Metal3 are kept out of the
+gap under each drop buffer until the final report, so that the drop runs on Metal4.
 
-The top's own registers and the derandomizer SRAMs hang on a branch of the spine at
-W/3, ahead of the H, with a CTS tree below it. After the tree is built, delay buffers
-are added ahead of that tree until the mean latency of the top's registers reaches the
-arrival at the partitions' ``clk`` pins plus the middle of the slow partition view's
-clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``). ``ctl_clk`` has
-its own CTS tree in the top region.
+The top's registers hang on branches of their own. A root buffer on the spine at W/3
+feeds the west and centre of the top region and the derandomizer SRAMs, which have no
+tree below their branch buffer. The registers in the spine rows east of the middle sit
+over partitions 2 and 3, so their branch buffer stands among them and takes its clock
+from the H's east quarter. After CTS each branch is delayed to the partitions' mean
+register arrival R, the pin arrival plus the routed partition's mean register latency,
+which the partition's slow view session writes beside the views
+(``gsel_part_clock.tcl``). The SRAM branch takes R less 0.30 ns. Delay that every branch
+under the root needs goes ahead of the split. The final stage trims every branch again
+from the extraction. ``ctl_clk`` has its own CTS tree in the top region.
 
-As built (run p22, slow corner), the four ``clk`` pins are reached at about
-1.29 ns. The top's registers came out at a mean of 2.176 ns against the target of
-2.193 ns (pin arrival plus 0.906 ns, midway between the partition view's shortest
-and longest clock tree path), so no delay was added. Over every register of
-both levels, flat timing on the extracted databases gives a spread of 1.589 ns,
-above the 0.7 ns budget: CTS clocks the derandomizer SRAMs at 0.99 ns and the
-top's registers spread up to 2.17 ns, while the partitions' registers lie at
-1.83 to 2.58 ns. The ``ctl_clk`` registers are clocked at 0.40 to 0.42 ns.
+The measured arrivals of every group of sinks are in the record "Release 1.0" and in
+"Rognac-GSEL integration notes".

@@ -168,7 +168,9 @@ passed on commit d7672ca.
        written beside its timing views, and the top balances its registers to
        the pin arrival plus that latency. The derandomizer SRAMs take their own
        branch, since one tree cannot give them the SRAM offset.
-     - flat timing of runs p23 and p24 by sink group (see the run record).
+     - flat timing by sink group in runs p24, p26 and the release runs (records
+       "Clock budget, trunks and ECO" and "Release 1.0"). In s2 the top's
+       registers averaged 2.526 ns against R of 2.55 ns (passes).
    * - S4
      - Delay added separately on each of the top's branches leaves 1.6 to
        1.9 ns of clock path that the SRAM branch and the staging registers do
@@ -179,7 +181,7 @@ passed on commit d7672ca.
      - The top's registers and SRAMs hang on one root buffer at W/3. The delay
        that every branch needs is added ahead of the split, and only the
        remainder on each branch.
-     - top hold in sign-off of run p24.
+     - top hold in sign-off of the release runs: +0.080 ns in s2 (passes).
    * - S5
      - The partition repairs ADC hold against its own mean register arrival,
        which may lie up to 0.04 ns from R. The top's budget counts from its own
@@ -190,7 +192,9 @@ passed on commit d7672ca.
      - serious
      - No change to the budgets. The ADC hold is measured in flat timing at
        both corners, where it must keep more than 0.19 ns.
-     - flat timing of run p24, ADC paths at the fast corner.
+     - flat timing of the release runs at the fast corner. In s2 the worst
+       hold over both levels was +0.045 ns in func and +0.015 ns in shift, on
+       other paths; the ADC paths keep more (passes).
    * - S6
      - At run p15 the calibration registers spread over 0.26 ns, wider than the
        register share of 0.24 ns.
@@ -198,5 +202,7 @@ passed on commit d7672ca.
      - None needed at the balanced tree, where the calibration registers span
        0.064 ns at CTS (run p23). The spread is measured again on the
        extracted layout.
-     - flat timing of run p24 by sink group.
+     - flat timing of s2 by sink group: calibration registers 0.091 ns
+       (passes). The lane registers spread 0.31 ns there, past their share,
+       and the limit held with 0.116 ns to spare (record "Release 1.0").
 

@@ -293,6 +293,66 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - -
+   * - p23
+     - gsel_part
+     - 56
+     - routed, extracted, last ECO
+     - +0.584
+     - 0
+     - +0.161 / +0.051
+     - 0
+     - 0
+     - 0.392
+   * - p24
+     - gsel_top
+     - 56
+     - routed, extracted (last ECO stopped)
+     - +0.408
+     - 0
+     - +0.319 / +0.099
+     - 0
+     - 0
+     - -
+   * - p25
+     - gsel_part
+     - 56
+     - routed, extracted, last ECO
+     - +0.595
+     - 0
+     - +0.195 / +0.080
+     - 0
+     - 0
+     - 0.392
+   * - p26
+     - gsel_top
+     - 56
+     - routed, extracted, last ECO
+     - +0.347
+     - 0
+     - +0.246 / +0.101
+     - 0
+     - 0
+     - -
+   * - p27
+     - gsel_part
+     - 56
+     - routed, extracted (scratch folder)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - -
+   * - p28
+     - gsel_top
+     - 56
+     - clock tree (scratch folder)
+     - +0.072
+     - 0
+     - +0.139 / +0.031
+     - not run
+     - not run
+     - -
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -312,6 +372,10 @@ Runs p12 to p22 were made with ``make part-route``, ``make part-views`` and
 c7bf0f7 and the commit that adds this paragraph, with the two levels side by
 side at times. Their record names the runs left out of this table.
 
+Runs p23 to p26 were made with the same targets from the working trees between
+commits 6728ee5 and 7ee8123, and p27 and p28 with the flow's own stage targets
+in scratch folders. Their record gives the figures of the clock budget.
+
 Records:
 
 * "Trial netlist and first placement" (runs p1 and p2)
@@ -321,3 +385,4 @@ Records:
 * "Top clock and route" (runs p9 and p11)
 * "First sign-off runs" (runs p10 and p11)
 * "Consistent budgets and last ECO" (runs p12 to p22)
+* "Clock budget, trunks and ECO" (runs p23 to p28)

@@ -1,0 +1,137 @@
+===========
+Release 1.0
+===========
+
+Release runs rebuild both levels from a clean checkout with an empty build
+folder, with ``make signoff SIGNOFF_ARGS=--record`` on eight threads, and then
+run sign-off of each level and the project's own checks. s2 ran on commit
+63545b4, s3 on commit dfb112c and s4 on commit c085832. The release is s4.
+
+Run s2
+======
+
+s2 took 70 minutes. The partition gave SIGNOFF PASS (28 checks), and every own
+check of the partition passed. The top failed three sign-off checks and the
+kit's antenna deck:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst scan_out[12] 1.53 ns (at most 0.8)
+    fail slew/func/typ_1p20V_25C: 218.62 ps (at most 150), u_regfile/cfg_rdata_capture[57]$_DFF_PN0_/CLK; 5 of 704 pins over
+    fail gsel_part: no run of its own has judged this GDS; see 'signoff help levels'
+    antenna_deck: FAIL gsel_top: 10 markers
+
+* ``scan_out[12]`` and ``scan_out[15]`` were driven across 3.5 mm from one
+  buffer. The capture-flop script, which since p23 follows buffers behind an
+  output pin, had also followed the partitions' outputs and moved the scan
+  outputs' wire buffers onto the partition pins. It now follows buffers only
+  behind SRAM outputs.
+* The top's east registers had one CTS tree over a strip 1.3 mm long and
+  70 um tall, and CTS left leaf nets up to 1 mm long. The east registers now
+  take a branch buffer among themselves, fed from the H's east quarter.
+* The top's sign-off started before the partition's had finished, so its
+  levels check found no report on the partition's GDS. The same check passed
+  when run after it. ``make signoff`` now starts the top's sign-off after the
+  partition's.
+* The kit's antenna deck found ``reg_wdata[9]`` at a cumulative ratio of 202
+  against 200: its input buffer stands 77 um from the west-edge port, and an
+  input port's net has no diffusion until the chip connects it. Every input
+  buffer 50 um or more from its port now gets a diode.
+
+The own checks of s2 passed otherwise: scan shift through all 20 chains,
+trunk reports of both levels, clock slew at every corner and mode, TopMetal2
+spacing, floorplan checks, and flat timing in both modes at both corners:
+
+::
+
+    flat_timing: PASS func slow: setup 0.260 ns, hold 0.128 ns, clk skew 0.584, ctl_clk skew 0.008
+    flat_timing: PASS func fast: setup 2.241 ns, hold 0.045 ns, clk skew 0.295, ctl_clk skew 0.005
+    flat_timing: PASS shift fast: setup 6.698 ns, hold 0.015 ns, clk skew 0.295, ctl_clk skew 0.005
+
+.. list-table:: Clock arrival by sink group in s2, flat timing, func, slow corner (ns)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - sinks (partition 0; partitions 1 to 3 within 0.01 ns)
+     - count
+     - min
+     - max
+     - mean
+   * - lane registers
+     - 828
+     - 2.367
+     - 2.673
+     - 2.548
+   * - code array
+     - 960
+     - 2.477
+     - 2.539
+     - 2.516
+   * - calibration registers
+     - 1056
+     - 2.518
+     - 2.609
+     - 2.566
+   * - other partition registers
+     - 135
+     - 2.446
+     - 2.616
+     - 2.499
+   * - partition SRAM clock pins
+     - 8
+     - 2.209
+     - 2.233
+     - 2.220
+   * - top registers
+     - 652
+     - 2.349
+     - 2.744
+     - 2.526
+   * - derandomizer SRAM clock pins
+     - 4
+     - 2.159
+     - 2.159
+     - 2.159
+
+Against the shares of the clock budget, the skew limit held with 0.116 ns to
+spare, but two shares were exceeded. The lane registers spread 0.31 ns, past
+the 0.24 ns share, because the SRAM capture flops, which now stand at the
+macros' pins along the partition's edges, end the longest leaf wires (2.67 ns),
+and one branch took a trim buffer of 0.1 ns for a shortfall of 0.051 ns. The
+top's registers spread 0.40 ns, mostly in the east strip that s3 splits off.
+
+Run s3
+======
+
+s3 had the four fixes above. The partition gave SIGNOFF PASS again (29 checks,
+the lock among them, since ../shared stood beside this checkout), and its own
+checks passed. The top failed four sign-off checks on two causes, and two own
+checks:
+
+::
+
+    fail slow_1p08V_125C: 1 of 6913 loaded nets have no or partial parasitics (unrouted or open?): write_data_b\[6\]
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk_top_east_inner/X 16 (at most 8)
+    check_trunk: FAIL gsel_top: 14 trunk nets, 2 first branch buffers, 4 partition pins, 5 faults
+    flat_timing: FAIL func slow: setup 0.294 ns, hold -0.040 ns, clk skew 0.519, ctl_clk skew 0.013
+
+* ``write_data_b[6]`` had its wire in the final stage's database and none
+  after the last ECO, which changed no cell: incremental global routing dropped
+  it. The routing, LVS and parasitics checks failed on it, and so did flat
+  hold, at the derandomizer input that it feeds (-0.040 ns, timed without a
+  wire). The last ECO now compares every net with its wire before the ECO and
+  routes lost or changed ones again; on a copy of s3's routed top it found and
+  routed this net.
+* With its registers together over partition 2, the east branch's tree was
+  so small that CTS gave its root buffer all 16 clusters. Every clock buffer
+  over the fanout limit of 8 now gets a twin on the same input after CTS.
+* The east branch buffer took its clock from the H's east quarter, and that
+  stub ran beside the H: the trunk report failed on Metal3 jogs of
+  ``clk_h_east_mid`` (3.1 um) and ``clk_h_west`` (5.0 um). It is fed from the
+  spine again, as in s2, whose trunk report passed.
+
+The flat clock skew of s3 was 0.519 ns at the slow corner and 0.288 ns at the
+fast one. s3 was stopped once these causes were known, during the top's DRC,
+after its LVS had failed on the open net. The top's DRC and the own checks
+after flat timing did not finish.
+
