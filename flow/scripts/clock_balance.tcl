@@ -120,5 +120,7 @@ proc ::split_clock_fanout {} {
     }
     incr split
   }
+  # new nets leave the placement estimates stale, which the timer refuses (EST-0104)
+  if {$split} { estimate_parasitics -placement }
   puts "clock: $split clock buffers over the fanout limit split in two"
 }
