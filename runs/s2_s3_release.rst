@@ -5,7 +5,8 @@ Release 1.0
 Release runs rebuild both levels from a clean checkout with an empty build
 folder, with ``make signoff SIGNOFF_ARGS=--record`` on eight threads, and then
 run sign-off of each level and the project's own checks. s2 ran on commit
-63545b4, s3 on commit dfb112c and s4 on commit c085832. The release is s4.
+63545b4, s3 on commit dfb112c, s4 on commit c085832 and s5 on commit 26c082a.
+The release is s5.
 
 Run s2
 ======
@@ -134,4 +135,22 @@ The flat clock skew of s3 was 0.519 ns at the slow corner and 0.288 ns at the
 fast one. s3 was stopped once these causes were known, during the top's DRC,
 after its LVS had failed on the open net. The top's DRC and the own checks
 after flat timing did not finish.
+
+Run s4
+======
+
+The partition gave SIGNOFF PASS for the third time, with the same figures as
+in s3. The top's clock tree stage stopped right after the new fanout split:
+
+::
+
+    clock: 1 clock buffers over the fanout limit split in two
+    clock: partition registers at 2.595 ns
+    [ERROR EST-0104] inconsistent parasitics state
+
+The twin buffer's new net had no placement estimate when the balancing asked
+for clock arrivals. The split now estimates the parasitics again, and the
+top's tree stage completed on s4's placement in a scratch folder (``clock: 1
+clock buffers over the fanout limit split in two``, then every branch
+balanced, setup +0.069 ns and hold +0.032 ns after repair).
 
