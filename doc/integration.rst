@@ -111,9 +111,9 @@ grade to the block's arcs as it does to its own cells: a late cell derate of
 The chip's nets to the block's pins are held to the grade's maximum transitions
 too (0.8 ns on data, 0.4 ns on clock nets). The views' ``min_clock_tree_path``
 and ``max_clock_tree_path`` are the model writer's own figures and do not agree
-with the insertion delays under Clocks: the top's slow view gives 1.155 ns as
-the longest clock tree path, while its own registers are clocked at 1.952 ns on
-average. The chip balances its tree to the insertion delays under Clocks.
+with the insertion delays under Clocks: the top's slow view of release run s5
+gives 1.197 ns as the longest clock tree path, while its own registers are
+clocked at 2.487 ns on average. The chip balances its tree to the insertion delays under Clocks.
 
 Each SDC is the project's SDC of the mode, read on the final database with the
 three corners' parasitics and written back by ``write_sdc``. It stands alone: it
@@ -152,8 +152,8 @@ bias and reference block in the notch.
 ``LEVEL_trunk.rpt`` is the report of ``scripts/check_trunk.tcl``
 ("Rognac-GSEL layout checks, Clock trunk") on the level's final database, with
 the script's verdict as its last line. It is delivered whatever the verdict. On
-the databases of runs p20 and p22 the partition passes and the top fails on 5
-segments (``signoff/pending``).
+the databases of release run s5 the partition passes and the top fails on one
+segment (``signoff/pending``).
 
 Checking the views
 ------------------
@@ -205,9 +205,9 @@ warning. The checks take about 50 seconds.
 
 Drivers without parasitics pass only on a supply net or on a net with no load,
 where no sink sees a wire delay. Each report line is read: a count, a driver or
-a load, and any other line fails the check. On the databases of runs p20 and
-p22 this leaves out, at every corner, the two supply nets of each level and
-these unloaded drivers:
+a load, and any other line fails the check. On the databases of release run s5
+this leaves out, at every corner, the two supply nets of each level and these
+unloaded drivers:
 
 .. list-table::
    :header-rows: 1
@@ -218,10 +218,10 @@ these unloaded drivers:
        branch)
      - unused SRAM data outputs
    * - ``gsel_part``
-     - 180
+     - 188
      - 102
    * - ``gsel_top``
-     - 21
+     - 62
      - 64
 
 Each check was seen to fail on a bad input, made from a copy of the views with
@@ -770,7 +770,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns)
+.. list-table:: gsel_top clock insertion delay (ns), release run s5
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -781,31 +781,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 1.952 (1.795 to 2.114)
-     - 1.236 (1.138 to 1.338)
-     - 0.845 (0.783 to 0.926)
+     - 2.487 (2.311 to 2.559)
+     - 1.581 (1.468 to 1.654)
+     - 1.092 (1.014 to 1.165)
    * - ``clk``
      - SRAM clock pins
-     - 0.937 (0.937 to 0.938)
-     - 0.606 (0.606 to 0.607)
-     - 0.425 (0.425 to 0.426)
+     - 2.157 (2.156 to 2.159)
+     - 1.367 (1.365 to 1.369)
+     - 0.946 (0.944 to 0.947)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.170 (1.155 to 1.185)
-     - 0.785 (0.772 to 0.799)
-     - 0.567 (0.556 to 0.579)
+     - 1.225 (1.221 to 1.229)
+     - 0.818 (0.816 to 0.821)
+     - 0.588 (0.586 to 0.590)
    * - ``clk``
      - partition registers
-     - 2.324 (2.181 to 2.507)
-     - 1.528 (1.442 to 1.638)
-     - 1.078 (1.027 to 1.147)
+     - 2.474 (2.295 to 2.609)
+     - 1.621 (1.514 to 1.711)
+     - 1.141 (1.076 to 1.206)
    * - ``ctl_clk``
      - registers
-     - 0.311 (0.305 to 0.319)
-     - 0.199 (0.195 to 0.203)
-     - 0.136 (0.133 to 0.138)
+     - 0.311 (0.306 to 0.321)
+     - 0.200 (0.197 to 0.206)
+     - 0.137 (0.134 to 0.141)
 
-.. list-table:: gsel_part clock insertion delay (ns)
+.. list-table:: gsel_part clock insertion delay (ns), release run s5
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -816,19 +816,21 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 1.154 (1.026 to 1.322)
-     - 0.743 (0.670 to 0.839)
-     - 0.511 (0.471 to 0.568)
+     - 1.249 (1.074 to 1.380)
+     - 0.803 (0.698 to 0.890)
+     - 0.553 (0.490 to 0.616)
    * - ``clk``
      - SRAM clock pins
-     - 0.632 (0.602 to 0.670)
-     - 0.421 (0.402 to 0.446)
-     - 0.304 (0.292 to 0.320)
+     - 0.927 (0.916 to 0.940)
+     - 0.607 (0.600 to 0.615)
+     - 0.433 (0.429 to 0.438)
 
-The derandomizer SRAMs take their clock about 1 ns before the top's registers.
-The spread between the top's registers and the partitions' registers is what
-flat timing over both levels measures ("Rognac-GSEL layout checks, Flat
-timing"), and it is open in ``signoff/pending``.
+The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
+slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
+top's registers are balanced to the partitions' mean register arrival. Over
+every register and SRAM clock pin of both levels, flat timing measures a skew
+of 0.472 ns at the slow corner and 0.268 ns at the fast one ("Rognac-GSEL
+layout checks, Flat timing"), against the limit of 0.7 ns.
 
 
 Resets

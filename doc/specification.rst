@@ -885,8 +885,8 @@ um2. On the 0.48 um site this gives a core width of 1,021.44 um, and margins of
      - value
    * - partition
      - 1,031.04 x 1,300.32 um (1.341 mm2), core 1,021.44 x 1,292.76 um
-   * - partition utilization, routed (run p20)
-     - 52.6% (386,995 um2 of cells and antenna diodes and 307,574 um2 of SRAM
+   * - partition utilization, routed (release run s5)
+     - 53.0% (392,631 um2 of cells and antenna diodes and 307,574 um2 of SRAM
        over 1,320,477 um2)
    * - die bounding box
      - 4,284.16 x 2,142.08 um (9.177 mm2)
@@ -933,17 +933,17 @@ synthesizes to the same netlists.
      - 17,500
      - 20,867
      - 19,395
-     - 24,571 (run p20)
+     - 24,654 (run s5)
    * - ``gsel_top``, its own cells
      - 11,500
      - 2,785
      - 2,602
-     - 6,417 (run p22)
+     - 6,325 (run s5)
    * - all levels, four partitions and the top
      - 81,500
      - 86,253
      - 80,182
-     - 104,701
+     - 104,941
 
 The split differs from the estimate because the per-channel calibration
 registers (three thresholds, three pedestals and three gain ratios per channel)
@@ -954,19 +954,20 @@ address decode and the global registers. Nothing was added to or removed from
 the design to meet either figure. The logic over all levels, buffers and ties
 aside, is 80,182 cells, 1.6% under the estimate of 81,500.
 
-The final databases add about 5,200 cells to each partition and 3,800 to the
+The final databases add about 5,300 cells to each partition and 3,700 to the
 top: clock tree buffers, buffers of timing and design-rule repair, hold delay
 cells and a tie cell for each tied input. By area the partition's standard
 cells grow by 17% from synthesis (329,542 um2, flip-flops at their scan area)
-to the routed partition (385,242 um2 without the antenna diodes), against the
-15% kept in the outline. Over all levels the final databases place 104,701
-standard cells, 28% above the estimate, which counted logic only. They also
-hold 18 SRAMs (four in each partition, two at the top), and fill cells and
-antenna diodes (49,119 in each partition and 118,955 at the top).
+to the routed partition of run p20 (385,242 um2 without the antenna diodes),
+against the 15% kept in the outline. Over all levels the final databases of
+release run s5 place 104,941 standard cells, 29% above the estimate, which
+counted logic only. They also hold 18 SRAMs (four in each partition, two at
+the top), and fill cells and antenna diodes (49,286 in each partition and
+119,246 at the top).
 
 The synthesized counts are those of ``1_synth.odb`` (sign-off's ``synth_cells``
-and ``logic_cells``). The final counts are from the final database of run p20
-(partition) and run p22 (top), without fill cells and antenna diodes, as
+and ``logic_cells``). The final counts are from the final databases of release
+run s5, without fill cells and antenna diodes, as
 ``scripts/cell_counts.tcl`` prints them for a database given in ``CHECK_DB``.
 
 Placement
@@ -1107,4 +1108,4 @@ between wider lines running side by side for more than 50 um (TM2.bR) does not
 arise, and the nearest parallel TopMetal2 lines are 2.0 um apart (run p22). The
 static IR drop of 2% per rail is shared as 1% in each partition and 1% at the
 top, since the drops of the two levels add. Sign-off measured 0.05% in the
-partition (run p20) and 0.68% at the top (run p22).
+partition and 0.69% at the top (release run s5).

@@ -51,7 +51,7 @@ $$($(1)_dir)/$(1)_trunk.rpt: $(call handoff_database,$(1)) scripts/check_trunk.t
 	@mkdir -p $(HANDOFF_DIR)/trunk/scripts $(handoff_logs)
 	@ln -sf $(CURDIR)/scripts/check_trunk.tcl $(HANDOFF_DIR)/trunk/scripts/check_trunk.tcl
 	@rm -f $(HANDOFF_DIR)/trunk/build/checks/trunk_$(1).rpt
-	@CHECK_DB=$(call handoff_database,$(1)) $(handoff_openroad) $(HANDOFF_DIR)/trunk/scripts/check_trunk.tcl \
+	@CHECK_DB=$(abspath $(call handoff_database,$(1))) $(handoff_openroad) $(HANDOFF_DIR)/trunk/scripts/check_trunk.tcl \
 		> $(handoff_logs)/$(1)_trunk.log 2>&1; \
 	verdict=$$$$(grep '^check_trunk: ' $(handoff_logs)/$(1)_trunk.log | tail -n 1); \
 	test -f $(HANDOFF_DIR)/trunk/build/checks/trunk_$(1).rpt && test -n "$$$$verdict" || \

@@ -105,7 +105,7 @@ Results
      - not run
      - not run
    * - partition register mean / SRAM pins (flat)
-     - 2.34 / 1.89 ns
+     - not kept / 1.89 ns
      - 2.39 / 2.13 ns
      - 2.41 / 2.14 ns
      - not run

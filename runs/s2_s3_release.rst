@@ -154,3 +154,142 @@ top's tree stage completed on s4's placement in a scratch folder (``clock: 1
 clock buffers over the fanout limit split in two``, then every branch
 balanced, setup +0.069 ns and hold +0.032 ns after repair).
 
+Run s5, the release
+===================
+
+s5 rebuilt both levels from a clean checkout of commit 26c082a with an empty
+build folder, with ../shared beside it.
+
+The partition gave SIGNOFF PASS (29 checks, lock included), with setup
++0.415 ns at the slow corner, hold +0.047 ns at the fast one, utilization
+53.0% and an IR drop of 0.048%. Its own checks passed: scan shift, trunk
+report, clock slew at every corner and mode (worst 0.159 ns), and the kit's
+antenna deck (0 markers).
+
+The top did not sign off. Its electrical check failed on one net:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_readout/place5096/A 0.835 ns (at most 0.8), u_readout/_1020_/Y 0.8345 ns (at most 0.8)
+
+``u_readout/_1020_`` (``sg13g2_nand2b_1``) drives 300 um to a buffer. The final
+stage upsizes every driver that its extraction puts within 12% of the limit,
+but it does so before it routes every net again, and this net came out longer.
+An upsizing from the final extraction in the last ECO mended it on a copy of
+s5's routed top (``hold_eco: 1 drivers upsized: u_readout/_1020_
+sg13g2_nand2b_2``, 3 nets routed again), but the detailed router rewrote 14
+trunk nets in that ECO, and routing them again put ``clk_h_west`` on Metal3.
+That change is therefore not in the flow, and the miss stands in
+``signoff/pending``.
+
+The top's trunk report failed on one segment, as in s3:
+
+::
+
+    clk_h_west  wire  Metal3  0.200  5.960  2137.340  1338.860  2143.300  1339.060  FAIL below Metal4
+
+The H's two centre buffers are both placed at x = W/2, so the legalizer moves
+one of them, and the west half leaves it on Metal3. It passed in p24 and s2.
+
+Flat timing passed in both modes at both corners:
+
+::
+
+    flat_timing: PASS func slow: setup 0.147 ns, hold 0.128 ns, clk skew 0.472, ctl_clk skew 0.015
+    flat_timing: PASS func fast: setup 2.264 ns, hold 0.045 ns, clk skew 0.268, ctl_clk skew 0.007
+    flat_timing: PASS shift fast: setup 6.682 ns, hold 0.001 ns, clk skew 0.268, ctl_clk skew 0.007
+
+.. list-table:: Clock arrival by sink group in s5, flat timing, func, slow corner (ns)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - sinks (partition 0; partitions 1 to 3 within 0.02 ns)
+     - count
+     - min
+     - max
+     - mean
+   * - lane registers
+     - 828
+     - 2.376
+     - 2.682
+     - 2.557
+   * - code array
+     - 960
+     - 2.486
+     - 2.548
+     - 2.525
+   * - calibration registers
+     - 1056
+     - 2.527
+     - 2.618
+     - 2.575
+   * - other partition registers
+     - 135
+     - 2.455
+     - 2.625
+     - 2.508
+   * - partition SRAM clock pins
+     - 8
+     - 2.218
+     - 2.242
+     - 2.229
+   * - top registers
+     - 652
+     - 2.366
+     - 2.615
+     - 2.542
+   * - derandomizer SRAM clock pins
+     - 4
+     - 2.211
+     - 2.214
+     - 2.213
+
+The skew limit of 0.7 ns holds with 0.228 ns to spare. The top's registers now
+average within 0.02 ns of the partitions' (R = 2.56 ns), and the SRAM clock pins
+lead R by 0.33 to 0.35 ns. The lane registers still spread 0.31 ns, past their
+share of 0.24 ns, for the reason given under s2.
+
+The top's remaining own checks passed: scan shift through all 20 chains, clock
+slew at every corner and mode (worst 0.239 ns), the kit's antenna deck on the
+top's GDS with the partitions merged (0 markers), TopMetal2 spacing and the
+floorplan checks. The top's sign-off passed every other check, DRC with the
+partitions merged, LVS and levels (80,182 cells over all levels) among them,
+with setup +0.267 ns, hold +0.084 ns and an IR drop of 0.69%. The run took 56
+minutes. ``make handoff`` and ``make handoff-check`` on its databases passed all
+20 checks; the top's trunk report is delivered with its FAIL verdict.
+
+.. list-table:: Before and after, by class
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - p20 / p22
+     - s5
+   * - clock skew over both levels, slow / fast
+     - 1.589 / 0.728 ns
+     - 0.472 / 0.268 ns
+   * - insertion delay to the partitions' registers, slow
+     - 1.83 to 2.58 ns (range, flat)
+     - 2.38 to 2.68 ns (range, flat)
+   * - partition setup / hold (sign-off)
+     - +0.374 / +0.032 ns
+     - +0.415 / +0.047 ns
+   * - top setup / hold (sign-off)
+     - +0.109 / +0.086 ns
+     - +0.267 / +0.084 ns
+   * - flat setup / hold, slow corner
+     - -0.280 / +0.167 ns
+     - +0.147 / +0.128 ns
+   * - trunk segments failing (partition / top)
+     - 0 / 5
+     - 0 / 1
+   * - kit's antenna deck markers (partition / top)
+     - 0 / 0
+     - 0 / 0
+   * - strict antenna reading, partition inputs over the limit
+     - 12
+     - 0 (p25)
+   * - nets routed again by the last ECO (partition / top)
+     - 892 / 520
+     - 0 / 0
+

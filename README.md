@@ -6,33 +6,34 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 Routed top level of run p22 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: the partition is signed off on the current flow; the top is not.** `signoff run signoff/gsel_part.toml` gives SIGNOFF PASS (29 checks) in release runs s3 and s4, built by `make signoff` from clean checkouts of commits dfb112c and c085832. The top's sign-off failed in s2 and s3 on causes that are fixed, and s4 stopped in the top's clock tree stage on a parasitics error, fixed in commit 26c082a; release run s5 rebuilds both levels from that commit. The top's last SIGNOFF PASS is run p22, under the clock plan before the clock budget. See "What is closed and what is open".
+**Status: the partition is signed off; the top is not.** Release run s5, built by `make signoff` from a clean checkout of commit 26c082a with an empty build folder, gives SIGNOFF PASS for the partition (29 checks). The top's sign-off fails on one net (`u_readout/_1020_`, slew 0.835 ns against 0.8 ns at the slow corner's maximum RC), and its trunk report on one 5.96 um Metal3 segment of the H. Both stand in `signoff/pending` with their cause. Flat timing across both levels passes in both modes at both corners, with a clock skew of 0.472 ns against 0.7 ns.
 
 ## Targets and results
 
-Figures come from the release runs named in the last column, each built by `make signoff` from a clean checkout with an empty build folder (record "Release 1.0" in `runs/s2_s3_release.rst`): s2 from commit 63545b4, s3 from dfb112c, s4 from c085832.
+Every figure comes from release run s5 (record "Release 1.0" in `runs/s2_s3_release.rst`), built from commit 26c082a; later commits change only documents and records. Runs before it are in `runs/README.rst`.
 
-| target | specification | measured | run |
+| target | specification | measured in s5 | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.415 ns | sign-off of s4 |
-| hold at slow and fast corners | WNS >= 0 | partition +0.047 ns (fast) | sign-off of s4 |
-| trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` (s4) |
-| sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` (s3) |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.415 ns, top +0.267 ns; flat +0.147 ns | sign-off; flat timing script |
+| hold at slow and fast corners | WNS >= 0 | partition +0.047 ns, top +0.084 ns (fast); flat +0.045 ns (func), +0.001 ns (shift) | sign-off; flat timing script |
+| trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
+| sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
-| partition size | about 17,500 cells | 19,395 logic cells after synthesis (20,867 with buffers and ties) | sign-off size check of s4 |
-| top size (partitions aside) | about 11,500 cells | 2,602 logic cells after synthesis; 80,182 over all levels | sign-off size check of s2; levels check of p22 |
-| partition utilization | 52% | 53.0% routed (standard cells and SRAMs over the core) | sign-off of s4 |
+| partition size | about 17,500 cells | 19,395 logic cells after synthesis (20,867 with buffers and ties) | sign-off size check |
+| top size (partitions aside) | about 11,500 cells | 2,602 logic cells after synthesis; 80,182 over all levels | sign-off size and levels checks |
+| partition utilization | 52% | 53.0% routed (standard cells and SRAMs over the core) | sign-off placement check |
 | partition spacing | <= 60 um | 40 um | floorplan check |
 | outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | sign-off goals |
 | routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
-| static IR drop | 1% per level (2% per rail) | partition 0.048% | sign-off ir check of s4 |
-| clock skew over both levels | 0.7 ns | 0.584 ns slow, 0.295 ns fast (s2); 0.519 ns slow (s3) | flat timing script |
-| clock slew | 0.4 ns | partition 0.159 ns (slow) | clock slew script, every corner and mode (s2) |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | both levels pass in s2; the top failed in s3 (fixed) | trunk report script |
-| data transition | 0.8 ns | partition passes (worst 0.709 ns) | sign-off electrical check of s4 |
-| antennas | kit's rule deck | partition 0 markers (s2) | kit's antenna deck |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes | TopMetal2 spacing script (s2) |
-| DRC and LVS | clean | partition clean | sign-off drc and lvs of s4 |
+| static IR drop | 1% per level (2% per rail) | partition 0.048%, top 0.69% | sign-off ir check |
+| clock skew over both levels | 0.7 ns | 0.472 ns slow, 0.268 ns fast | flat timing script |
+| clock slew | 0.4 ns | partition 0.159 ns, top 0.239 ns (slow) | clock slew script, every corner and mode |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on one 5.96 um Metal3 segment | trunk report script |
+| data transition | 0.8 ns | partition passes (worst 0.709 ns); top fails on 2 pins of one net (0.835 ns) | sign-off electrical check |
+| antennas | kit's rule deck, no marker | 0 markers at both levels; sign-off antenna passes at both | sign-off antenna check; kit's deck |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes (no line wider than 5 um; nearest parallel pair 2.0 um) | TopMetal2 spacing script |
+| DRC and LVS | clean | clean at both levels (0 DRC violations at the top with the partitions merged) | sign-off drc and lvs |
+| last ECO | touches only what violates | 0 nets routed again at either level | flow log |
 
 ## What is closed and what is open
 
@@ -41,19 +42,22 @@ Closed:
 - Reference model (`model/`) and the cases it generates (`tests/cases/`).
 - RTL of every unit and wrapper at full size, `DEPTH` 56, frozen (see below).
 - Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels; every surviving mutant has a tested reason in `doc/verification.rst`.
-- The partition: SIGNOFF PASS in release runs s3 and s4, 29 checks, with its own checks passing (scan shift, trunk report, clock slew, the kit's antenna deck).
-- The clock budget of the specification, built into both levels: flat skew over every register and SRAM clock pin of both levels 0.584 ns at the slow corner in s2, against 1.589 ns in p22, and the readout budgets pass in flat timing (+0.260 ns setup).
-- The last ECO routes no net again when nothing needs repair (0 in s2 to s4, against 892 and 520 in p20 and p22).
+- The partition: SIGNOFF PASS in the release run, with every own check passing.
+- Clock skew over both levels (issue class 1): 0.472 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
+- Readout budgets in flat timing (class 2): setup +0.147 ns and hold +0.128 ns at the slow corner, against -0.280 ns in p22; the two references lie within 0.02 ns of each other.
+- Antennas (class 4): the kit's own deck finds no marker on either level's GDS, the top's with the partitions merged, and sign-off's antenna check passes at both levels.
+- The last ECO (class 5): it routes no net again when nothing needs repair (0 at both levels in s5, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
 - Hand-off views and their checks (`make handoff`, `make handoff-check`).
 
-Open:
-- The top is not signed off on the current flow. Release run s5 rebuilds both levels from commit 26c082a; s2 to s4 failed at the top on causes each fixed since (record "Release 1.0").
-- The clock budget's shares were exceeded in s2 for the lane registers (0.31 ns against 0.24 ns) and the top's registers, while the 0.7 ns limit held with 0.116 ns to spare.
-- Known weaknesses: the top is far below its planned cell count and the partition above its own; nothing was added to reach a size. The top's east registers take up to 15 delay buffers in a chain to reach their target latency.
+Open (in `signoff/pending`):
+- The top's electrical check: one net, `u_readout/_1020_`, reaches 0.835 ns of slew against 0.8 ns at the slow corner's maximum RC. The final stage upsizes drivers near the limit before it routes every net again, which lengthened this net. An upsizing in the last ECO fixed it on a copy of the routed top but rerouted trunk nets onto Metal3, so it is not in the flow.
+- The top's trunk report (class 3): one 5.96 um Metal3 segment of `clk_h_west` at the H's centre buffers, which both stand at x = W/2. It passed in p24 and s2.
+- The clock budget's shares: the lane registers spread 0.31 ns against their 0.24 ns share, while the 0.7 ns limit holds with 0.228 ns to spare.
+- Known weaknesses: the top is far below its planned cell count and the partition above its own; nothing was added to reach a size. The top's east registers take 15 delay buffers in a chain to reach their target latency. Flat hold in shift at the fast corner keeps only 0.001 ns.
 
 ## Release 1.0
 
-Release 1.0 is made by `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder. Release run s5 on commit 26c082a is its build; runs s2 to s4 failed at the top and are recorded in `runs/s2_s3_release.rst`.
+Release 1.0 is commit 26c082a, built by release run s5: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in 56 minutes. It gives SIGNOFF PASS for the partition and not for the top, which is open on the two items above. The hand-off views were built from s5's databases with `make handoff` and pass `make handoff-check`. Runs s2 to s4 failed at the top and are recorded with their causes in `runs/s2_s3_release.rst`.
 
 ## RTL freeze
 
@@ -67,7 +71,7 @@ The test command is:
 
 It runs `scripts/ci.sh`: the sign-off checks lock, design, bench, coverage and mutants of both levels, the four-state Icarus runs after reset, the partition through global placement with the flow's checks and the floorplan check, the scan shift simulation of the placed partition, and `signoff run --early` on the placed partition and the synthesized top (about 10 minutes).
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks (`scripts/own_checks.sh`, described in `doc/checks.rst`), about 80 minutes on eight threads. Add `SIGNOFF_ARGS=--record` to keep the figures in `runs/signoff.csv`. Each level's flow saves a database at every stage and reruns a stage only when the content of its inputs changed. Other targets: `make part-place`, `make part-route`, `make part-views`, `make top-place`, `make top-route`, `make cases` (regenerates `tests/cases/` from the model).
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of each and the project's own checks (`scripts/own_checks.sh`, described in `doc/checks.rst`), about an hour on eight threads. Add `SIGNOFF_ARGS=--record` to keep the figures in `runs/signoff.csv`. Each level's flow saves a database at every stage and reruns a stage only when the content of its inputs changed. Other targets: `make part-place`, `make part-route`, `make part-views`, `make top-place`, `make top-route`, `make cases` (regenerates `tests/cases/` from the model).
 
 `make handoff` builds the hand-off views of both levels from the final databases into `build/handoff/`: GDS (the top's with the partitions merged), LEF, Liberty at the slow, typical and fast corners, netlists with and without physical-only cells, SPEF of each corner, SDC of each mode, and each database's trunk segment report. `make handoff-check` reads each view back as a user would. `doc/integration.rst` lists the views and what the chip needs to place the block.
 
