@@ -56,12 +56,13 @@ foreach line [split $slew_report "\n"] {
 puts "route_eco: [dict size $upsized] drivers upsized: $upsized"
 set_max_transition 0.8 [current_design]
 
-# Design rules once more with the margins of the global route stage, from placement
-# estimates, since every net is routed again below. The SRAM capture flops stand at the
-# macros' pins, and their outputs reach the lane logic over 150 um or more, which sign-off's
-# maximum RC put 3% over the limit where the extraction alone did not.
+# Design rules once more from placement estimates, since every net is routed again
+# below. The SRAM capture flops stand at the macros' pins, and their outputs reach the
+# lane logic over 150 um or more, which sign-off's maximum RC put 3% over the limit where
+# the extraction alone did not. With 30% margins one top net still came out 4% over
+# (release run s5), so the margins are those that the last ECO used up to run p22.
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 40 -cap_margin 40
 read_spef $::env(RESULTS_DIR)/5_route_eco.spef
 
 remove_fillers

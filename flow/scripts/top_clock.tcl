@@ -48,7 +48,12 @@ set h_y [expr {$spine_y - 2 * $row}]
 set quarters {}
 foreach {side eighth quarter} {west 3 1 east 5 3} {
   set half [clock_net clk_h_$side]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_centre sg13g2_buf_16 [expr {$width / 2}] $h_y $middle $half]
+  # The two centre buffers stand side by side, fixed before legalization, which would
+  # otherwise move one of them a row away and leave the H's start on Metal3.
+  set centre_x [expr {$width / 2 + ($side eq "west" ? -14.4 : 2.4)}]
+  set centre [trunk_buffer clk_h_${side}_centre sg13g2_buf_16 $centre_x $h_y $middle $half]
+  fix_at_site $centre $centre_x $h_y
+  lappend trunk_insts $centre
   set mid [clock_net clk_h_${side}_mid]
   lappend trunk_insts [trunk_buffer clk_h_${side}_eighth sg13g2_buf_16 [expr {$width * $eighth / 8}] $h_y $half $mid]
   set branch [clock_net clk_h_${side}_quarter]

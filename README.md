@@ -10,7 +10,7 @@ Routed top level of run p22 (grey: partitions and SRAMs; purple: event builder a
 
 ## Targets and results
 
-Every figure comes from release run s5 (record "Release 1.0" in `runs/s2_s3_release.rst`), built from commit 26c082a; later commits change only documents and records. Runs before it are in `runs/README.rst`.
+Every figure comes from release run s5 (record "Release 1.0" in `runs/s2_s3_release.rst`), built from commit 26c082a. The commits after it change documents and records, and one changes the flow for the two open items (the H's centre buffers and the final stage's design-rule margins); that flow has not yet been through a release run. Runs before s5 are in `runs/README.rst`.
 
 | target | specification | measured in s5 | source |
 |---|---|---|---|
