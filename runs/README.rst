@@ -393,6 +393,16 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.393 / 0.112
+   * - s6
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks
+     - +0.414 / +0.204
+     - 0
+     - +0.055 / +0.084 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.114
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -416,7 +426,7 @@ Runs p23 to p26 were made with the same targets from the working trees between
 commits 6728ee5 and 7ee8123, and p27 and p28 with the flow's own stage targets
 in scratch folders. Their record gives the figures of the clock budget.
 
-The release runs s2 to s5 were made with ``make signoff SIGNOFF_ARGS=--record``
+The release runs s2 to s6 were made with ``make signoff SIGNOFF_ARGS=--record``
 from clean checkouts with empty build folders; their setup, hold and area
 figures are sign-off's, with the partition's first and the top's second.
 
@@ -430,4 +440,4 @@ Records:
 * "First sign-off runs" (runs p10 and p11)
 * "Consistent budgets and last ECO" (runs p12 to p22)
 * "Clock budget, trunks and ECO" (runs p23 to p28)
-* "Release 1.0" (release runs s2 to s5)
+* "Release 1.0" (release runs s2 to s6)

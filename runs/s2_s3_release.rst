@@ -5,8 +5,8 @@ Release 1.0
 Release runs rebuild both levels from a clean checkout with an empty build
 folder, with ``make signoff SIGNOFF_ARGS=--record`` on eight threads, and then
 run sign-off of each level and the project's own checks. s2 ran on commit
-63545b4, s3 on commit dfb112c, s4 on commit c085832 and s5 on commit 26c082a.
-The release is s5.
+63545b4, s3 on commit dfb112c, s4 on commit c085832, s5 on commit 26c082a and
+s6 on commit 14033ec. The release is s6.
 
 Run s2
 ======
@@ -154,8 +154,8 @@ top's tree stage completed on s4's placement in a scratch folder (``clock: 1
 clock buffers over the fanout limit split in two``, then every branch
 balanced, setup +0.069 ns and hold +0.032 ns after repair).
 
-Run s5, the release
-===================
+Run s5
+======
 
 s5 rebuilt both levels from a clean checkout of commit 26c082a with an empty
 build folder, with ../shared beside it.
@@ -292,4 +292,44 @@ minutes. ``make handoff`` and ``make handoff-check`` on its databases passed all
    * - nets routed again by the last ECO (partition / top)
      - 892 / 520
      - 0 / 0
+
+Run s6, the release
+===================
+
+s6 rebuilt both levels from a clean checkout of commit 14033ec, which fixes the
+H's two centre buffers side by side and repairs design rules in the final
+stage with 40% margins. The partition gave SIGNOFF PASS (29 checks; setup
++0.414 ns, hold +0.055 ns, utilization 53.1%). The top's design-rule miss of s5
+was gone, and its sign-off in the run failed only on the list of open items:
+
+::
+
+    fail pending/*: nothing fails under the pending row gsel_top:electrical: remove the row
+
+With that row removed, the top's sign-off was run again on s6's databases, with
+``--record``, and gave SIGNOFF PASS: 30 checks, with setup +0.204 ns, hold +0.084 ns, an IR
+drop of 0.69%, DRC with the partitions merged (0 violations), LVS, and levels
+(80,182 cells over all levels).
+
+The top's trunk report failed on one segment: the two centre buffers now stand
+side by side, and the router joined their inputs with 17 um of Metal3 on
+``clk_spine_2``. This is the third well-founded attempt at the junctions of the
+top's trunk (see ``signoff/pending``); each moved the segment below Metal4
+rather than removing it.
+
+Flat timing passed in shift at both corners and in func at the fast corner,
+and failed setup at the slow corner by 0.062 ns, on the path from the scan
+input port of partition 3's chain across the die to its first flip-flop, which
+the func mode times against the scan ports' 2.0 ns budget:
+
+::
+
+    flat_timing: FAIL func slow: setup -0.062 ns, hold 0.164 ns, clk skew 0.498, ctl_clk skew 0.015
+    flat_timing: PASS func fast: setup 2.266 ns, hold 0.054 ns, clk skew 0.276, ctl_clk skew 0.007
+
+The other own checks passed: scan shift through all 20 chains, the
+partition's trunk report, clock slew at every corner and mode (worst 0.248 ns
+at the top), the kit's antenna deck on both levels' GDS (0 markers, the top's
+with the partitions merged), TopMetal2 spacing and the floorplan checks. The
+run took about an hour.
 

@@ -6,34 +6,34 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 Routed top level of run p22 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: the partition is signed off; the top is not.** Release run s5, built by `make signoff` from a clean checkout of commit 26c082a with an empty build folder, gives SIGNOFF PASS for the partition (29 checks). The top's sign-off fails on one net (`u_readout/_1020_`, slew 0.835 ns against 0.8 ns at the slow corner's maximum RC), and its trunk report on one 5.96 um Metal3 segment of the H. Both stand in `signoff/pending` with their cause. Flat timing across both levels passes in both modes at both corners, with a clock skew of 0.472 ns against 0.7 ns.
+**Status: both levels give SIGNOFF PASS on release 1.0; two of the project's own checks are open at the top.** Release run s6, built by `make signoff` from a clean checkout of commit 14033ec with an empty build folder, gives SIGNOFF PASS for the partition (29 checks). The top's sign-off in that run failed only because `signoff/pending` still listed the design-rule miss that s6 had fixed; with the row removed, the top's sign-off on s6's databases gives SIGNOFF PASS (30 checks). Open, in `signoff/pending`: the top's trunk report (one 17 um Metal3 segment where the spine joins the H's centre buffers) and flat timing at the slow corner in func mode (-0.062 ns on one scan input path across the die).
 
 ## Targets and results
 
-Every figure comes from release run s5 (record "Release 1.0" in `runs/s2_s3_release.rst`), built from commit 26c082a. The commits after it change documents and records, and one changes the flow for the two open items (the H's centre buffers and the final stage's design-rule margins); that flow has not yet been through a release run. Runs before s5 are in `runs/README.rst`.
+Every figure comes from release run s6 (record "Release 1.0" in `runs/s2_s3_release.rst`), built from commit 14033ec; later commits change only documents, records and the pending list. The integration notes' insertion delays and the specification's cell counts come from release run s5, built from commit 26c082a with the same RTL. Runs before the release are in `runs/README.rst`.
 
-| target | specification | measured in s5 | source |
+| target | specification | measured in s6 | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.415 ns, top +0.267 ns; flat +0.147 ns | sign-off; flat timing script |
-| hold at slow and fast corners | WNS >= 0 | partition +0.047 ns, top +0.084 ns (fast); flat +0.045 ns (func), +0.001 ns (shift) | sign-off; flat timing script |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.414 ns, top +0.204 ns; flat -0.062 ns (one scan input path, open) | sign-off; flat timing script |
+| hold at slow and fast corners | WNS >= 0 | partition +0.055 ns, top +0.084 ns (fast); flat +0.054 ns (func), +0.001 ns (shift) | sign-off; flat timing script |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
 | partition size | about 17,500 cells | 19,395 logic cells after synthesis (20,867 with buffers and ties) | sign-off size check |
 | top size (partitions aside) | about 11,500 cells | 2,602 logic cells after synthesis; 80,182 over all levels | sign-off size and levels checks |
-| partition utilization | 52% | 53.0% routed (standard cells and SRAMs over the core) | sign-off placement check |
+| partition utilization | 52% | 53.1% routed (standard cells and SRAMs over the core) | sign-off placement check |
 | partition spacing | <= 60 um | 40 um | floorplan check |
 | outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | sign-off goals |
 | routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
-| static IR drop | 1% per level (2% per rail) | partition 0.048%, top 0.69% | sign-off ir check |
-| clock skew over both levels | 0.7 ns | 0.472 ns slow, 0.268 ns fast | flat timing script |
-| clock slew | 0.4 ns | partition 0.159 ns, top 0.239 ns (slow) | clock slew script, every corner and mode |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on one 5.96 um Metal3 segment | trunk report script |
-| data transition | 0.8 ns | partition passes (worst 0.709 ns); top fails on 2 pins of one net (0.835 ns) | sign-off electrical check |
-| antennas | kit's rule deck, no marker | 0 markers at both levels; sign-off antenna passes at both | sign-off antenna check; kit's deck |
+| static IR drop | 1% per level (2% per rail) | partition 0.047%, top 0.69% | sign-off ir check |
+| clock skew over both levels | 0.7 ns | 0.498 ns slow, 0.276 ns fast | flat timing script |
+| clock slew | 0.4 ns | partition 0.16 ns, top 0.248 ns (slow) | clock slew script, every corner and mode |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on one 17 um Metal3 segment | trunk report script |
+| data transition | 0.8 ns | both levels pass | sign-off electrical check |
+| antennas | kit's rule deck, no marker | 0 markers at both levels, the top with the partitions merged; sign-off antenna passes at both | sign-off antenna check; kit's deck |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes (no line wider than 5 um; nearest parallel pair 2.0 um) | TopMetal2 spacing script |
 | DRC and LVS | clean | clean at both levels (0 DRC violations at the top with the partitions merged) | sign-off drc and lvs |
-| last ECO | touches only what violates | 0 nets routed again at either level | flow log |
+| last ECO | touches only what violates | 0 nets routed again at either level (s5 and s6) | flow log |
 
 ## What is closed and what is open
 
@@ -42,22 +42,22 @@ Closed:
 - Reference model (`model/`) and the cases it generates (`tests/cases/`).
 - RTL of every unit and wrapper at full size, `DEPTH` 56, frozen (see below).
 - Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels; every surviving mutant has a tested reason in `doc/verification.rst`.
-- The partition: SIGNOFF PASS in the release run, with every own check passing.
-- Clock skew over both levels (issue class 1): 0.472 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
-- Readout budgets in flat timing (class 2): setup +0.147 ns and hold +0.128 ns at the slow corner, against -0.280 ns in p22; the two references lie within 0.02 ns of each other.
+- Sign-off of both levels on release run s6 (see the status above).
+- Clock skew over both levels (issue class 1): 0.498 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
+- Readout budgets in flat timing (class 2): they pass in s6 (the readout's worst setup path keeps +0.26 ns); the two references lie within 0.02 ns of each other.
 - Antennas (class 4): the kit's own deck finds no marker on either level's GDS, the top's with the partitions merged, and sign-off's antenna check passes at both levels.
-- The last ECO (class 5): it routes no net again when nothing needs repair (0 at both levels in s5, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
-- Hand-off views and their checks (`make handoff`, `make handoff-check`).
+- The last ECO (class 5): it routes no net again when nothing needs repair (0 at both levels in s5 and s6, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
+- Hand-off views and their checks (`make handoff`, `make handoff-check`, all 20 checks passed on s5's databases).
 
 Open (in `signoff/pending`):
-- The top's electrical check: one net, `u_readout/_1020_`, reaches 0.835 ns of slew against 0.8 ns at the slow corner's maximum RC. The final stage upsizes drivers near the limit before it routes every net again, which lengthened this net. An upsizing in the last ECO fixed it on a copy of the routed top but rerouted trunk nets onto Metal3, so it is not in the flow.
-- The top's trunk report (class 3): one 5.96 um Metal3 segment of `clk_h_west` at the H's centre buffers, which both stand at x = W/2. It passed in p24 and s2.
-- The clock budget's shares: the lane registers spread 0.31 ns against their 0.24 ns share, while the 0.7 ns limit holds with 0.228 ns to spare.
-- Known weaknesses: the top is far below its planned cell count and the partition above its own; nothing was added to reach a size. The top's east registers take 15 delay buffers in a chain to reach their target latency. Flat hold in shift at the fast corner keeps only 0.001 ns.
+- The top's trunk report (class 3): one segment at the junction of the spine and the H below Metal4 in each of s3, s5 and s6 (17 um of Metal3 in s6), after three different fixes; it passed in p24 and s2. The partition's trunk passes.
+- Flat timing at the slow corner in func mode: -0.062 ns on the path from partition 3's scan input port to its chain's first flip-flop, which func mode times against the scan ports' 2.0 ns budget. It passed in s5 (+0.147 ns).
+- The clock budget's shares: the lane registers spread 0.31 ns against their 0.24 ns share, while the 0.7 ns limit holds with 0.2 ns to spare.
+- Known weaknesses: the top is far below its planned cell count and the partition above its own; nothing was added to reach a size. The top's east registers take 15 delay buffers in a chain to reach their target latency. Flat hold in shift at the fast corner keeps only 0.001 ns. The top's sign-off on s6 was run a second time after the pending list was corrected, so the release's SIGNOFF PASS of the top does not come from the `make signoff` run alone.
 
 ## Release 1.0
 
-Release 1.0 is commit 26c082a, built by release run s5: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in 56 minutes. It gives SIGNOFF PASS for the partition and not for the top, which is open on the two items above. The hand-off views were built from s5's databases with `make handoff` and pass `make handoff-check`. Runs s2 to s4 failed at the top and are recorded with their causes in `runs/s2_s3_release.rst`.
+Release 1.0 is commit 14033ec, built by release run s6: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in about an hour. The partition gives SIGNOFF PASS in that run; the top gives SIGNOFF PASS on the run's databases once `signoff/pending` no longer listed the miss that s6 fixed. The two open own checks are above. The hand-off views come from `make handoff` on the release databases. Runs s2 to s5 are recorded with their causes in `runs/s2_s3_release.rst`.
 
 ## RTL freeze
 
