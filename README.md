@@ -47,7 +47,7 @@ Closed:
 - Readout budgets in flat timing (class 2): they pass in s6 (the readout's worst setup path keeps +0.26 ns); the two references lie within 0.02 ns of each other.
 - Antennas (class 4): the kit's own deck finds no marker on either level's GDS, the top's with the partitions merged, and sign-off's antenna check passes at both levels.
 - The last ECO (class 5): it routes no net again when nothing needs repair (0 at both levels in s5 and s6, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
-- Hand-off views and their checks (`make handoff`, `make handoff-check`, all 20 checks passed on s5's databases).
+- Hand-off views and their checks (`make handoff`, `make handoff-check`, all 20 checks passed on the databases of s5 and of the release run s6).
 
 Open (in `signoff/pending`):
 - The top's trunk report (class 3): one segment at the junction of the spine and the H below Metal4 in each of s3, s5 and s6 (17 um of Metal3 in s6), after three different fixes; it passed in p24 and s2. The partition's trunk passes.
