@@ -105,7 +105,7 @@ Run s3
 ======
 
 s3 had the four fixes above. The partition gave SIGNOFF PASS again (29 checks,
-the lock among them, since ../shared stood beside this checkout), and its own
+the lock check among them, which s2's checkout could not run), and its own
 checks passed. The top failed four sign-off checks on two causes, and two own
 checks:
 
@@ -158,7 +158,7 @@ Run s5
 ======
 
 s5 rebuilt both levels from a clean checkout of commit 26c082a with an empty
-build folder, with ../shared beside it.
+build folder.
 
 The partition gave SIGNOFF PASS (29 checks, lock included), with setup
 +0.415 ns at the slow corner, hold +0.047 ns at the fast one, utilization
