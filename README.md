@@ -43,14 +43,14 @@ Closed:
 - RTL of every unit and wrapper at full size, `DEPTH` 56, frozen (see below).
 - Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels; every surviving mutant has a tested reason in `doc/verification.rst`.
 - Sign-off of both levels on release run s6 (see the status above).
-- Clock skew over both levels (issue class 1): 0.498 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
-- Readout budgets in flat timing (class 2): they pass in s6 (the readout's worst setup path keeps +0.26 ns); the two references lie within 0.02 ns of each other.
-- Antennas (class 4): the kit's own deck finds no marker on either level's GDS, the top's with the partitions merged, and sign-off's antenna check passes at both levels.
-- The last ECO (class 5): it routes no net again when nothing needs repair (0 at both levels in s5 and s6, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
+- Clock skew over both levels: 0.498 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
+- Readout budgets in flat timing: they pass in s6 (the readout's worst setup path keeps +0.26 ns); the two references lie within 0.02 ns of each other.
+- Antennas: the kit's own deck finds no marker on either level's GDS, the top's with the partitions merged, and sign-off's antenna check passes at both levels.
+- The last ECO: it routes no net again when nothing needs repair (0 at both levels in s5 and s6, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
 - Hand-off views and their checks (`make handoff`, `make handoff-check`, all 20 checks passed on the databases of s5 and of the release run s6).
 
 Open (in `signoff/pending`):
-- The top's trunk report (class 3): one segment at the junction of the spine and the H below Metal4 in each of s3, s5 and s6 (17 um of Metal3 in s6), after three different fixes; it passed in p24 and s2. The partition's trunk passes.
+- The top's trunk report: one segment at the junction of the spine and the H below Metal4 in each of s3, s5 and s6 (17 um of Metal3 in s6), after three different fixes; it passed in p24 and s2. The partition's trunk passes.
 - Flat timing at the slow corner in func mode: -0.062 ns on the path from partition 3's scan input port to its chain's first flip-flop, which func mode times against the scan ports' 2.0 ns budget. It passed in s5 (+0.147 ns).
 - The clock budget's shares: the lane registers spread 0.31 ns against their 0.24 ns share, while the 0.7 ns limit holds with 0.2 ns to spare.
 - Known weaknesses: the top is far below its planned cell count and the partition above its own; nothing was added to reach a size. The top's east registers take 15 delay buffers in a chain to reach their target latency. Flat hold in shift at the fast corner keeps only 0.001 ns. The top's sign-off on s6 was run a second time after the pending list was corrected, so the release's SIGNOFF PASS of the top does not come from the `make signoff` run alone.
