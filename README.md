@@ -4,7 +4,7 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 ![Routed top level: four partitions along the south edge, the notch in the north-east, the derandomizer SRAMs in the top region](runs/gsel_top_routed.png)
 
-Routed top level of run p22 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
+Routed top level of release run s6 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
 **Status: both levels give SIGNOFF PASS on release 1.0; two of the project's own checks are open at the top.** Release run s6, built by `make signoff` from a clean checkout of commit 14033ec with an empty build folder, gives SIGNOFF PASS for the partition (29 checks). The top's sign-off in that run failed only because `signoff/pending` still listed the design-rule miss that s6 had fixed; with the row removed, the top's sign-off on s6's databases gives SIGNOFF PASS (30 checks). Open, in `signoff/pending`: the top's trunk report (one 17 um Metal3 segment where the spine joins the H's centre buffers) and flat timing at the slow corner in func mode (-0.062 ns on one scan input path across the die).
 
