@@ -37,11 +37,14 @@ set_input_delay -clock clk -min 0.0 $top_inputs
 set_output_delay -clock clk -max 4.4 $top_outputs
 set_output_delay -clock clk -min 0.0 $top_outputs
 
-# scan ports, which carry nothing in functional operation
-set_input_delay -clock clk -max 4.4 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 4.4 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+# Scan ports, which carry nothing in functional operation. The top joins each of them
+# straight to a die port, whose budget counts from the mean register arrival, so they count
+# from the partition's own mean arrival like the ADC inputs. Their 4.4 ns leave the top
+# 2.0 ns at the die port and 2.4 ns for the run across the die.
+set_input_delay {*}[at_mean_arrival clk] -max 4.4 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}[at_mean_arrival clk] -max 4.4 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_out[*]}]
 
 # The reset is asserted asynchronously and released through the partition's own reset
 # synchronizer, so its pin only needs a bound. The top keeps the rest of the period.

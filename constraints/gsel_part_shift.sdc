@@ -18,22 +18,27 @@ if {![info exists ::env(GSEL_VIEW_WITHOUT_CLOCK_DRIVER)]} {
 set_load 0.010 [all_outputs]
 
 # The tester drives every port, the reset included, a quarter period from the shift edge.
-# The ADC inputs come from the die's edge and count from the mean register arrival, as
-# in functional operation. The rest count from the clk pin.
+# The ADC inputs and the scan ports are joined straight to die ports and count from the
+# mean register arrival, as in functional operation. The rest count from the clk pin.
 source /opt/signoff/sdc.tcl
-set adc_inputs [get_ports {adc_frame adc_lane0[*] adc_lane1[*]}]
-set adc_names [lmap port $adc_inputs { get_name $port }]
+set edge_inputs [get_ports {adc_frame adc_lane0[*] adc_lane1[*] scan_in[*]}]
+set edge_names [lmap port $edge_inputs { get_name $port }]
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
-  if {$name ni {scan_en test_mode} && [lsearch -exact $adc_names $name] < 0} { lappend shift_inputs $port }
+  if {$name ni {scan_en test_mode} && [lsearch -exact $edge_names $name] < 0} { lappend shift_inputs $port }
 }
-set_input_delay {*}[at_mean_arrival clk] -max 10.0 $adc_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $adc_inputs
+set edge_outputs [get_ports {scan_out[*]}]
+set edge_names [lmap port $edge_outputs { get_name $port }]
+set shift_outputs [lmap port [all_outputs] { expr {[lsearch -exact $edge_names [get_name $port]] < 0 ? $port : [continue]} }]
+set_input_delay {*}[at_mean_arrival clk] -max 10.0 $edge_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $edge_inputs
 set_input_delay -clock clk -max 10.0 $shift_inputs
 set_input_delay -clock clk -min 0.0 $shift_inputs
-set_output_delay -clock clk -max 10.0 [all_outputs]
-set_output_delay -clock clk -min 0.0 [all_outputs]
+set_output_delay {*}[at_mean_arrival clk] -max 10.0 $edge_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 $edge_outputs
+set_output_delay -clock clk -max 10.0 $shift_outputs
+set_output_delay -clock clk -min 0.0 $shift_outputs
 
 # test_mode bypasses the reset synchronizer, so rst_n reaches every reset input directly.
 # The tester changes it only while the clock is stopped (the reset protocol check of the

@@ -167,7 +167,8 @@ Partition ports
 
 The ADC inputs come straight from the die's south edge, so the partition takes the top's
 budget of 0 to 2.6 ns from the mean clock arrival at its own registers
-(``at_mean_arrival``). The top balances its registers to the partitions' registers, so
+(``at_mean_arrival``). The scan ports are joined straight to die ports too and count from
+the same reference. The top balances its registers to the partitions' registers, so
 that mean is the top's mean less the trunk, and the two budgets agree. The other budgets
 count from the edge at the partition's own ``clk`` pin (pin timing), because both ends of
 those paths are registers on the same tree and the top times the partition through its
@@ -192,8 +193,12 @@ Ports                                 Maximum    Minimum    Reason
 ``lane1_*`` out                                             delay (up to 1.4 ns as built), clock to output
                                                             (0.5 ns), the output buffer and wire (0.3 ns)
                                                             and the uncertainty, 0.5 ns to spare.
-``scan_in``, ``scan_out``             4.4        0          as the registered ports in ``func``, 10 / 0 in
-                                                            ``shift``
+``scan_in``, ``scan_out``             4.4        0          from the mean register arrival, like the ADC
+                                                            inputs, since the top joins each scan port
+                                                            straight to a die port whose budget counts from
+                                                            there: the top's 2.0 ns at the die port and
+                                                            2.4 ns for up to 3.5 mm across the die. 10 / 0
+                                                            in ``shift``, also from the mean arrival.
 ``rst_n``                             2.0 bound  no hold    asynchronous, see below; the top keeps 5.3 ns.
                                                             20.0 bound and no hold in ``shift``
 ====================================  =========  =========  ==============================================

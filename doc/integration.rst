@@ -728,9 +728,12 @@ The partition's budgets serve the top ("Rognac-GSEL constraints, Partition
 ports"). The ADC inputs take the top's 0 to 2.6 ns from the mean
 arrival at the partition's registers (reference
 ``u_lane1/u_code_array/store_channel[1].channel_codes[17]$_DFFE_PN0P_/CLK``).
+The scan ports, which the top joins straight to die ports, count from the same
+mean arrival: 0 to 4.4 ns in ``func`` (the top's 2.0 ns and 2.4 ns for the run
+across the die) and 0 to 10 ns in ``shift``.
 The other signal ports count from the edge at the partition's ``clk`` pin, with
-0 to 4.4 ns in ``func`` on the inputs ``trig``, ``cfg_`` and ``scan_in`` and on
-the outputs ``cfg_rdata``, ``lane0_``, ``lane1_`` and ``scan_out``, and 0 to
+0 to 4.4 ns in ``func`` on the inputs ``trig`` and ``cfg_`` and on
+the outputs ``cfg_rdata``, ``lane0_`` and ``lane1_``, and 0 to
 10 ns on every port in ``shift``. ``rst_n`` is bounded to 2.0 ns in ``func`` and 20 ns in
 ``shift``.
 

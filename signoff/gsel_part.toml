@@ -21,29 +21,39 @@ name = "shift"
 sdc = ["constraints/gsel_part_shift.sdc"]
 
 # Partition port budgets. The ADC inputs take the top's budget from the mean register
-# arrival, as at the top. The others come from the top's budgets and the clock trunk and
-# count from the partition's own clk pin.
+# arrival, as at the top. The scan ports, which the top joins straight to die ports, count
+# from the mean arrival too, with 2.4 ns added in func for the run across the die. The
+# others come from the top's budgets and the clock trunk and count from the partition's
+# own clk pin.
 [[timing.port]]
 name = ["adc_*"]
 modes = ["func"]
 input_ns = [0.0, 2.6]
 
 [[timing.port]]
-name = ["trig", "cfg_*", "scan_in*"]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+against = "mean"
+
+[[timing.port]]
+name = ["trig", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 4.4]
 against = "pin"
 
 [[timing.port]]
-name = ["cfg_rdata*", "lane*", "scan_out*"]
+name = ["cfg_rdata*", "lane*"]
 modes = ["func"]
 output_ns = [0.0, 4.4]
 against = "pin"
 
 [[timing.port]]
-name = ["adc_*"]
+name = ["adc_*", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 against = "mean"
 
 [[timing.port]]

@@ -39,27 +39,31 @@ foreach index {1 2} {
 }
 set middle $net
 
-# A balanced H from the middle: each half runs to W/4 or 3W/4 through a repeater at
-# 3W/8 or 5W/8, then splits to the centre lines of its two partitions and drops into
-# their clk pins. Every partition sees the same buffers and the same lengths of wire.
-# The H runs two rows below the spine, since the spine's last segment and the west half
-# share their course and would otherwise compete for one Metal5 track at double spacing.
+# A balanced H from the middle: one centre buffer at W/2 drives both halves, each of
+# which runs to W/4 or 3W/4 through a repeater at 3W/8 or 5W/8, then splits to the centre
+# lines of its two partitions and drops into their clk pins. Every partition sees the same
+# buffers and the same lengths of wire. The H runs two rows below the spine, since the
+# spine's last segment and the west half share their course and would otherwise compete
+# for one Metal5 track at double spacing. The spine meets the H at one input pin: with a
+# centre buffer for each half, side by side, the detailed router joined their two inputs
+# by 17 um of Metal3 (release run s6), and before they were fixed it started the west
+# half on Metal3 (s5).
 set h_y [expr {$spine_y - 2 * $row}]
+set h_net [clock_net clk_h]
+set centre_x [expr {$width / 2 - [pin_offset sg13g2_buf_16 X]}]
+set centre [trunk_buffer clk_h_centre sg13g2_buf_16 $centre_x $h_y $middle $h_net]
+# fixed before legalization, which could otherwise move it a row away from the H
+fix_at_site $centre $centre_x $h_y
+lappend trunk_insts $centre
+lappend trunk_nets $h_net
 set quarters {}
 foreach {side eighth quarter} {west 3 1 east 5 3} {
-  set half [clock_net clk_h_$side]
-  # The two centre buffers stand side by side, fixed before legalization, which would
-  # otherwise move one of them a row away and leave the H's start on Metal3.
-  set centre_x [expr {$width / 2 + ($side eq "west" ? -14.4 : 2.4)}]
-  set centre [trunk_buffer clk_h_${side}_centre sg13g2_buf_16 $centre_x $h_y $middle $half]
-  fix_at_site $centre $centre_x $h_y
-  lappend trunk_insts $centre
   set mid [clock_net clk_h_${side}_mid]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_eighth sg13g2_buf_16 [expr {$width * $eighth / 8}] $h_y $half $mid]
+  lappend trunk_insts [trunk_buffer clk_h_${side}_eighth sg13g2_buf_16 [expr {$width * $eighth / 8}] $h_y $h_net $mid]
   set branch [clock_net clk_h_${side}_quarter]
   lappend trunk_insts [trunk_buffer clk_h_${side}_branch sg13g2_buf_16 [expr {$width * $quarter / 4}] $h_y \
     $mid $branch]
-  lappend trunk_nets $half $mid $branch
+  lappend trunk_nets $mid $branch
   dict set quarters $side $branch
 }
 
