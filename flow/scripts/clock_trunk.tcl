@@ -16,8 +16,12 @@ proc ::trunk_buffer {name master x y input output} {
 }
 
 # Fixes a buffer at the legal site nearest to a point in um, in its row's orientation,
-# so that legalization moves the cells around it instead
-proc ::fix_at_site {inst x y} {
+# so that legalization moves the cells around it instead. With eastward set, the cell is
+# mirrored about its vertical axis, which its symmetry allows: a buffer's input pin lies
+# at its east end, so a buffer on a trunk that runs east then takes the wire in at its
+# west end and sends it on from its east end, and the wires in and out do not cross over
+# the cell.
+proc ::fix_at_site {inst x y {eastward 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {round($x * $dbu)}]
@@ -32,7 +36,9 @@ proc ::fix_at_site {inst x y} {
   set row [lindex $best 1]
   set site [[$row getSite] getWidth]
   lassign [$row getOrigin] origin_x origin_y
-  $inst setOrient [$row getOrient]
+  set orient [$row getOrient]
+  if {$eastward} { set orient [dict get {R0 MY MX R180} $orient] }
+  $inst setOrient $orient
   $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site) * $site}] $origin_y
   $inst setPlacementStatus FIRM
 }

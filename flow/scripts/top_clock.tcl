@@ -23,18 +23,25 @@ set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b g
 
 # Trunk along the spine from the west pin to the middle of the die, with repeaters at a
 # sixth and a third of the width.
+# Every buffer on an eastward run is fixed mirrored, with its input at its west end
+# (fix_at_site). In the stock orientation the spine crossed over the first repeater and
+# took 6 um of Metal3 to reach its input (top-only trial of the single centre buffer).
 trunk_rule
 set trunk_nets [list $port_net]
 set trunk_insts {}
 set net [clock_net clk_spine_0]
 lappend trunk_nets $net
-lappend trunk_insts [trunk_buffer clk_spine_root sg13g2_buf_16 [expr {[[$block getCoreArea] xMin] / double($dbu) + 4.8}] \
-  $spine_y $port_net $net]
+set x [expr {[[$block getCoreArea] xMin] / double($dbu) + 4.8}]
+set root [trunk_buffer clk_spine_root sg13g2_buf_16 $x $spine_y $port_net $net]
+fix_at_site $root $x $spine_y 1
+lappend trunk_insts $root
 foreach index {1 2} {
   set next [clock_net clk_spine_$index]
   lappend trunk_nets $next
-  lappend trunk_insts [trunk_buffer clk_spine_repeater$index sg13g2_buf_16 [expr {$width * $index / 6}] $spine_y \
-    $net $next]
+  set x [expr {$width * $index / 6}]
+  set repeater [trunk_buffer clk_spine_repeater$index sg13g2_buf_16 $x $spine_y $net $next]
+  fix_at_site $repeater $x $spine_y 1
+  lappend trunk_insts $repeater
   set net $next
 }
 set middle $net
@@ -59,10 +66,14 @@ lappend trunk_nets $h_net
 set quarters {}
 foreach {side eighth quarter} {west 3 1 east 5 3} {
   set mid [clock_net clk_h_${side}_mid]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_eighth sg13g2_buf_16 [expr {$width * $eighth / 8}] $h_y $h_net $mid]
   set branch [clock_net clk_h_${side}_quarter]
-  lappend trunk_insts [trunk_buffer clk_h_${side}_branch sg13g2_buf_16 [expr {$width * $quarter / 4}] $h_y \
-    $mid $branch]
+  set eastward [expr {$side eq "east"}]
+  foreach {name x input output} [list eighth [expr {$width * $eighth / 8}] $h_net $mid \
+                                      branch [expr {$width * $quarter / 4}] $mid $branch] {
+    set inst [trunk_buffer clk_h_${side}_$name sg13g2_buf_16 $x $h_y $input $output]
+    fix_at_site $inst $x $h_y $eastward
+    lappend trunk_insts $inst
+  }
   lappend trunk_nets $mid $branch
   dict set quarters $side $branch
 }
