@@ -296,22 +296,26 @@ Top
 
 ``clk`` enters at the west edge at the height of the spine. Its trunk runs along the
 spine through repeaters at W/6 and W/3 to the middle of the die. There a balanced H
-starts two rows below the spine: each half runs through a repeater at 3W/8 or 5W/8 to a
-buffer at W/4 or 3W/4, which drives the centre lines of its two partitions, where a
-buffer in the row above the partition drops into its ``clk`` pin. Every partition sees
-the same seven buffers and the same wire lengths. Metal2 and Metal3 are kept out of the
-gap under each drop buffer until the final report, so that the drop runs on Metal4.
+starts two rows below the spine from one centre buffer, which drives both halves: each
+half runs through a repeater at 3W/8 or 5W/8 to a buffer at W/4 or 3W/4, which drives
+the centre lines of its two partitions, where a buffer in the row above the partition
+drops into its ``clk`` pin. Every partition sees the same seven buffers and the same wire
+lengths. The spine's buffers and the east half's are fixed mirrored, with the input pin
+at the west end, since ``sg13g2_buf_16`` has its input at its east end and a buffer in
+the stock orientation makes the wires into and out of it cross over the cell. Metal2
+and Metal3 are kept out of the gap under each drop buffer until the final report, so
+that the drop runs on Metal4.
 
 The top's registers hang on branches of their own. A root buffer on the spine at W/3
 feeds the west and centre of the top region and the derandomizer SRAMs, which have no
 tree below their branch buffer. The registers in the spine rows east of the middle sit
-over partitions 2 and 3, so their branch buffer stands among them and takes its clock
-from the H's east quarter. After CTS each branch is delayed to the partitions' mean
+over partitions 2 and 3, so their branch buffers stand among them, on a stub of the
+spine's last segment. After CTS each branch is delayed to the partitions' mean
 register arrival R, the pin arrival plus the routed partition's mean register latency,
 which the partition's slow view session writes beside the views
 (``gsel_part_clock.tcl``). The SRAM branch takes R less 0.30 ns. Delay that every branch
 under the root needs goes ahead of the split. The final stage trims every branch again
 from the extraction. ``ctl_clk`` has its own CTS tree in the top region.
 
-The measured arrivals of every group of sinks are in the record "Release 1.0" and in
-"Rognac-GSEL integration notes".
+The measured arrivals of every group of sinks are in the records "Release 1.0" and
+"Release 1.1" and in "Rognac-GSEL integration notes".

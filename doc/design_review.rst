@@ -8,11 +8,12 @@ below is a fault shown with its failing case. R1 to R10 are the cases of
 "Rognac-GSEL plan review". S1 and S2 were found in the corrected plan, and S1
 changes the register port fix of R5. S3 to S6 were found when the clock budget
 of the specification was reviewed in the same way, before the first run that
-used it. That review read only the specification, the plan and the constraints. The plan in "Rognac-GSEL specification"
+used it. That review read only the specification, the plan and the constraints. S7 and
+S8 were found in the reports of release run s6. The plan in "Rognac-GSEL specification"
 includes the fixes.
 
 A test or run marked open has not yet passed. A test marked passes has
-passed on commit d7672ca.
+passed on commit d7672ca, or in the run that it names.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +92,8 @@ passed on commit d7672ca.
        and corrected at first synthesis.
      - floorplan check, utilization of the placed partition (passes, 50% placed
        with the outline sized for 52% after growth). Utilization on the
-       routed database (open).
+       routed database: 53.1% in release run s7 (sign-off placement check,
+       passes).
    * - R8
      - Four 950 um partitions with 40 um gaps and 20 um margins give 3,960 um,
        not the 4,040 um stated, and an 80 um spine reached into the notch
@@ -107,7 +109,8 @@ passed on commit d7672ca.
      - minor
      - Both are on the north edge, ``clk`` in the middle on Metal4.
      - floorplan check, pin sides (passes). Trunk report, layer and width of
-       every trunk segment (open).
+       every trunk segment, on both levels' final databases (passes in release
+       run s7; record "Release 1.1").
    * - R10
      - A registered ``test_mode`` sits in a chain and switches the reset bypass
        during shift. A registered ``scan_en`` misses the capture edge.
@@ -115,8 +118,8 @@ passed on commit d7672ca.
      - Clock, reset and test ports are not registered. ``scan_en`` and
        ``test_mode`` are held by case analysis.
      - scan shift simulation through all 20 chains, with one capture pattern
-       per partition (passes on the placed databases; not yet run on the
-       final ones).
+       per partition (passes on the placed databases and on the final ones of
+       release run s7).
    * - S1
      - Gating a synchronized request with an asynchronously asserted copy of
        the other side's reset lets the ``clk`` flops sample the falling
@@ -131,7 +134,8 @@ passed on commit d7672ca.
      - top bench r5_rst, r5_ctl, reset_clk, reset_ctl and reset_both, at
        400 ns from a random start state (passes). These runs cannot show two
        flops sampling one edge differently, so the structure is also left to
-       the sign-off crossing check on the final netlist (open).
+       the sign-off crossing check on the final netlist (passes at both levels
+       in release run s7).
    * - S2
      - The ADC inputs have no partition hold budget for the top clock trunk.
        The clock reaches the partition's ``clk`` pin about 1 ns after the die
@@ -155,8 +159,9 @@ passed on commit d7672ca.
        slow corner over all paths, against -1.621 ns on the ADC inputs in run
        p11). In flat timing of both levels the ADC paths have +1.97 ns of
        setup at the slow corner and +0.25 ns of hold at the fast corner
-       (passes). Flat timing fails elsewhere, on clock skew and the readout
-       budgets (open).
+       (passes). Flat timing then failed elsewhere, on clock skew and the
+       readout budgets, and passes in release run s7 in both modes at both
+       corners (record "Release 1.1").
    * - S3
      - The top balanced its registers to the clock pin arrival plus the middle
        of the partition view's shortest and longest clock tree path. The
@@ -205,4 +210,28 @@ passed on commit d7672ca.
      - flat timing of s2 by sink group: calibration registers 0.091 ns
        (passes). The lane registers spread 0.31 ns there, past their share,
        and the limit held with 0.116 ns to spare (record "Release 1.0").
-
+   * - S7
+     - The partition timed its scan ports from the edge at its own ``clk`` pin,
+       as if the top's registers drove them. The top joins each of them
+       straight to a die port whose budget counts from the mean register
+       arrival, so the partition's hold repair put 2.1 ns (slow corner) of
+       delay cells behind each scan input, and the path from the west edge to
+       partition 3 failed func setup by 0.062 ns in flat timing (release run
+       s6).
+     - minor
+     - The scan ports count from the partition's mean register arrival in both
+       modes, like the ADC inputs, with 0 to 4.4 ns in ``func``: the top's
+       2.0 ns and 2.4 ns for the run across the die.
+     - flat timing of release run s7: func setup +0.356 ns at the slow corner,
+       hold passes in both modes (passes; record "Release 1.1").
+   * - S8
+     - The trunk's buffers (``sg13g2_buf_16``) have their input pin at the east
+       end. On a trunk that runs east, the wires into and out of a buffer cross
+       over the cell, and the spine met the H at two input pins in one row. The
+       router resolved this below Metal4 at one junction or another (release
+       runs s3, s5 and s6; trial t1).
+     - minor
+     - One centre buffer drives both halves of the H, and every buffer on an
+       eastward run is fixed mirrored, with its input at its west end.
+     - trunk report on the top's final database in trial t2 and on both
+       levels' in release run s7 (passes; record "Release 1.1").

@@ -111,9 +111,9 @@ grade to the block's arcs as it does to its own cells: a late cell derate of
 The chip's nets to the block's pins are held to the grade's maximum transitions
 too (0.8 ns on data, 0.4 ns on clock nets). The views' ``min_clock_tree_path``
 and ``max_clock_tree_path`` are the model writer's own figures and do not agree
-with the insertion delays under Clocks: the top's slow view of release run s5
-gives 1.197 ns as the longest clock tree path, while its own registers are
-clocked at 2.487 ns on average. The chip balances its tree to the insertion delays under Clocks.
+with the insertion delays under Clocks: the top's slow view of release run s7
+gives 1.236 ns as the longest clock tree path, while its own registers are
+clocked at 2.486 ns on average. The chip balances its tree to the insertion delays under Clocks.
 
 Each SDC is the project's SDC of the mode, read on the final database with the
 three corners' parasitics and written back by ``write_sdc``. It stands alone: it
@@ -152,8 +152,7 @@ bias and reference block in the notch.
 ``LEVEL_trunk.rpt`` is the report of ``scripts/check_trunk.tcl``
 ("Rognac-GSEL layout checks, Clock trunk") on the level's final database, with
 the script's verdict as its last line. It is delivered whatever the verdict. On
-the databases of release run s5 the partition passes and the top fails on one
-segment (``signoff/pending``).
+the databases of release run s7 both levels pass.
 
 Checking the views
 ------------------
@@ -205,7 +204,7 @@ warning. The checks take about 50 seconds.
 
 Drivers without parasitics pass only on a supply net or on a net with no load,
 where no sink sees a wire delay. Each report line is read: a count, a driver or
-a load, and any other line fails the check. On the databases of release run s5
+a load, and any other line fails the check. On the databases of release run s7
 this leaves out, at every corner, the two supply nets of each level and these
 unloaded drivers:
 
@@ -711,11 +710,11 @@ derived in "Rognac-GSEL constraints".
      - ``shift``
 
 The reference register is clocked about the mean insertion delay after the edge
-at the clock pin (``registers`` under Clocks): 1.952 ns at the slow corner,
-1.236 ns at the typical and 0.845 ns at the fast one for ``clk``. Counted from
-the edge at the ``clk`` pin, the ADC data must therefore arrive no later than
-4.55, 3.84 and 3.45 ns after it at the slow, typical and fast corners, and
-change no earlier than 1.95, 1.24 and 0.85 ns after it. The scan ports carry nothing in
+at the clock pin (``registers`` under Clocks): 2.486 ns at the slow corner,
+1.580 ns at the typical and 1.092 ns at the fast one for ``clk`` (release run
+s7). Counted from the edge at the ``clk`` pin, the ADC data must therefore
+arrive no later than 5.09, 4.18 and 3.69 ns after it at the slow, typical and
+fast corners, and change no earlier than 2.49, 1.58 and 1.09 ns after it. The scan ports carry nothing in
 ``func``, and their 2.0 ns keeps them timed. ``rst_n`` and ``ctl_rst_n`` are
 asserted asynchronously and bounded to 5.3 ns from the pin in ``func``, with no
 hold check. In ``shift`` the tester drives them like any other input.
@@ -726,8 +725,8 @@ cell and that each output drives 10 fF.
 
 The partition's budgets serve the top ("Rognac-GSEL constraints, Partition
 ports"). The ADC inputs take the top's 0 to 2.6 ns from the mean
-arrival at the partition's registers (reference
-``u_lane1/u_code_array/store_channel[1].channel_codes[17]$_DFFE_PN0P_/CLK``).
+arrival at the partition's registers (reference in release run s7
+``u_lane1/u_code_array/store_channel[1].channel_codes[22]$_DFFE_PN0P_/CLK``).
 The scan ports, which the top joins straight to die ports, count from the same
 mean arrival: 0 to 4.4 ns in ``func`` (the top's 2.0 ns and 2.4 ns for the run
 across the die) and 0 to 10 ns in ``shift``.
@@ -773,7 +772,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns), release run s5
+.. list-table:: gsel_top clock insertion delay (ns), release run s7
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -784,31 +783,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 2.487 (2.311 to 2.559)
-     - 1.581 (1.468 to 1.654)
-     - 1.092 (1.014 to 1.165)
+     - 2.486 (2.309 to 2.559)
+     - 1.580 (1.470 to 1.650)
+     - 1.092 (1.017 to 1.158)
    * - ``clk``
      - SRAM clock pins
-     - 2.157 (2.156 to 2.159)
-     - 1.367 (1.365 to 1.369)
-     - 0.946 (0.944 to 0.947)
+     - 2.170 (2.168 to 2.173)
+     - 1.373 (1.371 to 1.376)
+     - 0.948 (0.946 to 0.950)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.225 (1.221 to 1.229)
-     - 0.818 (0.816 to 0.821)
-     - 0.588 (0.586 to 0.590)
+     - 1.266 (1.262 to 1.269)
+     - 0.836 (0.833 to 0.838)
+     - 0.593 (0.590 to 0.594)
    * - ``clk``
      - partition registers
-     - 2.474 (2.295 to 2.609)
-     - 1.621 (1.514 to 1.711)
-     - 1.141 (1.076 to 1.206)
+     - 2.518 (2.335 to 2.641)
+     - 1.644 (1.535 to 1.724)
+     - 1.151 (1.086 to 1.211)
    * - ``ctl_clk``
      - registers
-     - 0.311 (0.306 to 0.321)
+     - 0.312 (0.306 to 0.321)
      - 0.200 (0.197 to 0.206)
      - 0.137 (0.134 to 0.141)
 
-.. list-table:: gsel_part clock insertion delay (ns), release run s5
+.. list-table:: gsel_part clock insertion delay (ns), release run s7
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -819,20 +818,20 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 1.249 (1.074 to 1.380)
-     - 0.803 (0.698 to 0.890)
-     - 0.553 (0.490 to 0.616)
+     - 1.252 (1.073 to 1.372)
+     - 0.808 (0.702 to 0.886)
+     - 0.558 (0.496 to 0.617)
    * - ``clk``
      - SRAM clock pins
-     - 0.927 (0.916 to 0.940)
-     - 0.607 (0.600 to 0.615)
-     - 0.433 (0.429 to 0.438)
+     - 0.953 (0.928 to 0.980)
+     - 0.625 (0.611 to 0.641)
+     - 0.447 (0.439 to 0.455)
 
 The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing measures a skew
-of 0.472 ns at the slow corner and 0.268 ns at the fast one ("Rognac-GSEL
+of 0.492 ns at the slow corner and 0.271 ns at the fast one (release run s7) ("Rognac-GSEL
 layout checks, Flat timing"), against the limit of 0.7 ns.
 
 

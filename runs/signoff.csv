@@ -1,29 +1,29 @@
 name,figure,value
 gsel_part,bench_latency_cycles,7
-gsel_part,cell_area_um2,393173
+gsel_part,cell_area_um2,392961
 gsel_part,core_area_um2,1.32048e+06
 gsel_part,die_area_um2,1.34068e+06
 gsel_part,excepted_endpoints,5998
 gsel_part,exceptions,6
-gsel_part,hold_slack_ns,0.055123
+gsel_part,hold_slack_ns,0.048078
 gsel_part,max_delays_ns,22
 gsel_part,period_ns,7.352
-gsel_part,power_mw,32.4865
-gsel_part,setup_slack_ns,0.414245
+gsel_part,power_mw,32.4695
+gsel_part,setup_slack_ns,0.440523
 gsel_part,synth_cells,20867
 gsel_part,timed_endpoints,18378
-gsel_part,wire_length_um,1.36047e+06
+gsel_part,wire_length_um,1.36042e+06
 gsel_top,bench_event_rate_khz,500.06
-gsel_top,cell_area_um2,113915
+gsel_top,cell_area_um2,111640
 gsel_top,core_area_um2,9.05793e+06
 gsel_top,die_area_um2,9.17701e+06
 gsel_top,excepted_endpoints,220
 gsel_top,exceptions,20
-gsel_top,hold_slack_ns,0.084458
+gsel_top,hold_slack_ns,0.071465
 gsel_top,max_delays_ns,12.652
 gsel_top,period_ns,7.352
-gsel_top,power_mw,139.437
-gsel_top,setup_slack_ns,0.203982
+gsel_top,power_mw,139.184
+gsel_top,setup_slack_ns,0.398773
 gsel_top,synth_cells,2785
 gsel_top,timed_endpoints,5416
-gsel_top,wire_length_um,850881
+gsel_top,wire_length_um,850360

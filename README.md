@@ -4,18 +4,18 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 ![Routed top level: four partitions along the south edge, the notch in the north-east, the derandomizer SRAMs in the top region](runs/gsel_top_routed.png)
 
-Routed top level of release run s6 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
+Routed top level of release run s7 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file). The routed partition is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: both levels give SIGNOFF PASS on release 1.0; two of the project's own checks are open at the top.** Release run s6, built by `make signoff` from a clean checkout of commit 14033ec with an empty build folder, gives SIGNOFF PASS for the partition (29 checks). The top's sign-off in that run failed only because `signoff/pending` still listed the design-rule miss that s6 had fixed; with the row removed, the top's sign-off on s6's databases gives SIGNOFF PASS (30 checks). Open, in `signoff/pending`: the top's trunk report (one 17 um Metal3 segment where the spine joins the H's centre buffers) and flat timing at the slow corner in func mode (-0.062 ns on one scan input path across the die).
+**Status: release 1.1 signs off at both levels, and every own check passes.** Release run s7, built by `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 21d029f with an empty build folder, gives SIGNOFF PASS for the partition (29 checks) and the top (30 checks) in the run itself, and every one of the project's own checks passes: flat timing in both modes at both corners, the trunk reports of both levels, clock slew, scan shift through all 20 chains, the kit's antenna deck, TopMetal2 spacing and the floorplan checks. `signoff/pending` is empty. Weaknesses that no check fails are listed below.
 
 ## Targets and results
 
-Every figure comes from release run s6 (record "Release 1.0" in `runs/s2_s3_release.rst`), built from commit 14033ec; later commits change only documents, records and the pending list. The integration notes' insertion delays and the specification's cell counts come from release run s5, built from commit 26c082a with the same RTL. Runs before the release are in `runs/README.rst`.
+Every figure comes from release run s7 (record "Release 1.1" in `runs/s7_release.rst`), built from commit 21d029f; later commits change only documents and records. The integration notes' insertion delays and the specification's cell counts come from the same run. Runs before the release are in `runs/README.rst`.
 
-| target | specification | measured in s6 | source |
+| target | specification | measured in s7 | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.414 ns, top +0.204 ns; flat -0.062 ns (one scan input path, open) | sign-off; flat timing script |
-| hold at slow and fast corners | WNS >= 0 | partition +0.055 ns, top +0.084 ns (fast); flat +0.054 ns (func), +0.001 ns (shift) | sign-off; flat timing script |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.441 ns, top +0.399 ns; flat +0.356 ns | sign-off; flat timing script |
+| hold at slow and fast corners | WNS >= 0 | partition +0.048 ns, top +0.071 ns (fast); flat +0.046 ns (func), +0.002 ns (shift) | sign-off; flat timing script |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
@@ -26,38 +26,39 @@ Every figure comes from release run s6 (record "Release 1.0" in `runs/s2_s3_rele
 | outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | sign-off goals |
 | routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
 | static IR drop | 1% per level (2% per rail) | partition 0.047%, top 0.69% | sign-off ir check |
-| clock skew over both levels | 0.7 ns | 0.498 ns slow, 0.276 ns fast | flat timing script |
-| clock slew | 0.4 ns | partition 0.16 ns, top 0.248 ns (slow) | clock slew script, every corner and mode |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; top fails on one 17 um Metal3 segment | trunk report script |
+| clock skew over both levels | 0.7 ns | 0.492 ns slow, 0.271 ns fast | flat timing script |
+| clock slew | 0.4 ns | partition 0.162 ns, top 0.252 ns (slow) | clock slew script, every corner and mode |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | both levels pass | trunk report script |
 | data transition | 0.8 ns | both levels pass | sign-off electrical check |
 | antennas | kit's rule deck, no marker | 0 markers at both levels, the top with the partitions merged; sign-off antenna passes at both | sign-off antenna check; kit's deck |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes (no line wider than 5 um; nearest parallel pair 2.0 um) | TopMetal2 spacing script |
 | DRC and LVS | clean | clean at both levels (0 DRC violations at the top with the partitions merged) | sign-off drc and lvs |
-| last ECO | touches only what violates | 0 nets routed again at either level (s5 and s6) | flow log |
+| last ECO | touches only what violates | 0 nets routed again at either level (s5, s6 and s7) | flow log |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface (with the outcome of every request that meets another, each with its bench run), plan review table with the clock budget's review (S3 to S6), constraints with the long-life grade item by item, integration notes and the checks, in `doc/`.
+- Specification, interface (with the outcome of every request that meets another, each with its bench run), plan review table with the clock budget's review (S3 to S6) and the release runs' findings (S7, S8), constraints with the long-life grade item by item, integration notes and the checks, in `doc/`.
 - Reference model (`model/`) and the cases it generates (`tests/cases/`).
 - RTL of every unit and wrapper at full size, `DEPTH` 56, frozen (see below).
 - Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels; every surviving mutant has a tested reason in `doc/verification.rst`.
-- Sign-off of both levels on release run s6 (see the status above).
-- Clock skew over both levels: 0.498 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
-- Readout budgets in flat timing: they pass in s6 (the readout's worst setup path keeps +0.26 ns); the two references lie within 0.02 ns of each other.
+- Sign-off of both levels in release run s7 (see the status above).
+- Clock skew over both levels: 0.492 ns at the slow corner against 0.7 ns, from 1.589 ns in p22, with the clock budget of the specification built into both levels.
+- Flat timing: passes in both modes at both corners in s7. The readout budgets pass (+0.36 ns); the scan input path that failed in s6 passes since the partition's scan ports take the mean register arrival as their reference (S7).
+- The top's trunk: every segment on Metal4 and Metal5 in s7, with one centre buffer for the H and the eastward buffers mirrored (S8). The partition's trunk passes too.
 - Antennas: the kit's own deck finds no marker on either level's GDS, the top's with the partitions merged, and sign-off's antenna check passes at both levels.
-- The last ECO: it routes no net again when nothing needs repair (0 at both levels in s5 and s6, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
-- Hand-off views and their checks (`make handoff`, `make handoff-check`, all 20 checks passed on the databases of s5 and of the release run s6).
+- The last ECO: it routes no net again when nothing needs repair (0 at both levels in s5, s6 and s7, against 892 and 520 in p20 and p22). Design rules are repaired at global route and in the final stage.
+- Hand-off views and their checks (`make handoff`, `make handoff-check`, all 20 checks passed on the databases of s7).
 
-Open (in `signoff/pending`):
-- The top's trunk report: one segment at the junction of the spine and the H below Metal4 in each of s3, s5 and s6 (17 um of Metal3 in s6), after three different fixes; it passed in p24 and s2. The partition's trunk passes.
-- Flat timing at the slow corner in func mode: -0.062 ns on the path from partition 3's scan input port to its chain's first flip-flop, which func mode times against the scan ports' 2.0 ns budget. It passed in s5 (+0.147 ns).
-- The clock budget's shares: the lane registers spread 0.31 ns against their 0.24 ns share, while the 0.7 ns limit holds with 0.2 ns to spare.
-- Known weaknesses: the top is far below its planned cell count and the partition above its own; nothing was added to reach a size. The top's east registers take 15 delay buffers in a chain to reach their target latency. Flat hold in shift at the fast corner keeps only 0.001 ns. The top's sign-off on s6 was run a second time after the pending list was corrected, so the release's SIGNOFF PASS of the top does not come from the `make signoff` run alone.
+Open: nothing is in `signoff/pending`. Known weaknesses, which no check fails:
+- Three shares of the clock budget are exceeded while the 0.7 ns limit holds with 0.21 ns to spare: the partitions' registers spread 0.31 ns against their 0.24 ns share; the top's registers reach 0.23 ns below the partitions' mean against "each within 0.12 ns" (their mean meets its share); the derandomizer SRAM clock pins lead by 0.366 ns against 0.30 +- 0.06 ns.
+- Flat hold in shift at the fast corner keeps only 0.002 ns, on `rst_n` into partition 0's reset synchronizer. The partition's shift mode sets no removal check on `rst_n` (the tester changes it with the clock stopped), so the top's sign-off does not see this path; only flat timing times it.
+- The top's east registers take 15 delay buffers in a chain to reach their target latency.
+- The top is far below its planned cell count and the partition above its own; nothing was added to reach a size.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 14033ec, built by release run s6: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in about an hour. The partition gives SIGNOFF PASS in that run; the top gives SIGNOFF PASS on the run's databases once `signoff/pending` no longer listed the miss that s6 fixed. The two open own checks are above. The hand-off views come from `make handoff` on the release databases. Runs s2 to s5 are recorded with their causes in `runs/s2_s3_release.rst`.
+Release 1.1 is commit 21d029f, built by release run s7: `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in 64 minutes, with SIGNOFF PASS at both levels and every own check passing in that run. The hand-off views come from `make handoff` on the release databases. Release 1.0 (commit 14033ec, run s6) and the runs before it are recorded with their causes in `runs/s2_s3_release.rst`.
 
 ## RTL freeze
 
