@@ -199,3 +199,9 @@ takes ``rst_n`` as changing only while the clock is stopped and sets no removal
 check on it, so its timing view has no such arc and the top's sign-off does not
 see the path; only flat timing times it, against the top's shift budget of 0 ns
 from the mean register arrival.
+
+Excerpts of s7 are in ``runs/excerpts/``: the worst setup (slow) and hold (fast)
+path of each level's sign-off in func mode (``s7_gsel_part_worst_paths.txt``,
+``s7_gsel_top_worst_paths.txt``), flat timing's summary with the clock
+arrivals by level (``s7_flat_summary.txt``) and its worst setup and hold paths
+(``s7_flat_worst_paths.txt``).
