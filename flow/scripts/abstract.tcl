@@ -12,9 +12,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # A routed partition is timed from its extracted parasitics with the tree propagated,
 # so the view carries the insertion delay. A placed one has an ideal clock.
+# The flow's OpenRCX rules are nominal, so the capacitance is scaled to the corner's
+# extraction set, as sign-off, flat timing and the hand-off views read it. From the
+# flow's nominal SPEF, the slow view put the registers 0.034 ns earlier than the
+# hand-off view did (release run s7).
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  file mkdir $::env(ABSTRACT_DIR)
+  set spef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
