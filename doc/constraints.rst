@@ -223,8 +223,10 @@ held read data                           ``u_regfile/read_data_hold*`` to ``ctl_
 Each is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the
 same paths. The resets are asserted asynchronously and released by reset synchronizers.
 The held data are stable from before the request or acknowledge that qualifies them, and
-that signal passes two synchronizer flip-flops, so one ``clk`` period bounds them. The same
-exceptions stand in ``shift``. No multicycle path is used.
+that signal passes two synchronizer flip-flops, so one ``clk`` period bounds them. The
+synchronizer and held-data exceptions stand in ``shift`` too. The reset bounds do not: in
+``shift`` the top times both resets as inputs with the budgets above, and the partition
+bounds ``rst_n`` as described below. No multicycle path is used.
 
 In the partition's ``shift`` mode ``test_mode`` bypasses the reset synchronizer, and
 ``rst_n`` reaches every reset pin directly. The tester changes it only while the clock is
@@ -313,7 +315,10 @@ over partitions 2 and 3, so their branch buffers stand among them, on a stub of 
 spine's last segment. After CTS each branch is delayed to the partitions' mean
 register arrival R, the pin arrival plus the routed partition's mean register latency,
 which the partition's slow view session writes beside the views
-(``gsel_part_clock.tcl``). The SRAM branch takes R less 0.30 ns. Delay that every branch
+(``gsel_part_clock.tcl``). Like every view of the routed partition, it is measured on
+the corner's extraction with the capacitance scaled as sign-off scales it, since the
+flow's nominal extraction put the registers 0.034 ns early at the slow corner. The SRAM
+branch takes R less 0.30 ns. Delay that every branch
 under the root needs goes ahead of the split. The final stage trims every branch again
 from the extraction. ``ctl_clk`` has its own CTS tree in the top region.
 

@@ -12,8 +12,8 @@ used it. That review read only the specification, the plan and the constraints. 
 S8 were found in the reports of release run s6. The plan in "Rognac-GSEL specification"
 includes the fixes.
 
-A test or run marked open has not yet passed. A test marked passes has
-passed on commit d7672ca, or in the run that it names.
+A test marked passes has passed in the run that it names, or, where it names
+none, in the sign-off runs from commit d7672ca on.
 
 .. list-table::
    :header-rows: 1

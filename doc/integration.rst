@@ -651,8 +651,9 @@ over the top's registers at every corner (``at_mean_arrival`` of sign-off's
 maximum is the latest arrival after that edge and the minimum the earliest. For
 an output, the maximum is the time that the chip's path outside the pin may
 take, and the minimum the hold that it may need. The budgets are those of the
-top's sign-off ([[timing.port]] in ``signoff/gsel_top.limits.toml``) and are
-derived in "Rognac-GSEL constraints".
+top's sign-off ([[timing.port]] in ``signoff/gsel_top.limits.toml``, and in
+``signoff/gsel_top.toml`` for the scan ports in ``func``) and are derived in
+"Rognac-GSEL constraints".
 
 .. list-table::
    :header-rows: 1

@@ -1050,8 +1050,10 @@ crossing is a flop-to-flop path with a known share on each side:
 * ``lane0_sample``, ``lane1_sample``, their valids and ``cfg_rdata`` leave
   from partition flops. The partition keeps its clock-to-output, and the top
   gets the rest for the spine and its staging flops.
-* ``rst_n`` is asynchronous and ends at the partition's reset synchronizer, and
-  the scan ports are timed in ``shift`` only.
+* ``rst_n`` is asynchronous and ends at the partition's reset synchronizer.
+* The scan ports carry nothing in ``func`` but stay timed there. The top joins
+  each partition scan port straight to a die port, so both levels count them
+  from the mean register arrival.
 
 The numbers, per corner, are in "Rognac-GSEL constraints". Both levels sign off
 against them, and flat timing across the hierarchy checks that they add up.
