@@ -111,9 +111,9 @@ grade to the block's arcs as it does to its own cells: a late cell derate of
 The chip's nets to the block's pins are held to the grade's maximum transitions
 too (0.8 ns on data, 0.4 ns on clock nets). The views' ``min_clock_tree_path``
 and ``max_clock_tree_path`` are the model writer's own figures and do not agree
-with the insertion delays under Clocks: the top's slow view of release run s7
-gives 1.236 ns as the longest clock tree path, while its own registers are
-clocked at 2.486 ns on average. The chip balances its tree to the insertion delays under Clocks.
+with the insertion delays under Clocks: the top's slow view of release run s8
+gives 1.229 ns as the shortest clock tree path and 2.598 ns as the longest,
+while its own registers are clocked at 2.559 ns on average. The chip balances its tree to the insertion delays under Clocks.
 
 Each SDC is the project's SDC of the mode, read on the final database with the
 three corners' parasitics and written back by ``write_sdc``. It stands alone: it
@@ -152,7 +152,7 @@ bias and reference block in the notch.
 ``LEVEL_trunk.rpt`` is the report of ``scripts/check_trunk.tcl``
 ("Rognac-GSEL layout checks, Clock trunk") on the level's final database, with
 the script's verdict as its last line. It is delivered whatever the verdict. On
-the databases of release run s7 both levels pass.
+the databases of release run s8 both levels pass.
 
 Checking the views
 ------------------
@@ -204,7 +204,7 @@ warning. The checks take about 50 seconds.
 
 Drivers without parasitics pass only on a supply net or on a net with no load,
 where no sink sees a wire delay. Each report line is read: a count, a driver or
-a load, and any other line fails the check. On the databases of release run s7
+a load, and any other line fails the check. On the databases of release run s8
 this leaves out, at every corner, the two supply nets of each level and these
 unloaded drivers:
 
@@ -645,9 +645,9 @@ The chip must meet these budgets at the block's pins. Except where a budget
 counts from the pin, it counts from the clock edge as it arrives at the
 reference register, the register of the top whose arrival lies nearest the mean
 over the top's registers at every corner (``at_mean_arrival`` of sign-off's
-``sdc.tcl``). In the hand-off SDC, that register is named by ``-reference_pin``:
-``u_derandomizer/read_data_b[4]$_DFF_PN0_/CLK`` for ``clk`` and
-``u_reg_port/reg_rdata[6]$_DFFE_PN0P_/CLK`` for ``ctl_clk``. For an input, the
+``sdc.tcl``). In the hand-off SDC of release run s8, that register is named by
+``-reference_pin``: ``u_readout/fifo_data[64]$_DFFE_PN0P_/CLK`` for ``clk`` and
+``u_reg_port/hold_wdata[13]$_DFFE_PP_/CLK`` for ``ctl_clk``. For an input, the
 maximum is the latest arrival after that edge and the minimum the earliest. For
 an output, the maximum is the time that the chip's path outside the pin may
 take, and the minimum the hold that it may need. The budgets are those of the
@@ -711,11 +711,11 @@ top's sign-off ([[timing.port]] in ``signoff/gsel_top.limits.toml``, and in
      - ``shift``
 
 The reference register is clocked about the mean insertion delay after the edge
-at the clock pin (``registers`` under Clocks): 2.486 ns at the slow corner,
-1.580 ns at the typical and 1.092 ns at the fast one for ``clk`` (release run
-s7). Counted from the edge at the ``clk`` pin, the ADC data must therefore
-arrive no later than 5.09, 4.18 and 3.69 ns after it at the slow, typical and
-fast corners, and change no earlier than 2.49, 1.58 and 1.09 ns after it. The scan ports carry nothing in
+at the clock pin (``registers`` under Clocks): 2.559 ns at the slow corner,
+1.623 ns at the typical and 1.119 ns at the fast one for ``clk`` (release run
+s8). Counted from the edge at the ``clk`` pin, the ADC data must therefore
+arrive no later than 5.16, 4.22 and 3.72 ns after it at the slow, typical and
+fast corners, and change no earlier than 2.56, 1.62 and 1.12 ns after it. The scan ports carry nothing in
 ``func``, and their 2.0 ns keeps them timed. ``rst_n`` and ``ctl_rst_n`` are
 asserted asynchronously and bounded to 5.3 ns from the pin in ``func``, with no
 hold check. In ``shift`` the tester drives them like any other input.
@@ -726,7 +726,7 @@ cell and that each output drives 10 fF.
 
 The partition's budgets serve the top ("Rognac-GSEL constraints, Partition
 ports"). The ADC inputs take the top's 0 to 2.6 ns from the mean
-arrival at the partition's registers (reference in release run s7
+arrival at the partition's registers (reference in release run s8
 ``u_lane1/u_code_array/store_channel[1].channel_codes[22]$_DFFE_PN0P_/CLK``).
 The scan ports, which the top joins straight to die ports, count from the same
 mean arrival: 0 to 4.4 ns in ``func`` (the top's 2.0 ns and 2.4 ns for the run
@@ -773,7 +773,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns), release run s7
+.. list-table:: gsel_top clock insertion delay (ns), release run s8
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -784,31 +784,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 2.486 (2.309 to 2.559)
-     - 1.580 (1.470 to 1.650)
-     - 1.092 (1.017 to 1.158)
+     - 2.559 (2.328 to 2.674)
+     - 1.623 (1.474 to 1.722)
+     - 1.119 (1.017 to 1.207)
    * - ``clk``
      - SRAM clock pins
-     - 2.170 (2.168 to 2.173)
-     - 1.373 (1.371 to 1.376)
-     - 0.948 (0.946 to 0.950)
+     - 2.265 (2.262 to 2.268)
+     - 1.433 (1.430 to 1.436)
+     - 0.990 (0.988 to 0.993)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.266 (1.262 to 1.269)
-     - 0.836 (0.833 to 0.838)
-     - 0.593 (0.590 to 0.594)
+     - 1.267 (1.262 to 1.274)
+     - 0.836 (0.832 to 0.842)
+     - 0.593 (0.590 to 0.598)
    * - ``clk``
      - partition registers
-     - 2.518 (2.335 to 2.641)
-     - 1.644 (1.535 to 1.724)
-     - 1.151 (1.086 to 1.211)
+     - 2.519 (2.335 to 2.646)
+     - 1.644 (1.534 to 1.728)
+     - 1.151 (1.086 to 1.215)
    * - ``ctl_clk``
      - registers
      - 0.312 (0.306 to 0.321)
      - 0.200 (0.197 to 0.206)
      - 0.137 (0.134 to 0.141)
 
-.. list-table:: gsel_part clock insertion delay (ns), release run s7
+.. list-table:: gsel_part clock insertion delay (ns), release run s8
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -832,7 +832,7 @@ The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing measures a skew
-of 0.492 ns at the slow corner and 0.271 ns at the fast one (release run s7) ("Rognac-GSEL
+of 0.466 ns at the slow corner and 0.232 ns at the fast one (release run s8) ("Rognac-GSEL
 layout checks, Flat timing"), against the limit of 0.7 ns.
 
 
@@ -1002,8 +1002,14 @@ keep the same spacing.
 Static IR drop inside the block is held to 2% per rail, measured from its
 TopMetal2 pins, and shared as 1% at the top and 1% in each partition. The drop
 of the chip's grid up to those pins adds to it and belongs to the chip's own
-budget. The block's power at the 500 kHz workload is entered from the run that
-measured it.
+budget. Sign-off gives the block's power as 139.2 mW at the typical corner
+(release run s8), from the top's netlist and parasitics on the top bench's
+``workload`` run, 500 kHz of triggers at 136 MHz. Of that, 8.2 mW are the top's
+own cells and 131.1 mW its macros, among which each partition counts 32.5 mW,
+its own power on the partition bench's random run, and the two derandomizer
+SRAMs the rest. The partition's figure is therefore not taken at the top's
+workload, and the SRAMs' power is the kit's typical figure at every corner, so
+both are estimates.
 
 
 Models behind the figures

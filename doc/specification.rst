@@ -889,7 +889,7 @@ um2. On the 0.48 um site this gives a core width of 1,021.44 um, and margins of
      - value
    * - partition
      - 1,031.04 x 1,300.32 um (1.341 mm2), core 1,021.44 x 1,292.76 um
-   * - partition utilization, routed (release run s7)
+   * - partition utilization, routed (release run s8)
      - 53.1% (392,961 um2 of cells and antenna diodes and 307,574 um2 of SRAM
        over 1,320,477 um2)
    * - die bounding box
@@ -937,17 +937,17 @@ synthesizes to the same netlists.
      - 17,500
      - 20,867
      - 19,395
-     - 24,689 (run s7)
+     - 24,689 (run s8)
    * - ``gsel_top``, its own cells
      - 11,500
      - 2,785
      - 2,602
-     - 6,294 (run s7)
+     - 6,315 (run s8)
    * - all levels, four partitions and the top
      - 81,500
      - 86,253
      - 80,182
-     - 105,050
+     - 105,071
 
 The split differs from the estimate because the per-channel calibration
 registers (three thresholds, three pedestals and three gain ratios per channel)
@@ -964,14 +964,14 @@ cells and a tie cell for each tied input. By area the partition's standard
 cells grow by 17% from synthesis (329,542 um2, flip-flops at their scan area)
 to the routed partition of run p20 (385,242 um2 without the antenna diodes),
 against the 15% kept in the outline. Over all levels the final databases of
-release run s7 place 105,050 standard cells, 29% above the estimate, which
+release run s8 place 105,071 standard cells, 29% above the estimate, which
 counted logic only. They also hold 18 SRAMs (four in each partition, two at
 the top), and fill cells and antenna diodes (49,292 in each partition and
-119,325 at the top).
+119,314 at the top).
 
 The synthesized counts are those of ``1_synth.odb`` (sign-off's ``synth_cells``
 and ``logic_cells``). The final counts are from the final databases of release
-run s7, without fill cells and antenna diodes, as
+run s8, without fill cells and antenna diodes, as
 ``scripts/cell_counts.tcl`` prints them for a database given in ``CHECK_DB``.
 
 Placement
@@ -1114,4 +1114,4 @@ between wider lines running side by side for more than 50 um (TM2.bR) does not
 arise, and the nearest parallel TopMetal2 lines are 2.0 um apart (run p22). The
 static IR drop of 2% per rail is shared as 1% in each partition and 1% at the
 top, since the drops of the two levels add. Sign-off measured 0.05% in the
-partition and 0.69% at the top (release run s7).
+partition and 0.69% at the top (release run s8).

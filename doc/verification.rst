@@ -128,8 +128,10 @@ that it names.
      - 27 of 30 / 20 of 20
      - 27 of 30 / 18 of 20
    * - gate-level simulation
-     - passes on the synthesized and the final netlist of run p10
-     - not run
+     - all 12 runs pass on the synthesized and the final netlist (release
+       run s8)
+     - all 12 runs pass on the synthesized and the final netlist (release
+       run s8)
 
 The one branch left uncovered is the ``test_mode`` arm of ``gsel_reset_sync``,
 which only a scan-mode run reaches. The mutant figures are the same as before

@@ -433,6 +433,26 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.393 / 0.112
+   * - t3
+     - gsel_top
+     - 56
+     - top-only trial, final database
+     - +0.482
+     - 0
+     - +0.164 / +0.080
+     - \-
+     - \-
+     - \-
+   * - s8
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks
+     - +0.441 / +0.410
+     - 0
+     - +0.048 / +0.083 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.112
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -456,13 +476,14 @@ Runs p23 to p26 were made with the same targets from the working trees between
 commits 6728ee5 and 7ee8123, and p27 and p28 with the flow's own stage targets
 in scratch folders. Their record gives the figures of the clock budget.
 
-The release runs s2 to s7 were made with ``make signoff SIGNOFF_ARGS=--record``
+The release runs s2 to s8 were made with ``make signoff SIGNOFF_ARGS=--record``
 from clean checkouts with empty build folders; their setup, hold and area
 figures are sign-off's, with the partition's first and the top's second. The
 trials t1 and t2 ran ``make top-route`` on eight threads in a scratch copy of
 s6's build folder, from the top's clock tree stage on, with s6's routed
-partition; their figures are the flow's final stage report, and overflow and
-t1's detailed-route markers were not kept.
+partition, and t3 likewise in a copy of s7's; their figures are the flow's
+final stage report, and overflow and the detailed-route markers of t1 and t3
+were not kept.
 
 Records:
 
@@ -476,3 +497,4 @@ Records:
 * "Clock budget, trunks and ECO" (runs p23 to p28)
 * "Release 1.0" (release runs s2 to s6)
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
+* "Release 1.2: the partition's views at their corner" (trial t3, release run s8)

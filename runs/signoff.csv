@@ -14,16 +14,16 @@ gsel_part,synth_cells,20867
 gsel_part,timed_endpoints,18378
 gsel_part,wire_length_um,1.36042e+06
 gsel_top,bench_event_rate_khz,500.06
-gsel_top,cell_area_um2,111640
+gsel_top,cell_area_um2,112001
 gsel_top,core_area_um2,9.05793e+06
 gsel_top,die_area_um2,9.17701e+06
 gsel_top,excepted_endpoints,220
 gsel_top,exceptions,20
-gsel_top,hold_slack_ns,0.071465
+gsel_top,hold_slack_ns,0.083153
 gsel_top,max_delays_ns,12.652
 gsel_top,period_ns,7.352
-gsel_top,power_mw,139.184
-gsel_top,setup_slack_ns,0.398773
+gsel_top,power_mw,139.215
+gsel_top,setup_slack_ns,0.409753
 gsel_top,synth_cells,2785
 gsel_top,timed_endpoints,5416
-gsel_top,wire_length_um,850360
+gsel_top,wire_length_um,850546
