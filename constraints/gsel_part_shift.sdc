@@ -41,9 +41,10 @@ set_output_delay -clock clk -max 10.0 $shift_outputs
 set_output_delay -clock clk -min 0.0 $shift_outputs
 
 # test_mode bypasses the reset synchronizer, so rst_n reaches every reset input directly.
-# The tester changes it only while the clock is stopped (the reset protocol check of the
-# scan shift bench), so it is bounded like an asynchronous input, to half the shift period
-# after its input delay, with no removal check.
+# The tester changes it only while the clock is stopped, which the reset protocol check of
+# the scan shift bench (tb/scan_shift_tb.sv) asserts, so it is bounded like an asynchronous
+# input, to half the shift period after its input delay, with no removal check. The top's
+# shift constraints and the flat timing state the same.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous assertion or release with the clock stopped has no hold or removal check.
 set_false_path -hold -from [get_ports rst_n]

@@ -43,6 +43,15 @@ set_input_delay {*}[at_mean_arrival ctl_clk] -min 0.0 $ctl_inputs
 set_output_delay {*}[at_mean_arrival ctl_clk] -max 10.0 $ctl_outputs
 set_output_delay {*}[at_mean_arrival ctl_clk] -min 0.0 $ctl_outputs
 
+# test_mode bypasses both reset synchronizers, so each reset pin reaches its reset inputs
+# directly, in the partitions too. The tester changes a reset only while both clocks are
+# stopped, which the reset protocol check of the scan shift bench (tb/scan_shift_tb.sv)
+# asserts, so the resets are bounded like asynchronous inputs, to half the shift period
+# after their input delay, as in the partition's shift constraints.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+# A reset edge with the clocks stopped has no hold or removal check.
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]
+
 # The two clock ports stay asynchronous in shift, and the crossings keep the bounds of
 # functional operation. Each enters a two-flop synchronizer, bounded to one clk period so
 # that no bit arrives a cycle late.

@@ -141,12 +141,14 @@ Ports                                  Clock         ``func``    ``shift``
 ``reg_*`` in and out                   ``ctl_clk``   0 / 40      0 / 10
 ``scan_in``, ``scan_out``              ``clk``       0 / 2.0     0 / 10
 ``scan_in[19]``, ``scan_out[19]``      ``ctl_clk``   0 / 2.0     0 / 10
-``rst_n``, ``ctl_rst_n``               none          5.3 bound   0 / 10
+``rst_n``, ``ctl_rst_n``               none          5.3 bound   20 bound,
+                                                                 no hold
 =====================================  ============  ==========  ===========
 
 Values are minimum / maximum delay in ns. The chains carry nothing in ``func``. Their 2.0
 ns there keeps the ports timed, with room for the run from the east partitions to the
-west edge. In ``shift`` the tester drives the resets like any other input.
+west edge. In ``shift`` the resets keep the input delays of the other ports, but are
+bounded and have no hold check, as described under asynchronous paths.
 
 Two references
 ~~~~~~~~~~~~~~
@@ -224,15 +226,24 @@ Each is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`
 same paths. The resets are asserted asynchronously and released by reset synchronizers.
 The held data are stable from before the request or acknowledge that qualifies them, and
 that signal passes two synchronizer flip-flops, so one ``clk`` period bounds them. The
-synchronizer and held-data exceptions stand in ``shift`` too. The reset bounds do not: in
-``shift`` the top times both resets as inputs with the budgets above, and the partition
-bounds ``rst_n`` as described below. No multicycle path is used.
+synchronizer and held-data exceptions stand in ``shift`` too. The reset bounds do not, and
+``shift`` has its own, described below. No multicycle path is used.
 
-In the partition's ``shift`` mode ``test_mode`` bypasses the reset synchronizer, and
-``rst_n`` reaches every reset pin directly. The tester changes it only while the clock is
-stopped, so it is bounded to 20 ns after its input delay like an asynchronous input, with no hold or removal
-check. This false path lies within ``clk``, and the scan shift testbench asserts the
-protocol behind it: no clock edge within a shift period of a reset edge, either way.
+In ``shift`` ``test_mode`` bypasses every reset synchronizer, and ``rst_n`` and
+``ctl_rst_n`` reach their reset pins directly, in the partitions too. The tester changes a
+reset only while both clocks are stopped. Both levels therefore bound the resets to 20 ns
+after their input delay like asynchronous inputs, with no hold or removal check, and the
+flat timing reads the top's constraints and so makes the same exemption. This false path
+lies within ``clk``. The reset protocol check of the scan shift testbench
+(``tb/scan_shift_tb.sv``) asserts the protocol behind it: no clock edge within a shift
+period of a reset edge, either way, and the run fails on a violation.
+
+Release 1.2 timed the resets in the top's ``shift`` mode as inputs with a hold check, while
+the partition's view carried no check on its ``rst_n`` pin. The flat timing then reported
+0.010 ns of hold at the fast corner on ``rst_n`` into partition 0's reset synchronizer, a
+path that neither level's sign-off could see. The other way, timing the path in the
+partition's ``shift`` mode so that its view carries it, was not taken, because the path
+does not exist in test: the reset does not change near a clock edge.
 
 Clock trees
 -----------
