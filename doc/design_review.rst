@@ -9,7 +9,10 @@ below is a fault shown with its failing case. R1 to R10 are the cases of
 changes the register port fix of R5. S3 to S6 were found when the clock budget
 of the specification was reviewed in the same way, before the first run that
 used it. That review read only the specification, the plan and the constraints. S7 and
-S8 were found in the reports of release run s6. The plan in "Rognac-GSEL specification"
+S8 were found in the reports of release run s6, and S9 to S11 in a clean rebuild of
+release 1.2 and its scripts. S12 to S14 were found when the parity flag of release 1.3
+was reviewed against the requirements, the interface text, the RTL patch and the ECO's
+sign-off configuration, in the same way and before the ECO's first layout. The plan in "Rognac-GSEL specification"
 includes the fixes.
 
 A test marked passes has passed in the run that it names, or, where it names
@@ -235,3 +238,65 @@ none, in the sign-off runs from commit d7672ca on.
        eastward run is fixed mirrored, with its input at its west end.
      - trunk report on the top's final database in trial t2 and on both
        levels' in release run s7 (passes; record "Release 1.1").
+   * - S9
+     - Flat timing read the flow's ``6_final.v``, which leaves out the antenna
+       diodes, against a SPEF extracted with them. Every run printed 23,048
+       SPEF warnings for nets and pins it could not find, and 1,286
+       unannotated and 261 partly annotated drivers, and passed. The slow
+       corner's worst hold was on an SRAM input read in part (+0.114 ns).
+     - major
+     - Flat timing writes each level's netlist from its final database with
+       every cell that has a signal connection. It fails on any line that the
+       netlist and SPEF readers print, on a loaded driver without parasitics
+       and on a partly annotated driver.
+     - flat timing on the databases of s8: 0 warnings, 0 partly annotated,
+       hold +0.175 ns slow; fails on a SPEF with one loaded net removed (doc
+       "Checks", flat timing).
+   * - S10
+     - Flat timing passed over a register clock pin without a clock. With
+       one register's clock cut, it passed with 12,655 sinks for 12,656.
+     - minor
+     - Every register and SRAM clock pin without a clock fails the run by
+       name. The script's list of test-only exceptions is empty.
+     - flat timing fails on the cut clock of
+       ``u_derandomizer/read_data_a[0]`` (doc "Checks", flat timing).
+   * - S11
+     - The levels disagreed on ``rst_n`` in ``shift``. The partition's
+       constraints set no hold check on it, and the top's timed it as an
+       input, so flat timing kept 0.010 ns of hold at the fast corner on
+       ``rst_n`` into partition 0's reset synchronizer, a path that neither
+       level's sign-off and no user of the views could see.
+     - minor
+     - Both levels bound ``rst_n`` and ``ctl_rst_n`` in ``shift`` like
+       asynchronous inputs with no hold check, because the tester changes
+       them only with the clocks stopped. The reset protocol check of the
+       scan shift testbench asserts that (doc "Constraints").
+     - flat timing on s8 with the new constraints: worst shift hold +0.048 ns
+       at the fast corner, on another path; scan shift of release run s9.
+   * - S12
+     - The parity flag's table said that a clearing write while parity words
+       stream clears the flag at D. With ``TEST.PARITY_INJECT`` at 1 and
+       ``ro_ready`` at 1 a word transfers at D, and the flag stays 1, as the
+       set-wins row says.
+     - minor
+     - The row says the flag is cleared at D unless a parity word transfers
+       at D.
+     - top ``workload`` and ``reg_traffic`` of the release 1.3 testbench
+       (passes).
+   * - S13
+     - A clearing write cut by a reset "may or may not clear the flag", while
+       the reset table says that a cut write leaves the written data, which a
+       reader can take as bit 4 at 1. After ``rst_n`` the flag is 0 in every
+       case.
+     - minor
+     - The interface states both outcomes: 0 after ``rst_n``, unchanged or
+       cleared at one D after ``ctl_rst_n`` alone, with a parity word at D
+       winning.
+     - the ``rst_n`` case by top ``reset_clk`` of the release 1.3 testbench;
+       the ``ctl_rst_n`` case is not run (doc "Verification").
+   * - S14
+     - The requests-that-meet table named the release 1.2 testbench for the
+       parity flag's runs, which cannot check the flag.
+     - minor
+     - The row names the release 1.3 testbench.
+     - none needed

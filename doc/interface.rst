@@ -433,14 +433,14 @@ high bits of a register read 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x65E1
+     - 0x65E2
      - constant
    * - 0x001
      - ``STATUS``
-     - RO
+     - RO, bit 4 W1C
      - 0
      - bit 0 ``ARMED``, bits 2:1 events held in the derandomizer (0 to 2), bit 3
-       readout busy
+       readout busy, bit 4 ``PARITY_SEEN``
    * - 0x002
      - ``TRIG_ACCEPTED``
      - RO
@@ -473,6 +473,79 @@ transferred on the stream.
 
 A write of ``LAT`` outside 11 to ``DEPTH`` - 26 (11 to 38 at ``DEPTH`` 64, 11
 to 30 at 56) is ignored by all four partitions, and ``LAT`` keeps its value.
+
+``ID`` reads 0x65E2 in release 1.3, which adds ``PARITY_SEEN``. Release 1.2
+reads 0x65E1, and its ``STATUS`` bit 4 reads 0.
+
+Parity flag
+-----------
+
+``PARITY_SEEN`` is set at the ``clk`` edge at which a readout word with bit 30 at
+1 transfers, that is with ``ro_valid`` and ``ro_ready`` both 1. A word held at
+the port while ``ro_ready`` is 0 does not set it, and neither does ``ro_data``
+while ``ro_valid`` is 0. A write of ``STATUS`` with bit 4 at 1 clears the flag.
+A write with bit 4 at 0 changes nothing, and the other bits of ``STATUS`` stay
+read-only. ``rst_n`` clears the flag with the other ``clk``-side registers, and
+``ctl_rst_n`` leaves it. With ``TEST.PARITY_INJECT`` at 1 every stored sample
+fails its parity check, so the flag can be set on demand.
+
+The register file completes every access at one ``clk`` edge, called D here.
+D is the ninth ``clk`` edge after K0, or later if the first edge samples the
+request metastable or the ``clk`` side is in reset, and it comes before
+``reg_ack`` rises. A write of ``STATUS`` clears the flag at D. A read of
+``STATUS`` returns the flag as it stands after edge D - 1. The runs named below
+are those of the release 1.3 testbench (``designs/gsel_top_eco.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - run
+   * - parity word transferred at D of a clearing write
+     - the flag is 1 after D, since a new error wins over the clear. A word at
+       D - 1 is cleared at D, and a word at D + 1 sets the flag again
+     - top ``reg_traffic``
+   * - read of ``STATUS`` while the flag sets
+     - a word transferred at D - 1 or earlier is returned as 1. A word at D
+       or later is not returned, and the flag is 1 after that edge
+     - top ``reg_traffic``
+   * - parity word held with ``ro_ready`` at 0, or left on ``ro_data`` with
+       ``ro_valid`` at 0
+     - the flag is not set
+     - top ``reg_traffic``
+   * - write of ``STATUS`` with bit 4 at 0, write with bit 4 at 1 to another
+       address, read of ``STATUS`` with ``reg_wdata`` at 0xFFFF
+     - the flag keeps its value
+     - top ``reg_traffic``
+   * - clearing write while parity words stream with ``ro_ready`` at 1
+     - the flag is cleared at D unless a parity word transfers at D, and is set
+       again by the next parity word
+     - top ``workload``
+   * - clearing write in the first cycle after ``rst_n`` alone
+     - the ``clk`` side starts the access at R5 at the earliest, so D is R11 or
+       later. The flag is 0 from the assertion of ``rst_n``, and no word can
+       transfer before the first event after ``ARMED``, so it stays 0
+     - top ``reset_clk``
+   * - clearing write in the first cycle after ``ctl_rst_n`` alone
+     - K0 is the ``ctl_clk`` edge R4 at the earliest, and D is the ninth
+       ``clk`` edge after it. A flag set before or during the reset holds
+       until D and is cleared there
+     - top ``reset_ctl``
+   * - ``rst_n`` alone in mid-event with the flag set
+     - the flag is 0 from the assertion, the rest of the event is discarded,
+       and the flag stays 0 until a parity word of a later event transfers
+     - top ``reset_clk``
+   * - ``ctl_rst_n`` alone with the flag set
+     - the flag keeps its value and is still set by parity words. A read in the
+       first cycle after the release returns 1
+     - top ``reset_ctl``
+
+A clearing write cut by ``rst_n`` leaves the flag at 0, since ``rst_n`` clears it
+from the assertion. A clearing write cut by ``ctl_rst_n`` alone leaves the flag
+unchanged or clears it at one edge D, and a request still held at the release
+clears it again at its own D. A parity word transferred at D wins in both cases.
 
 Channel registers
 -----------------
@@ -756,6 +829,11 @@ The testbench runs that check each case are named by their ``+test`` value in
        rise of ``reg_ack``, and fixed outside it (see `Writes while the value
        is in use`_)
      - top ``reg_traffic``, ``calibration``
+   * - ``PARITY_SEEN`` set by a word and cleared by a write at one edge, read
+       while it sets, and each reset alone
+     - see `Parity flag`_
+     - top ``reg_traffic``, ``workload``, ``reset_clk``, ``reset_ctl`` of the
+       release 1.3 testbench (``designs/gsel_top_eco.json``)
    * - read of a counter or ``STATUS`` while it changes
      - one of the values that it held between the sixth ``clk`` edge after K0
        and the rise of ``reg_ack``, with all 16 bits from one edge

@@ -359,3 +359,162 @@ It passes on the final partition of run p20 (four chains of 745, 745, 745 and
 run p22 with the partition's final netlist in all four instances (all 20
 chains, 345 port, 14 constant, 890 flop-to-flop and 52 holding flip-flops
 checked in the capture cycle, 0 mismatches).
+
+Release 1.3 ECO
+===============
+
+Release 1.3 adds ``PARITY_SEEN`` as ``STATUS`` bit 4 and reads ``ID`` 0x65E2
+("Rognac-GSEL interface, Parity flag"). The frozen RTL, testbench, model and
+cases stay as they are. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a
+copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` in ``build/eco/src``, and
+``designs/gsel_top_eco.json`` names the patched files. The patched testbench
+reads its cases from ``build/eco/src/tests/cases`` and runs from the repository
+root like the released one. The partition and its bench are not changed.
+
+The RTL patch adds one flop to ``gsel_regfile`` (``parity_seen``, on the register
+file's ``rst_n``), its set and clear terms, and the ports that ``gsel_top`` wires
+to ``ro_valid``, ``ro_ready`` and ``ro_data[30]``. Of the existing registers only
+``read_data_hold`` bits 0, 1 and 4 get a new next-state function, through the
+``ID`` constant and the new ``STATUS`` bit. A Yosys equivalence run of the
+released and the patched ``gsel_regfile`` leaves only ``local_data`` bits 0, 1
+and 4 unproven.
+
+The patched top model expects 0x65E2 and follows the flag in bands of edges. An
+event whose words carry bit 30 may set it from the earliest transfer of its first
+word to the latest of its last, a ``STATUS`` write with bit 4 at 1 may clear it
+anywhere in its access window, and a ``clk`` reset clears it. A read's bit 4 is
+checked where the bands settle it. The generator stops when a read that a run
+places to check the flag is not settled, and with the new stimulus every
+``STATUS`` read of the twelve runs checks bit 4.
+
+The bench stays at twelve runs, so the new checks extend four of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - added for release 1.3
+   * - workload
+     - ``PARITY_INJECT`` from the end of the first event's window, so events 1 to
+       6 carry parity words. ``STATUS`` reads 1 while they stream, a clearing
+       write among them is followed by a read of 1, and after ``PARITY_INJECT``
+       is cleared and the parity words are out, a clearing write leaves 0 while
+       plain words stream
+   * - reg_traffic
+     - an event of parity words held at the port with ``ro_ready`` low, then a
+       native sequence: the held word does not set the flag, one moved word
+       does, a read with ``reg_wdata`` at 0xFFFF, a ``STATUS`` write of 0xFFEF
+       and writes of bit 4 to 0x000, 0x002, 0x003, 0x005, 0x011 and 0x201 leave
+       it, a ``STATUS`` read with the word moved at D - 1 returns 1 and at D
+       returns 0, a clearing write with the word at D - 1 leaves 0 and at D and
+       D + 1 leaves 1, and a clear with the last word on ``ro_data`` and
+       ``ro_valid`` low leaves 0
+   * - reset_clk
+     - parity words from the second event on, ``STATUS`` read as 1 before the
+       long ``rst_n`` in mid-readout and as 0 after it, then the flag set once
+       more, a fourth ``rst_n`` and a clearing write raised in the first
+       ``ctl_clk`` cycle after its release, read back as 0
+   * - reset_ctl
+     - parity words from the second event on, then two more ``ctl_rst_n``
+       resets: a ``STATUS`` read in the first cycle after the first returns 1,
+       and a clearing write in the first cycle after the second is read back as
+       0
+
+``early_trig`` and ``reg_traffic`` also expect ``ID`` 0x65E2 where they read it.
+
+The timed accesses of ``reg_traffic`` take K0 as the ``ctl_clk`` edge after the
+master raises ``reg_req`` and count ``clk`` edges from it. ``ro_ready`` is driven
+high for the one edge D - 1, D or D + 1 (D being the ninth edge after K0), and
+the bench checks that a parity word was waiting and that exactly one word moved
+at that edge. An attempt whose K0 lies within 0.1 ns of a ``clk`` edge is
+repeated, since the count is then not certain. The two timed reads fix D from
+the read side, so the three timed writes show the order at D and not a clear one
+edge earlier. With the margin widened to 2.5 ns in a build-folder copy, five
+attempts were repeated and the run still passed.
+
+Results of release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - ``gsel_top`` with the patches
+   * - bench
+     - 12 runs pass
+   * - coverage, lines / branches
+     - 100% / 99.6%, the same ``test_mode`` arm of ``gsel_reset_sync`` left
+   * - mutants, all modules / control logic
+     - 27 of 30 / 18 of 20, the same draw and survivors as release 1.2
+   * - gate-level simulation
+     - all 12 runs pass on the patched RTL's synthesized netlist, from three
+       random starts and from all ones. The final netlist belongs to the ECO's
+       routed database and is not covered here
+   * - four-state run (``tb/top_xcheck.sh`` on the patched files)
+     - passes, no control output unknown after reset
+
+The sign-off draw picks its mutants from each expression's text, so it holds
+none of the new logic. The mutant check was therefore also run in a build-folder
+configuration that keeps every module but ``gsel_top`` and ``gsel_regfile``, with
+the default draw and seeds 1, 2 and 3. Each of the four draws meets the bars
+(26 to 29 of 30, 17 to 19 of 20). They hold 16 mutants of the flag's logic and
+of the ``ID`` arm, and all are caught (by ``reg_traffic``,
+``workload``, ``reset_clk``, ``reset_ctl`` and ``early_trig``). One more, the
+``ID`` arm's address bit 0 stuck at 0, is proved equivalent. Their survivors
+lie in logic of release 1.2 (``clk_ready`` stuck at 1 or never reset, ``start``
+as the load condition of the held access, ``step == 0`` stuck at 1 in ``issue``,
+``cfg_addr[5]`` stuck at 0, and reset and ``test_mode`` pins of neighbouring
+instances), except one that the new logic reads. ``cfg_wdata[4]`` inverted at
+its flop's output makes the flop toggle while it holds, since the hold path takes
+the inverted output. Its readers take the value held after the first edge past
+the load (the partitions' port flops) and after the fifth (the clear), so in
+both the toggle and the inversion cancel. Every run passes on this mutant, and no
+stimulus at the ports can show it, because the load-to-use distances are fixed
+by the access sequence.
+
+Checks seen to fail
+-------------------
+
+Each faulty copy was made in a build folder and run with the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - faulty copy
+     - result
+   * - clear wins over a parity word at the same edge
+     - ``reg_traffic``: ``parity word at the clearing edge: STATUS reads 0x000b,
+       PARITY_SEEN expected 1``
+   * - clear one edge early (at step 4)
+     - ``reg_traffic``: ``parity word one edge before the clearing edge``
+   * - set without ``ro_ready``
+     - ``reg_traffic``: ``parity word held with ro_ready low``
+   * - set without ``ro_valid``
+     - ``reg_traffic``: ``ro_valid low with a parity word on ro_data``, and
+       ``reset_ctl`` at its last ``STATUS`` read
+   * - set by every word, without bit 30
+     - ``workload``, ``reset_clk``, ``early_trig`` and ``reg_traffic`` at a
+       ``STATUS`` read that expects bit 4 at 0
+   * - clear without bit 4 of the data
+     - ``reg_traffic``: ``writes of bit 4 at 0, or to other addresses``
+   * - clear without ``cfg_write``
+     - ``reg_traffic``: ``read with reg_wdata at 0xFFFF``. Before that read was
+       added every run passed, since the master drives ``reg_wdata`` at 0 for
+       its other reads
+   * - clear without the decode of address bits 9:2 or 1:0
+     - ``reg_traffic`` at the ``STATUS`` read after an earlier write with bit 4
+       at 1 to 0x3F9 or to ``ID``
+   * - flag not reset by ``rst_n``
+     - ``reset_clk`` at the ``STATUS`` read after the long reset
+   * - ``ID`` left at 0x65E1
+     - ``reg_traffic`` and ``early_trig``
+   * - release 1.2 RTL
+     - ``workload``, ``early_trig``, ``reg_traffic``, ``reset_clk`` and
+       ``reset_ctl`` fail, and the other seven runs pass
+
+Not checked: a clearing write cut by ``ctl_rst_n`` (the r5 runs cut writes of
+channel registers only), a parity word transferred while ``ctl_rst_n`` is
+asserted, and the metastable variants of D, as for every other access.
