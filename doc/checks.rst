@@ -25,8 +25,10 @@ on a violation or on an input that it cannot read.
      - slew at every pin of the clock tree, one corner and mode a run
      - 0.4 ns
    * - ``scripts/flat_timing.tcl``
-     - setup, hold, clock skew and insertion delay across both levels
-     - slack >= 0, skew <= 0.7 ns
+     - setup, hold, clock skew and insertion delay across both levels, with
+       the parasitic annotation and the clock at every register
+     - slack >= 0, skew <= 0.7 ns, every loaded net annotated, every register
+       clocked
    * - ``scripts/check_tm2_spacing.py``
      - spacing of TopMetal2 lines beside a line wider than 5 um
      - 5 um where the lines run side by side for more than 50 um
@@ -122,26 +124,64 @@ Flat timing
 
 The top times its partitions through Liberty views that are written from one
 session each, so their port budgets must add up across the boundary. The flat
-run checks that. OpenSTA reads the final netlists of both levels, links
-``gsel_top`` with ``u_part0`` to ``u_part3`` as netlists, reads the top's SPEF
-and the partition's SPEF once for each instance (``read_spef -path u_partN``),
-and applies the top's SDC of the mode with the clocks propagated. One corner is
-loaded a run.
+run checks that. OpenSTA links ``gsel_top`` with ``u_part0`` to ``u_part3`` as
+netlists, reads the top's SPEF and the partition's SPEF once for each instance
+(``read_spef -path u_partN``), and applies the top's SDC of the mode with the
+clocks propagated. One corner is loaded a run. The run takes its timing
+exceptions from that SDC alone. In ``shift`` these include the resets, which
+have no hold or removal check there ("Timing constraints", "Asynchronous
+paths").
+
+Netlists and parasitics
+-----------------------
+
+The SPEF of a level is extracted from its routed database, antenna diodes
+included, and each diode pin is a node of the net that it protects. The flow's
+``6_final.v`` leaves out every physical-only cell, so it cannot be read against
+that SPEF. ``scripts/flat_netlist.tcl`` writes the netlist of each level from
+its ``6_final.odb`` with OpenROAD's ``write_verilog`` into
+``build/checks/flat/``. It leaves out only the masters of which no instance has
+a signal connection, which are the fillers. The flat run calls it for both
+levels when it starts, so the netlists always match the databases.
 
 The SPEF of each level is taken from ``build/checks/spef/LEVEL_CORNER.spef``,
-which the clock slew runs write, so these run first. Without it the flow's
-``6_final.spef`` is read, which has nominal RC only. What is left
-out is named in the verdict line, and the run then ends ``INCOMPLETE`` with
-status 2 when nothing failed. A missing netlist, Liberty file or SDC fails the
-run.
+which the clock slew runs write, so these run first. The partition's views
+hold the same extraction and are read when the partition's file is missing.
+Without either, the flow's ``6_final.spef`` is read, which has nominal RC only.
+What is left out is named in the verdict line, and the run then ends
+``INCOMPLETE`` with status 2 when nothing failed. A SPEF older than its level's
+database fails the run. The top's SPEF is read before the partition's, because
+a net that crosses a partition boundary is otherwise left partly annotated
+(752 drivers on release 1.2).
+
+What fails the run
+------------------
+
+Everything that the netlist and SPEF readers print goes to
+``build/checks/flat_MODE_CORNER_read.log``. Any line in it fails the run, and
+the verdict counts the nets, instances and pins that the SPEF names but the
+netlist lacks. A missing log fails as well.
+
+``report_parasitic_annotation`` then lists the drivers without parasitics and
+those with some of their loads outside their parasitic network. The first are
+sorted into drivers on a supply net, drivers without a load and loaded drivers,
+and the report counts the drivers without a load by cell and pin. A loaded
+driver without parasitics and a partly annotated driver fail the run, since
+their nets would be timed on pin capacitance alone.
 
 The run fails on negative setup or hold slack at its corner. From the same
 session it reads the clock arrival at every register clock pin of both levels,
-SRAM clock pins included, as the mean of the early and late arrival, so that the
-derates do not count as skew. The skew of a clock is the spread of these
-arrivals over all levels, and the run fails above 0.7 ns. The report also gives
-the insertion delay range of the top and of each partition, and the spread of
-late against early arrival for reference.
+SRAM clock pins included, as the mean of the early and late arrival, so that
+the derates do not count as skew. The skew of a clock is the spread of these
+arrivals over all levels, and the run fails above 0.7 ns. A register or SRAM
+clock pin that no clock reaches fails the run by name. OpenSTA gives such a pin
+an arrival of 0, so it is found by its empty list of clocks. A test-only pin
+can be exempted in the script's list ``unclocked_allowed``, by mode and pin
+pattern, with its reason. The list is empty. The report also gives the
+insertion delay range of the top and of each partition, and the spread of late
+against early arrival for reference. A missing netlist, database, Liberty file
+or SDC, a design that does not link, or a report of the annotation that cannot
+be parsed fails the run.
 
 ::
 
@@ -153,11 +193,81 @@ late against early arrival for reference.
     done
     exit $status
 
-Other netlists or parasitics can be named with ``FLAT_PART_NETLIST``,
-``FLAT_TOP_NETLIST``, ``FLAT_SPEF_gsel_part`` and ``FLAT_SPEF_gsel_top``. The
-report is ``build/checks/flat_MODE_CORNER.rpt``, and every sink's arrival is
-listed in ``build/checks/flat_MODE_CORNER_arrivals.txt`` for the clock budget's
-breakdown by branch.
+The report is ``build/checks/flat_MODE_CORNER.rpt``, and every sink's arrival
+is listed in ``build/checks/flat_MODE_CORNER_arrivals.txt`` for the clock
+budget's breakdown by branch. A run takes one to two minutes. The inputs and
+the report folder can be named in the environment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - variable
+     - default
+   * - ``FLAT_TOP_RESULTS``
+     - ``build/flow/gsel_top/results``
+   * - ``FLAT_PART_RESULTS``
+     - ``build/flow/gsel_part/results``
+   * - ``FLAT_PART_VIEWS``
+     - ``build/flow/gsel_part/views``
+   * - ``FLAT_OUT``
+     - ``build/checks``, which also holds ``spef/`` and ``flat/``
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_PART_NETLIST``
+     - the netlist written from the level's ``6_final.odb``
+   * - ``FLAT_SPEF_gsel_top``, ``FLAT_SPEF_gsel_part``
+     - the SPEF found as above
+
+Release 1.2
+-----------
+
+On the databases of release 1.2 the flow's ``6_final.v`` gave 23,048 reader
+warnings a run (18,334 nets and 4,714 instance pins, such as
+``sram_antenna_775`` and ``antenna_2:A``), 1286 drivers without parasitics and
+261 partly annotated drivers, and the run passed. On the netlists written from
+the databases the reads are clean and no driver is partly annotated. The 1286
+drivers without parasitics have no load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - drivers
+     - cell and pin
+   * - 814
+     - outputs of the clock tree's dummy loads (``clkload*``)
+   * - 448
+     - ``A_DOUT`` of the 18 SRAMs, unused
+   * - 24
+     - ``B_DOUT[13]`` to ``B_DOUT[15]`` of the eight 256x16 SRAMs, beyond the
+       45-bit word
+
+Three bad inputs were run at the slow corner in ``func``, each in a scratch
+folder, and each failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - verdict
+   * - the flow's ``6_final.v`` of both levels
+     - ``FAIL netlist or SPEF read not clean ... 18334 net names
+       (sram_antenna_25), 4714 instance names (antenna_2:A)``
+   * - the top's SPEF without the net ``net5025``, a reset branch that
+       place5025 drives to three registers
+     - ``FAIL ... (loaded drivers without parasitics: 1 (place5025/X))``
+   * - the top's netlist and SPEF with the clock pin of
+       ``u_derandomizer/read_data_a[0]$_DFF_PN0_`` left open
+     - ``FAIL ... (register clock pins without a clock: 1
+       (u_derandomizer/read_data_a[0]$_DFF_PN0_/CLK))``
+
+With the netlist alone cut, the read fails first (``Warning 1651 ... not
+connected to net clknet_leaf_19_clk_top_west``). The script of release 1.2
+passed the third input, since it took its clock pins' arrivals only from the
+clocks that reached them.
+
+Clock tree databases
+--------------------
 
 The trees of both levels are judged before routing in the same way.
 ``scripts/cts_views.tcl`` writes a level's netlist and placement-estimate
@@ -209,3 +319,58 @@ records rather than failing the own checks. ``scripts/antenna_probe.py``
 writes a one-gate GDS with a 400 um2 Metal1 plate, on which the script was
 seen to fail.
 
+
+ECO database
+============
+
+An ECO changes the top on its routed database and leaves the partition's
+databases and views as they are. ``scripts/own_checks.sh`` takes the top from
+another results folder with ``--top-results`` and fills a report folder of its
+own like ``build/checks``: ``build/checks/eco`` for
+``build/flow/gsel_top_eco/results`` (``build/checks/NAME`` for
+``build/flow/gsel_top_NAME/results``), or the folder given with ``--out``::
+
+    scripts/own_checks.sh --top-results build/flow/gsel_top_eco/results
+
+A ``6_final.odb`` or ``6_final.gds`` missing from the top's folder is reported
+at the start and fails the run, and each check that reads the missing file
+fails as well. The SPEFs of an earlier run are removed from ``spef/`` under the
+report folder before the clock slew runs extract them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - check
+     - run on the ECO database
+   * - scan shift
+     - all 20 chains, the top's from its ``6_final.odb`` and the partitions'
+       from ``build/flow/gsel_part/results/6_final.odb``, in ``scan/gsel_top/``
+   * - clock trunk, clock slew
+     - both levels, the partition included so that the SPEF of each level and
+       corner lies in ``spef/`` of the report folder
+   * - flat timing
+     - the ECO's top (``FLAT_TOP_RESULTS``) with the SPEFs from ``spef/`` of
+       the report folder, and its reports there too (``FLAT_OUT``). A corner
+       whose SPEF is missing fails.
+   * - antenna rule deck, TopMetal2 spacing
+     - the ECO's ``6_final.gds``, with the partitions merged
+   * - floorplan and scan targets
+     - the ECO's routed ``6_final.odb``, since the ECO has no placed database,
+       with the settings of ``flow/gsel_top/config.mk``, which the ECO's
+       configuration includes. Every item applies.
+   * - not run
+     - the partition's scan shift alone and its antenna rule deck, whose
+       inputs the ECO does not change
+
+``scripts/check_floorplan.tcl`` reads a placed or a routed database. On a
+routed one it leaves the fill and antenna cells out of the utilization, and it
+follows a chain through the delay cells and inverters that hold repair puts on
+its links as well as through buffers. The partition's utilization window (49%
+to 53%) holds for a placed database only, so on a routed partition that item
+is reported as ``n/a``.
+
+The scripts take their report folders as follows: ``CHECK_OUT`` for
+``check_trunk.tcl`` and ``check_clock_slew.tcl`` (relative to the repository),
+``--out`` for ``scan_shift.sh`` (which writes to ``DIR/LEVEL``), ``--report``
+for ``check_tm2_spacing.py`` and the third argument of ``antenna_deck.sh``.

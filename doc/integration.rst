@@ -267,6 +267,27 @@ whose partition cell was emptied, it merged the partition's GDS in, and the
 result compared equal to the partition's own GDS.
 
 
+Views of the ECO database
+-------------------------
+
+An ECO changes the top's routed database and keeps the partition's. With
+``HANDOFF_TOP=gsel_top_eco``, ``make handoff`` takes the top from
+``build/flow/gsel_top_eco/results`` and the partition from
+``build/flow/gsel_part/results`` as before, and writes both levels' views to
+``build/handoff_eco/``. The views keep the level's name, ``gsel_top``, in their
+files, cells and libraries. ``make handoff-check HANDOFF_TOP=gsel_top_eco``
+reads them back in the same way::
+
+    make handoff HANDOFF_TOP=gsel_top_eco
+    make handoff-check HANDOFF_TOP=gsel_top_eco
+
+Any other name takes the top from ``build/flow/NAME/results`` into
+``build/handoff_NAME``, with ``gsel_top_`` left out of the folder name. A
+``6_final.odb`` or ``6_final.gds`` missing from the top's folder stops make
+with no rule to make it, and ``HANDOFF_DIR`` still names the hand-off folder
+outright.
+
+
 Outline, pins and keep-outs
 ===========================
 

@@ -11,6 +11,7 @@ set mode $::env(CHECK_MODE)
 set limit [expr {[info exists ::env(CHECK_SLEW_LIMIT)] ? $::env(CHECK_SLEW_LIMIT) : 0.4}]
 if {![file exists $::env(CHECK_DB)]} { fail "no database $::env(CHECK_DB)" }
 cd [file dirname [file dirname [file normalize [info script]]]]
+set folder [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
 
 # liberty of one corner
 set suffixes {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C} typ {typ_1p20V_25C typ_1p20V_25C}}
@@ -55,7 +56,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rule_file
   adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-  set spef build/checks/spef/${level}_$corner.spef
+  set spef $folder/spef/${level}_$corner.spef
   file mkdir [file dirname $spef]
   write_spef $spef
   read_spef $spef
@@ -83,8 +84,8 @@ foreach net [sta::find_all_clk_nets] {
 set registers [llength [all_registers -clock_pins]]
 if {![dict size $pins] || !$registers} { fail "no clock network found in $level" }
 
-set report build/checks/clock_slew_${level}_${mode}_$corner.rpt
-file mkdir build/checks
+set report $folder/clock_slew_${level}_${mode}_$corner.rpt
+file mkdir $folder
 set out [open $report w]
 puts $out "database $::env(CHECK_DB)"
 puts $out "level $level, mode $mode, corner $corner, parasitics $parasitics"

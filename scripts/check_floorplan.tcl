@@ -1,12 +1,13 @@
-# Holds a placed database and its flow settings to the floorplan and scan targets.
+# Holds a placed or routed database and its flow settings to the floorplan and scan targets.
 # Usage: CHECK_DB=placed.odb CHECK_CONFIG=flow/LEVEL/config.mk openroad -exit check_floorplan.tcl
 # Exits with status 1 on any miss, and on a database or setting that can't be read.
 
 set failures 0
 proc verdict {name passed detail} {
   global failures
-  puts [format "%-22s %s  %s" $name [expr {$passed ? "pass" : "FAIL"}] $detail]
-  if {!$passed} { incr failures }
+  set status [expr {$passed eq "n/a" ? "n/a" : $passed ? "pass" : "FAIL"}]
+  puts [format "%-22s %-4s  %s" $name $status $detail]
+  if {$status eq "FAIL"} { incr failures }
 }
 
 # settings, as make would export them
@@ -23,12 +24,18 @@ set design [dict get $settings DESIGN_NAME]
 verdict routing_layers [expr {[dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
   "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER], target Metal5"
 
+if {![file exists $::env(CHECK_DB)]} { verdict database 0 "no database $::env(CHECK_DB)"; exit 1 }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 if {$block eq "NULL" || [$block getName] ne $design} { verdict database 0 "no block $design in $::env(CHECK_DB)"; exit 1 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+set stage [expr {$routed ? "routed" : "placed"}]
 
 # no signal layer above Metal5 in the routing settings of the flow
 set top_layer [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
@@ -43,10 +50,12 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_layers [expr {![llength $pins_above]}] "signal pins above Metal5: [llength $pins_above]"
 
-# utilization: cells and macros over the core, like the sign-off figure
+# utilization: cells and macros over the core, like the sign-off figure, without the fill
+# and antenna cells of a routed database
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
@@ -86,8 +95,12 @@ if {$design eq "gsel_part"} {
   # target and tolerance: 52% at sign-off, with 1 to 3 points still to come from the tree and repair
   set target [dict get $settings PART_UTILIZATION]
   verdict utilization_target [expr {$target == 52}] "PART_UTILIZATION $target, target 52"
-  verdict utilization [expr {$utilization >= 49.0 && $utilization <= 53.0}] \
-    [format "%.1f%% placed, accepted 49 to 53" $utilization]
+  if {$routed} {
+    verdict utilization n/a [format "%.1f%% routed, accepted 49 to 53 on a placed database only" $utilization]
+  } else {
+    verdict utilization [expr {$utilization >= 49.0 && $utilization <= 53.0}] \
+      [format "%.1f%% placed, accepted 49 to 53" $utilization]
+  }
 
   set misplaced {}
   foreach bterm [$block getBTerms] {
@@ -124,7 +137,7 @@ if {$design eq "gsel_part"} {
 }
 
 if {$design eq "gsel_top"} {
-  verdict utilization 1 [format "%.1f%% placed, not a target at the top" $utilization]
+  verdict utilization 1 [format "%.1f%% %s, not a target at the top" $utilization $stage]
 
   # notch: the north-east sixth, with a 20 um keep-out along its edges
   set width [expr {[$die dx] / $dbu}]
@@ -181,7 +194,15 @@ if {$design eq "gsel_top"} {
 }
 
 # scan chains, traced from each scan_in through SCD and Q to a scan_out, across the
-# buffers that placement repair puts on the links
+# buffers that placement repair puts on the links and the delay cells and inverters that
+# hold repair adds after it
+proc repeater_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} { return [$inst findITerm X] }
+  if {[regexp {^sg13g2_inv_} $master]} { return [$inst findITerm Y] }
+  return NULL
+}
+
 proc next_link {net port} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
@@ -191,9 +212,9 @@ proc next_link {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm X]
-      if {[$output getNet] eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      set output [repeater_output $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
       set found [next_link [$output getNet] $port]
       if {[llength $found]} { return $found }
     }

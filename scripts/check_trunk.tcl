@@ -137,8 +137,10 @@ proc shape_entry {shape} {
     [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$layer getWidth]]
 }
 
-set report build/checks/trunk_$level.rpt
-file mkdir build/checks
+# CHECK_OUT, relative to the repository, names another report folder
+set folder [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
+set report $folder/trunk_$level.rpt
+file mkdir $folder
 set out [open $report w]
 puts $out "database $::env(CHECK_DB)"
 puts $out "trunk of $level: [dict size $trunk] nets, [dict size $branches] first branch buffers, [dict size $partition_pins] partition clk pins"

@@ -1,4 +1,4 @@
-foreach name {HANDOFF_LEVEL HANDOFF_VIEW HANDOFF_RESULTS HANDOFF_DIR FLOW_HOME} {
+foreach name {HANDOFF_LEVEL HANDOFF_VIEW HANDOFF_DATABASE HANDOFF_DIR FLOW_HOME} {
   if {![info exists ::env($name)]} {
     puts "handoff_check: FAIL $name is not set"
     exit 1
@@ -130,7 +130,7 @@ switch -glob $view {
     if {![llength $outline]} { set outline [list [list 0 0 $width $height]] }
 
     # The outline must cover exactly the final database's die.
-    set database [file normalize $::env(HANDOFF_RESULTS)/$level/results/6_final.odb]
+    set database [file normalize $::env(HANDOFF_DATABASE)]
     require $database
     set final [odb::dbDatabase_create]
     odb::read_db $final $database

@@ -86,14 +86,17 @@ def check(level, out):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("level")
-parser.add_argument("results")
 parser.add_argument("out")
+parser.add_argument("--gds", help="final GDS of the level")
+parser.add_argument("--partition-gds", help="final GDS of the partition, for the top")
 parser.add_argument("--check", action="store_true")
 arguments = parser.parse_args()
 level = arguments.level
 if arguments.check:
     check(level, arguments.out)
-source = f"{arguments.results}/{level}/results/6_final.gds"
+if arguments.gds is None or (level == "gsel_top" and arguments.partition_gds is None):
+    fail("--gds, and at the top --partition-gds, name the final GDS")
+source = arguments.gds
 target = f"{arguments.out}/{level}/{level}.gds"
 
 layout = read(source)
@@ -106,7 +109,7 @@ if tops != [level]:
 # a bare reference.
 merged = False
 if level == "gsel_top":
-    partition_source = f"{arguments.results}/gsel_part/results/6_final.gds"
+    partition_source = arguments.partition_gds
     partition = read(partition_source)
     cell = layout.cell("gsel_part")
     if cell is None:

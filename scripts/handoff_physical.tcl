@@ -3,11 +3,11 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {HANDOFF_LEVEL HANDOFF_RESULTS HANDOFF_DIR} {
+foreach name {HANDOFF_LEVEL HANDOFF_DATABASE HANDOFF_DIR} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set level $::env(HANDOFF_LEVEL)
-set database [file normalize $::env(HANDOFF_RESULTS)/$level/results/6_final.odb]
+set database [file normalize $::env(HANDOFF_DATABASE)]
 set out [file normalize $::env(HANDOFF_DIR)/$level]
 if {![file exists $database]} { fail "no database $database" }
 file mkdir $out

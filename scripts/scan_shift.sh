@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_shift.sh gsel_part|gsel_top [--db FILE] [--part-db FILE] [--netlist FILE]
+# usage: scripts/scan_shift.sh gsel_part|gsel_top [--db FILE] [--part-db FILE] [--netlist FILE] [--out DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,17 +16,19 @@ shift || true
 db=""
 part_db=""
 netlist=""
+reports=build/scan
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2; shift 2 ;;
     --part-db) part_db=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
+    --out) reports=$2; shift 2 ;;
     *) echo "unknown option $1"; level=${level:-?}; verdict FAIL ;;
   esac
 done
 case $level in
   gsel_part|gsel_top) ;;
-  *) echo "usage: scripts/scan_shift.sh gsel_part|gsel_top [--db FILE] [--part-db FILE] [--netlist FILE]"; exit 2 ;;
+  *) echo "usage: scripts/scan_shift.sh gsel_part|gsel_top [--db FILE] [--part-db FILE] [--netlist FILE] [--out DIR]"; exit 2 ;;
 esac
 
 # the latest database that a level has reached
@@ -51,7 +53,7 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || { echo "missing model: $model"; verdict FAIL; }
 done
 
-out=build/scan/$level
+out=$reports/$level
 rm -rf "$out"
 mkdir -p "$out"
 
