@@ -281,6 +281,11 @@ reads them back in the same way::
     make handoff HANDOFF_TOP=gsel_top_eco
     make handoff-check HANDOFF_TOP=gsel_top_eco
 
+Release 1.3 is delivered with these views. Its ports, pins, outline, power pins
+and partition placement are those of release 1.2, and its insertion delays
+differ from those under Clocks by 0.001 ns at most (release run s9, where both
+hand-offs passed all 20 checks of ``make handoff-check``).
+
 Any other name takes the top from ``build/flow/NAME/results`` into
 ``build/handoff_NAME``, with ``gsel_top_`` left out of the folder name. A
 ``6_final.odb`` or ``6_final.gds`` missing from the top's folder stops make
@@ -922,13 +927,15 @@ flops' reset pins, both resets must be held high while a chain shifts.
      - 745, 745, 745 and 744
    * - 16 to 18
      - ``clk``
-     - 218, 218 and 216
+     - 218, 218 and 216 in release 1.2; 219, 218 and 216 in release 1.3
    * - 19
      - ``ctl_clk``
      - 52
 
 A full load therefore takes 745 shift cycles. ``scripts/scan_shift.sh`` prints
-the lengths of each build.
+the lengths of each build. The flop of ``PARITY_SEEN`` in release 1.3 lies in
+chain 16 between ``u_regfile/cfg_wdata[13]`` and ``u_regfile/cfg_wdata[14]``
+(release run s9).
 
 
 Power

@@ -403,7 +403,7 @@ The bench stays at twelve runs, so the new checks extend four of them:
        plain words stream
    * - reg_traffic
      - an event of parity words held at the port with ``ro_ready`` low, then a
-       native sequence: the held word does not set the flag, one moved word
+       directed sequence: the held word does not set the flag, one moved word
        does, a read with ``reg_wdata`` at 0xFFFF, a ``STATUS`` write of 0xFFEF
        and writes of bit 4 to 0x000, 0x002, 0x003, 0x005, 0x011 and 0x201 leave
        it, a ``STATUS`` read with the word moved at D - 1 returns 1 and at D
@@ -449,9 +449,9 @@ Results of release 1.3
    * - mutants, all modules / control logic
      - 27 of 30 / 18 of 20, the same draw and survivors as release 1.2
    * - gate-level simulation
-     - all 12 runs pass on the patched RTL's synthesized netlist, from three
-       random starts and from all ones. The final netlist belongs to the ECO's
-       routed database and is not covered here
+     - all 12 runs pass on the patched RTL's synthesized netlist and on the
+       ECO's final netlist, from three random starts and from all ones
+       (sign-off of the ECO in release run s9)
    * - four-state run (``tb/top_xcheck.sh`` on the patched files)
      - passes, no control output unknown after reset
 

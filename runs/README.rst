@@ -453,6 +453,56 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.393 / 0.112
+   * - e1
+     - gsel_top_eco
+     - 56
+     - ECO trial on s8, sign-off without function and decks
+     - +0.303
+     - 0
+     - +0.083 (fast)
+     - \-
+     - \-
+     - 0.112
+   * - e2
+     - gsel_top_eco
+     - 56
+     - ECO trial on s8, as e1
+     - +0.303
+     - 0
+     - +0.083 (fast)
+     - \-
+     - \-
+     - 0.112
+   * - e3
+     - gsel_top_eco
+     - 56
+     - ECO trial on s8, whole sign-off
+     - +0.325
+     - 0
+     - +0.083 (fast)
+     - \-
+     - 0
+     - 0.112
+   * - e4
+     - gsel_top_eco
+     - 56
+     - ECO trial on s8, sign-off without decks
+     - +0.400
+     - 0
+     - +0.083 (fast)
+     - \-
+     - \-
+     - 0.112
+   * - s9
+     - gsel_part / gsel_top / gsel_top_eco
+     - 56
+     - release run, sign-off and own checks of the base and the ECO
+     - +0.441 / +0.410 / +0.400
+     - 0
+     - +0.048 / +0.083 / +0.083 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.112 / 0.112
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -498,3 +548,4 @@ Records:
 * "Release 1.0" (release runs s2 to s6)
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
+* "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e4, release run s9)

@@ -3,9 +3,13 @@ import sys
 import zlib
 
 boxes_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
+# optional window in database units: x0 y0 x1 y1
+window = [int(value) for value in sys.argv[4:8]] if len(sys.argv) > 7 else None
 
 # unit colours by the first name that matches
 colours = [
+    ("eco13_", (0, 0, 0)),
+    ("u_regfile/parity_seen", (0, 0, 0)),
     ("u_lane0", (46, 117, 182)),
     ("u_lane1", (84, 160, 92)),
     ("u_calib", (214, 140, 40)),
@@ -21,7 +25,7 @@ macro_colour = (170, 170, 170)
 row_colour = (238, 238, 238)
 
 records = [line.split() for line in open(boxes_file) if line.strip()]
-die = [int(value) for value in records[0][1:5]]
+die = window or [int(value) for value in records[0][1:5]]
 scale = width / (die[2] - die[0])
 height = int((die[3] - die[1]) * scale) + 1
 pixels = bytearray(b"\xff" * (width * height * 3))
@@ -32,9 +36,11 @@ def fill(box, colour):
     x1 = max(x0 + 1, int((box[2] - die[0]) * scale))
     y0 = height - 1 - int((box[3] - die[1]) * scale)
     y1 = height - 1 - int((box[1] - die[1]) * scale)
+    count = min(x1, width) - max(x0, 0)
+    if count <= 0:
+        return
     for y in range(max(y0, 0), min(y1 + 1, height)):
         start = (y * width + max(x0, 0)) * 3
-        count = min(x1, width) - max(x0, 0)
         pixels[start:start + 3 * count] = bytes(colour) * count
 
 
@@ -50,7 +56,17 @@ for kind in ("row", "macro", "cell"):
         else:
             name = record[5]
             colour = next((c for prefix, c in colours if name.startswith(prefix)), other_colour)
+            if colour == (0, 0, 0):
+                continue
             fill(box, colour)
+
+# cells of the ECO, drawn last and at least 5 pixels wide so that they show
+margin = int(2.5 / scale)
+for record in records[1:]:
+    if record[0] == "cell" and record[5].startswith(("eco13_", "u_regfile/parity_seen")):
+        x0, y0, x1, y1 = (int(value) for value in record[1:5])
+        fill([min(x0, (x0 + x1) // 2 - margin), min(y0, (y0 + y1) // 2 - margin),
+              max(x1, (x0 + x1) // 2 + margin), max(y1, (y0 + y1) // 2 + margin)], (0, 0, 0))
 
 rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 
