@@ -452,6 +452,12 @@ Results of release 1.3
      - all 12 runs pass on the patched RTL's synthesized netlist and on the
        ECO's final netlist, from three random starts and from all ones
        (sign-off of the ECO in release run s9)
+   * - release 1.2's testbench, unchanged, on the patched RTL (a build-folder
+       configuration, after release run s9)
+     - 10 of the 12 runs pass. ``early_trig`` and ``reg_traffic`` stop at
+       their first ``ID`` read, which returns 0x65E2 for 0x65E1, the intended
+       change, so the rest of those two runs is checked only by the patched
+       testbench
    * - four-state run (``tb/top_xcheck.sh`` on the patched files)
      - passes, no control output unknown after reset
 
