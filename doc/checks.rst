@@ -152,7 +152,7 @@ What is left out is named in the verdict line, and the run then ends
 ``INCOMPLETE`` with status 2 when nothing failed. A SPEF older than its level's
 database fails the run. The top's SPEF is read before the partition's, because
 a net that crosses a partition boundary is otherwise left partly annotated
-(752 drivers on release 1.2).
+(752 drivers on the databases of release run s8).
 
 What fails the run
 ------------------
@@ -221,7 +221,7 @@ Release 1.2
 -----------
 
 On the databases of release 1.2 the flow's ``6_final.v`` gave 23,048 reader
-warnings a run (18,334 nets and 4,714 instance pins, such as
+warnings a run (18,334 nets and 4,714 instance names, such as
 ``sram_antenna_775`` and ``antenna_2:A``), 1286 drivers without parasitics and
 261 partly annotated drivers, and the run passed. On the netlists written from
 the databases the reads are clean and no driver is partly annotated. The 1286

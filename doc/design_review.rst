@@ -9,8 +9,8 @@ below is a fault shown with its failing case. R1 to R10 are the cases of
 changes the register port fix of R5. S3 to S6 were found when the clock budget
 of the specification was reviewed in the same way, before the first run that
 used it. That review read only the specification, the plan and the constraints. S7 and
-S8 were found in the reports of release run s6, and S9 to S11 in a clean rebuild of
-release 1.2 and its scripts. S12 to S14 were found when the parity flag of release 1.3
+S8 were found in the reports of release run s6, and S9 to S11 in a review of release
+1.2's scripts on the databases of release run s8. S12 to S14 were found when the parity flag of release 1.3
 was reviewed against the requirements, the interface text, the RTL patch and the ECO's
 sign-off configuration, in the same way and before the ECO's first layout. The plan in "Rognac-GSEL specification"
 includes the fixes.
@@ -241,17 +241,18 @@ none, in the sign-off runs from commit d7672ca on.
    * - S9
      - Flat timing read the flow's ``6_final.v``, which leaves out the antenna
        diodes, against a SPEF extracted with them. Every run printed 23,048
-       SPEF warnings for nets and pins it could not find, and 1,286
+       reader warnings for nets and instances it could not find, and 1,286
        unannotated and 261 partly annotated drivers, and passed. The slow
        corner's worst hold was on an SRAM input read in part (+0.114 ns).
-     - major
+     - serious
      - Flat timing writes each level's netlist from its final database with
        every cell that has a signal connection. It fails on any line that the
        netlist and SPEF readers print, on a loaded driver without parasitics
        and on a partly annotated driver.
-     - flat timing on the databases of s8: 0 warnings, 0 partly annotated,
-       hold +0.175 ns slow; fails on a SPEF with one loaded net removed (doc
-       "Checks", flat timing).
+     - flat timing on the databases of s8 and in release run s9: no reader
+       warning, no partly annotated driver, hold +0.175 ns at the slow corner
+       (passes). It fails on a SPEF with one loaded net removed
+       ("Rognac-GSEL layout checks, Flat timing").
    * - S10
      - Flat timing passed over a register clock pin without a clock. With
        one register's clock cut, it passed with 12,655 sinks for 12,656.
@@ -259,7 +260,8 @@ none, in the sign-off runs from commit d7672ca on.
      - Every register and SRAM clock pin without a clock fails the run by
        name. The script's list of test-only exceptions is empty.
      - flat timing fails on the cut clock of
-       ``u_derandomizer/read_data_a[0]`` (doc "Checks", flat timing).
+       ``u_derandomizer/read_data_a[0]`` ("Rognac-GSEL layout checks, Flat
+       timing").
    * - S11
      - The levels disagreed on ``rst_n`` in ``shift``. The partition's
        constraints set no hold check on it, and the top's timed it as an
@@ -267,12 +269,15 @@ none, in the sign-off runs from commit d7672ca on.
        ``rst_n`` into partition 0's reset synchronizer, a path that neither
        level's sign-off and no user of the views could see.
      - minor
-     - Both levels bound ``rst_n`` and ``ctl_rst_n`` in ``shift`` like
-       asynchronous inputs with no hold check, because the tester changes
-       them only with the clocks stopped. The reset protocol check of the
-       scan shift testbench asserts that (doc "Constraints").
-     - flat timing on s8 with the new constraints: worst shift hold +0.048 ns
-       at the fast corner, on another path; scan shift of release run s9.
+     - Both levels bound their resets in ``shift`` (``rst_n``, and
+       ``ctl_rst_n`` at the top) like asynchronous inputs with no hold
+       check, because the tester changes them only with the clocks stopped. The reset protocol check of the
+       scan shift testbench asserts that ("Timing constraints, Asynchronous
+       paths").
+     - flat timing on s8 with the new constraints and in release run s9:
+       worst shift hold +0.048 ns at the fast corner, on another path
+       (passes). Scan shift with the reset protocol check in release run s9
+       (passes).
    * - S12
      - The parity flag's table said that a clearing write while parity words
        stream clears the flag at D. With ``TEST.PARITY_INJECT`` at 1 and
@@ -281,8 +286,8 @@ none, in the sign-off runs from commit d7672ca on.
      - minor
      - The row says the flag is cleared at D unless a parity word transfers
        at D.
-     - top ``workload`` and ``reg_traffic`` of the release 1.3 testbench
-       (passes).
+     - top ``workload`` and ``reg_traffic`` of the release 1.3 testbench, in
+       the ECO's sign-off of release run s9 (passes).
    * - S13
      - A clearing write cut by a reset "may or may not clear the flag", while
        the reset table says that a cut write leaves the written data, which a
@@ -293,7 +298,8 @@ none, in the sign-off runs from commit d7672ca on.
        cleared at one D after ``ctl_rst_n`` alone, with a parity word at D
        winning.
      - the ``rst_n`` case by top ``reset_clk`` of the release 1.3 testbench;
-       the ``ctl_rst_n`` case is not run (doc "Verification").
+       the ``ctl_rst_n`` case is not run ("Rognac-GSEL verification, Release
+       1.3 ECO").
    * - S14
      - The requests-that-meet table named the release 1.2 testbench for the
        parity flag's runs, which cannot check the flag.

@@ -152,7 +152,8 @@ bias and reference block in the notch.
 ``LEVEL_trunk.rpt`` is the report of ``scripts/check_trunk.tcl``
 ("Rognac-GSEL layout checks, Clock trunk") on the level's final database, with
 the script's verdict as its last line. It is delivered whatever the verdict. On
-the databases of release run s8 both levels pass.
+the databases of release runs s8 and s9 both levels pass, and in s9 the ECO's
+top passes too.
 
 Checking the views
 ------------------
@@ -857,9 +858,10 @@ mean and, in parentheses, the range.
 The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
-every register and SRAM clock pin of both levels, flat timing measures a skew
-of 0.466 ns at the slow corner and 0.232 ns at the fast one (release run s8) ("Rognac-GSEL
-layout checks, Flat timing"), against the limit of 0.7 ns.
+every register and SRAM clock pin of both levels, flat timing ("Rognac-GSEL
+layout checks, Flat timing") measures a skew of 0.466 ns at the slow corner and
+0.232 ns at the fast one in release run s9 (0.233 ns on the ECO's top), against
+the limit of 0.7 ns.
 
 
 Resets
@@ -915,7 +917,7 @@ sign-off mode.
 Because ``test_mode`` at 1 passes ``rst_n`` and ``ctl_rst_n`` straight to the
 flops' reset pins, both resets must be held high while a chain shifts.
 
-.. list-table:: Chain lengths, from the scan shift run on the final databases
+.. list-table:: Chain lengths, from the scan shift runs of release run s9
    :header-rows: 1
    :widths: 40 30 30
 

@@ -538,8 +538,9 @@ are those of the release 1.3 testbench (``designs/gsel_top_eco.json``).
        and the flag stays 0 until a parity word of a later event transfers
      - top ``reset_clk``
    * - ``ctl_rst_n`` alone with the flag set
-     - the flag keeps its value and is still set by parity words. A read in the
-       first cycle after the release returns 1
+     - the flag keeps its value. A read in the first cycle after the release
+       returns 1. A parity word transferred while ``ctl_rst_n`` is asserted
+       still sets it, which no run checks
      - top ``reset_ctl``
 
 A clearing write cut by ``rst_n`` leaves the flag at 0, since ``rst_n`` clears it
@@ -758,8 +759,9 @@ flops capture from A1 = R3 on, one edge later if their own synchronizer samples
      - outcome
    * - either reset asserted in any cycle of a write handshake
      - no register changes except, possibly, the addressed one, which then
-       holds the written data. After ``rst_n`` all other registers hold their
-       reset values
+       holds the written data (for ``STATUS`` bit 4 see
+       `Parity flag`_). After ``rst_n`` all other registers hold their reset
+       values
    * - either reset asserted in any cycle of a read handshake
      - no register changes. The read returns the register's value or is not
        acknowledged

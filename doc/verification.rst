@@ -494,7 +494,7 @@ Each faulty copy was made in a build folder and run with the patched bench.
    * - clear wins over a parity word at the same edge
      - ``reg_traffic``: ``parity word at the clearing edge: STATUS reads 0x000b,
        PARITY_SEEN expected 1``
-   * - clear one edge early (at step 4)
+   * - clear one edge early (at D - 1)
      - ``reg_traffic``: ``parity word one edge before the clearing edge``
    * - set without ``ro_ready``
      - ``reg_traffic``: ``parity word held with ro_ready low``

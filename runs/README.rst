@@ -456,8 +456,9 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
    * - e1
      - gsel_top_eco
      - 56
-     - ECO trial on s8, sign-off without function and decks
-     - +0.303
+     - ECO trial on s8, provisional patch, sign-off without function and
+       decks, failed electrical
+     - +0.302
      - 0
      - +0.083 (fast)
      - \-
@@ -466,7 +467,7 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
    * - e2
      - gsel_top_eco
      - 56
-     - ECO trial on s8, as e1
+     - ECO trial on s8, as e1, failed frozen
      - +0.303
      - 0
      - +0.083 (fast)
@@ -476,7 +477,7 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
    * - e3
      - gsel_top_eco
      - 56
-     - ECO trial on s8, whole sign-off
+     - ECO trial on s8, whole sign-off, failed electrical
      - +0.325
      - 0
      - +0.083 (fast)
@@ -526,9 +527,11 @@ Runs p23 to p26 were made with the same targets from the working trees between
 commits 6728ee5 and 7ee8123, and p27 and p28 with the flow's own stage targets
 in scratch folders. Their record gives the figures of the clock budget.
 
-The release runs s2 to s8 were made with ``make signoff SIGNOFF_ARGS=--record``
-from clean checkouts with empty build folders; their setup, hold and area
-figures are sign-off's, with the partition's first and the top's second. The
+The release runs s2 to s9 were made with ``make signoff SIGNOFF_ARGS=--record``
+from clean checkouts with empty build folders. Their setup, hold and area
+figures are sign-off's, the partition's first and the top's second, with the
+ECO's top third in s9. The ECO trials e1 to e4 ran on s8's databases in a copy
+of its build folder, and their figures are sign-off's. The
 trials t1 and t2 ran ``make top-route`` on eight threads in a scratch copy of
 s6's build folder, from the top's clock tree stage on, with s6's routed
 partition, and t3 likewise in a copy of s7's; their figures are the flow's

@@ -27,10 +27,10 @@ diodes in the partition, 682 at the top), and the flat script fails on any line
 that the netlist and SPEF readers print, on a loaded driver without parasitics
 and on a partly annotated driver. The 1,286 drivers that stay without
 parasitics load nothing: 814 ``clkload`` cells of the trees and 472 unused SRAM
-data outputs. A register or SRAM clock pin without a clock now fails by name;
-before, such a pin was dropped from the loop silently. The top's ``shift``
+data outputs. A register or SRAM clock pin without a clock now fails by name.
+Before, such a pin was dropped from the loop silently. The top's ``shift``
 constraints bound ``rst_n`` and ``ctl_rst_n`` like the partition's, with no hold
-check (commit cce97a2, doc "Constraints"), so the 0.010 ns shift hold on
+check (commit cce97a2, "Timing constraints, Asynchronous paths"), so the 0.010 ns shift hold on
 ``rst_n`` into partition 0's reset synchronizer is no longer a timed path at
 either level or in flat timing.
 
@@ -81,8 +81,8 @@ final database and its extraction:
 #. ``flow/scripts/eco_dump.tcl`` writes the connectivity of the released
    database and of the patched synthesis.
 #. ``scripts/eco_cone.py`` simulates both over shared register outputs, ports
-   and macro outputs, compares every register, macro and output input of the
-   same name, and proves with z3 each input whose simulation agrees. Three
+   and macro outputs, compares every input of a register, macro or output
+   port of the same name, and proves with z3 each input whose simulation agrees. Three
    inputs differ (``read_data_hold`` bits 0, 1 and 4) and one register is new
    (``parity_seen``). It builds their cones from the synthesized gates, and
    takes every net whose function the released database already carries from
@@ -116,7 +116,9 @@ Fix: a reused net is chosen by room for another load and then by the distance
 of its driver from the register that the cone serves, and the patch stops if a
 net would end with more than 8 loads.
 
-e2 passed electrical, frozen, equiv and slack. Setup at the slow corner fell
+e2 passed electrical, equiv and slack. Its frozen check failed only because one
+name in the exception list matched no change (``u_regfile.place4165``). Setup at
+the slow corner fell
 from +0.410 ns to +0.303 ns, on ``ro_ready`` into the readout FIFO, because the
 new logic loaded the net of ``ro_ready``'s input buffer.
 
@@ -151,7 +153,10 @@ clocks, bench, gatesim, goals), with setup +0.400 ns at the slow corner.
 The router moves wires of nets that the ECO did not touch, the ``clk`` trunk
 among them. Each of these is routed again from new guides, as in the last ECO
 of the base flow. The trunk report and sign-off's frozen clock tree check on
-the ECO's database judge the result.
+the ECO's database judge the result. In s9 a comparison of the DEF routing of
+the start and the final database found 62 nets of the release with new wires,
+27 nets gone with the removed cells and 30 new nets. Sign-off's frozen check
+counts 116 nets routed again, and its own list was not read.
 
 Run s9, the release
 ===================
@@ -219,10 +224,11 @@ floorplan checks. The ECO's patch and its edits were the same as in e4.
 The ECO's worst setup path is the base's (``ro_ready`` into
 ``u_readout/fifo_data[80]``), 0.010 ns slower because the new logic takes
 ``ro_ready`` from a buffer of the port's tree and the router moved a wire of
-that tree. Every path through the new cells keeps at least 1.18 ns of setup and
-0.22 ns of hold at the placement estimate. The new flop is a scan flop in chain
+that tree. Every path through the new cells to a ``clk`` register keeps at
+least 1.18 ns of setup and 0.22 ns of hold at the placement estimate, and the
+reset path into the new flop keeps 0.46 ns against its bound. The new flop is a scan flop in chain
 16, between ``u_regfile/cfg_wdata[13]`` and ``u_regfile/cfg_wdata[14]``, on the
-clock leaf ``clknet_leaf_54_clk_top_west``; sign-off's frozen check lists it as
+clock leaf ``clknet_leaf_54_clk_top_west``. Sign-off's frozen check lists it as
 the only change to the clock tree, and the 27 removed cells as the only changes
 to the placement. The partitions were not touched: the ECO merges the same
 partition GDS and reads the same views.
@@ -240,9 +246,9 @@ new cells in black among the register file (orange) and the readout and
 trigger logic (red).
 
 Not checked: a clearing write cut by ``ctl_rst_n`` and a parity word
-transferred while ``ctl_rst_n`` is asserted are not simulated (doc
-"Verification"). The floorplan check reads the ECO's database with the top's
+transferred while ``ctl_rst_n`` is asserted are not simulated
+("Rognac-GSEL verification, Release 1.3 ECO"). The floorplan check reads the ECO's database with the top's
 flow settings, since the ECO has no placement of its own. The 28 nets that the
 router changed although the ECO did not touch them were routed again from new
-guides; the trunk report and the frozen clock tree check passed on the result,
+guides. The trunk report and the frozen clock tree check passed on the result,
 but no check compares their wires with the base's.

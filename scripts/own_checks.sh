@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# The project's own checks on the routed databases of both levels. Every check runs, and
-# the script fails if any of them failed.
 # usage: scripts/own_checks.sh [--top-results DIR] [--out DIR]
 set -uo pipefail
 cd "$(dirname "$0")/.."

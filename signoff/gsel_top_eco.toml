@@ -34,8 +34,8 @@ max = 39
 figure = "cells_moved"
 max = 0
 
-# The patch touches 68 nets. The router also moves wires of about 25 neighbours, which are
-# then routed again, and shifts some others (117 nets in all in the first trials).
+# The patch touches 68 nets. The router also moves wires of 28 neighbours, which are then
+# routed again, and shifts some others (117 nets in all in trial e1, 116 in release run s9).
 [[goal]]
 figure = "nets_rerouted"
 max = 150

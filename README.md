@@ -10,7 +10,7 @@ Routed top level of release run s8, which s9 rebuilt unchanged as the base of re
 
 ## Targets and results
 
-Every figure comes from release run s9 (record "Release 1.3" in `runs/s9_release.rst`), built from commit 35ebd78; later commits change only documents and records. Where the ECO's top differs from release 1.2's, both are given, base first. The integration notes' insertion delays and the specification's cell counts come from release 1.2's databases, which s9 rebuilt as s8 had built them. Runs before the release are in `runs/README.rst`.
+Every figure comes from release run s9 (record "Release 1.3" in `runs/s9_release.rst`), built from commit 35ebd78. Later commits change only documents, records, comments in `signoff/gsel_top_eco.toml` and `scripts/own_checks.sh`, and the picture script `scripts/layout_png.py`. Where the ECO's top differs from release 1.2's, both are given, base first. The integration notes' insertion delays and the specification's cell counts come from release 1.2's databases, which s9 rebuilt as s8 had built them. Runs before the release are in `runs/README.rst`.
 
 | target | specification | measured in s9 | source |
 |---|---|---|---|
@@ -41,14 +41,14 @@ Every figure comes from release run s9 (record "Release 1.3" in `runs/s9_release
 ## What is closed and what is open
 
 Closed:
-- Specification, interface (with the outcome of every request that meets another, each with its bench run, the parity flag of release 1.3 included), plan review table with the clock budget's review (S3 to S6), the release runs' findings (S7, S8), the review of release 1.2's scripts (S9 to S11) and of the parity flag (S12 to S14), constraints with the long-life grade item by item, integration notes and the checks, in `doc/`.
+- Specification, interface (with the outcome of every request that meets another and the bench run that checks it, the parity flag of release 1.3 included, except the two cases listed below as not simulated), plan review table with the clock budget's review (S3 to S6), the release runs' findings (S7, S8), the review of release 1.2's scripts (S9 to S11) and of the parity flag (S12 to S14), constraints with the long-life grade item by item, integration notes and the checks, in `doc/`.
 - Reference model (`model/`) and the cases it generates (`tests/cases/`).
 - RTL of every unit and wrapper at full size, `DEPTH` 56, frozen (see below). Release 1.3's change is `eco/rtl.patch`.
-- Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels and on the patched top; every surviving mutant has a tested reason in `doc/verification.rst`. The patched testbench (`eco/tb.patch`) checks the parity flag in four of the top's twelve runs, and all sixteen mutants of the new logic drawn in four extra draws are caught.
-- Sign-off of the partition, of release 1.2's top and of release 1.3's ECO in release run s9 (see the status above); release 1.2 also signed off alone in s8.
+- Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels and on the patched top. Every surviving mutant has a tested reason in `doc/verification.rst`. The patched testbench (`eco/tb.patch`) adds parity stimulus to four of the top's twelve runs, and every `STATUS` read checks the flag. Four extra draws hold 17 mutants of the new logic: 16 are caught and one is proved equivalent.
+- Sign-off of the partition, of release 1.2's top and of release 1.3's ECO in release run s9 (see the status above). Release 1.2 also signed off alone in s8.
 - The ECO of release 1.3: 30 cells added and 27 dead cells removed on the released top, no cell moved or resized, 116 nets routed again, the partitions untouched. `equiv` proves all 705 registers of the ECO's netlist against the patched RTL's synthesis, and the frozen check finds only the listed changes.
 - Flat timing: passes in both modes at both corners on the base and the ECO, now on netlists that match the extracted databases, with every loaded driver annotated and no SPEF warning (S9). An unclocked register or SRAM clock pin fails it (S10).
-- Resets in `shift`: both levels and flat timing exempt `rst_n` and `ctl_rst_n` from hold, with the scan bench's reset protocol check as their basis (S11, doc "Constraints").
+- Resets in `shift`: both levels exempt their resets (`rst_n`, and `ctl_rst_n` at the top) from hold, and flat timing does the same, with the scan bench's reset protocol check as their basis (S11, "Timing constraints, Asynchronous paths").
 - Clock skew over both levels: 0.466 ns at the slow corner against 0.7 ns, from 1.589 ns in p22.
 - The top's trunk: every segment on Metal4 and Metal5 on the base and the ECO, with one centre buffer for the H and the eastward buffers mirrored (S8). The partition's trunk passes too.
 - Antennas: the kit's own deck finds no marker on any GDS, the tops' with the partitions merged, and sign-off's antenna check passes at every level.
