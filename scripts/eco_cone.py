@@ -5,7 +5,8 @@ Compares the released database with the patched RTL's synthesis by register name
 writes the edits that make the database compute the patched functions: the fan-in cones
 of changed and new register inputs, built from the synthesized gates, with every net
 that already exists in the database (same function of the same registers and ports)
-taken from the database, and the gates that the change leaves without a load removed.
+taken from the database. Gates that the change leaves without a load stay in place,
+since no cell of the release is removed, and are listed.
 
 usage: eco_cone.py LIBERTY BASE_DUMP PATCHED_DUMP PATCH_TCL REPORT
 """
@@ -442,7 +443,66 @@ def main():
         counter[0] += 1
         return f"{PREFIX}{kind}{counter[0]}"
 
+    # Gates that only feed the inputs about to be replaced. They stay in place without a
+    # load, so one of them can give up its place on a full net.
+    spare_loads = set()
+    live = {net: [l for l in base.loads[net] if l[0] == "port" or not base.physical(l[0])] for net in base.driver}
+    for key in changed:
+        inst, pin = key.rsplit("/", 1)
+        live[base.pins[inst][pin]] = [l for l in live[base.pins[inst][pin]] if l != (inst, pin)]
+    doomed = set()
+    pending = [base.pins[key.rsplit("/", 1)[0]][key.rsplit("/", 1)[1]] for key in changed]
+    while pending:
+        net = pending.pop()
+        driver = base.driver.get(net)
+        if live.get(net) or driver is None or driver[0] == "port" or driver[0] in doomed:
+            continue
+        if base.combinational(driver[0]) is None:
+            continue
+        outputs = [n for p, n in base.pins[driver[0]].items() if base.direction[driver[0]][p] == "OUTPUT"]
+        if any(live.get(n) for n in outputs):
+            continue
+        doomed.add(driver[0])
+        for p, n in base.pins[driver[0]].items():
+            if base.direction[driver[0]][p] != "OUTPUT":
+                live[n] = [l for l in live.get(n, []) if l[0] != driver[0]]
+                spare_loads.add((driver[0], p, n))
+                pending.append(n)
+
+    # A database net that already has 8 loads is tapped through a new buffer, which takes
+    # over the input of one of those gates, so that the net keeps 8 loads.
+    taps = {}
+    tap_loads = defaultdict(int)
+
     def build(net, point):
+        target = build_net(net, point)
+        if target not in base.driver:
+            return target
+        if load_count(target) < 8:
+            added_loads[target] += 1
+            return target
+        tap = taps.get(target)
+        if tap is None or tap_loads[tap] >= 8:
+            moved = sorted(load for load in spare_loads if load[2] == target)
+            if not moved:
+                fail(f"{target} has 8 loads and none of them can move behind a buffer")
+            inst, pin, _ = moved[0]
+            spare_loads.discard(moved[0])
+            gate = fresh("tap")
+            tap = fresh("net")
+            edits.append(f"eco_add_inst {{{gate}}} sg13g2_buf_1 {{{target}}}")
+            edits.append(f"eco_add_net {{{tap}}}")
+            edits.append(f"eco_connect {{{gate}}} X {{{tap}}}")
+            edits.append(f"eco_connect {{{gate}}} A {{{target}}}")
+            edits.append(f"eco_disconnect {{{inst}}} {pin}")
+            edits.append(f"eco_connect {{{inst}}} {pin} {{{tap}}}")
+            added.append((gate, "sg13g2_buf_1"))
+            taps[target] = tap
+            tap_loads[tap] = 1
+        tap_loads[tap] += 1
+        return tap
+
+    def build_net(net, point):
         if net in built:
             return built[net]
         value = patched_values[net]
@@ -450,7 +510,6 @@ def main():
             for candidate in candidates(value, point)[:8]:
                 if solver.equal((base, "base", candidate), (patched, "patched", net)):
                     built[net] = candidate
-                    added_loads[candidate] += 1
                     return candidate
         driver = patched.driver.get(net)
         if driver is None or driver[0] == "port":
@@ -555,35 +614,35 @@ def main():
         edits.append(f"eco_connect {{{inst}}} {pin} {{{target}}}")
         rewired.append((inst, pin, base.pins[inst][pin], target))
 
-    # gates left without a load
+    # Loads after the edits. The gates that only fed the replaced inputs keep their
+    # inputs, and so their loads, with nothing on their outputs.
     loads = {net: [l for l in base.loads[net] if l[0] == "port" or not base.physical(l[0])] for net in base.driver}
     for inst, pin, old, new in rewired:
         loads[old] = [l for l in loads[old] if l != (inst, pin)]
     for net, count in added_loads.items():
         loads.setdefault(net, [])
         loads[net] = loads[net] + [("eco", "load")] * count
-    removed = []
+    live = {net: list(pins) for net, pins in loads.items()}
+    unloaded = []
     candidates = [old for _, _, old, _ in rewired]
     while candidates:
         net = candidates.pop()
-        if loads.get(net):
+        if live.get(net):
             continue
         driver = base.driver.get(net)
-        if driver is None or driver[0] == "port" or driver[0] in removed:
+        if driver is None or driver[0] == "port" or driver[0] in unloaded:
             continue
         inst = driver[0]
         if base.combinational(inst) is None:
             continue
         outputs = [n for p, n in base.pins[inst].items() if base.direction[inst][p] == "OUTPUT"]
-        if any(loads.get(n) for n in outputs):
+        if any(live.get(n) for n in outputs):
             continue
-        removed.append(inst)
+        unloaded.append(inst)
         for p, n in base.pins[inst].items():
             if base.direction[inst][p] != "OUTPUT":
-                loads[n] = [l for l in loads.get(n, []) if l[0] != inst]
+                live[n] = [l for l in live.get(n, []) if l[0] != inst]
                 candidates.append(n)
-    for inst in removed:
-        edits.append(f"eco_remove_inst {{{inst}}}")
 
     for inst, neighbour, clock in stitched:
         report.append(f"scan: {inst} joins the chain ahead of {neighbour}, clock leaf {clock}")
@@ -592,8 +651,8 @@ def main():
     for _, master in added:
         counts[master] += 1
     report += [f"  {master} {count}" for master, count in sorted(counts.items())]
-    report.append(f"cells removed: {len(removed)}")
-    report += [f"  {inst} {base.master[inst]}" for inst in removed]
+    report.append(f"cells of the release left without a load: {len(unloaded)}")
+    report += [f"  {inst} {base.master[inst]}" for inst in unloaded]
     report.append(f"database nets reused: {len(added_loads)}")
     crowded = [(net, len(loads[net])) for net in added_loads if len(loads.get(net, [])) > 8]
     report.append(f"reused nets above 8 loads: {len(crowded)} {crowded[:5]}")

@@ -72,27 +72,7 @@ proc ::eco_connect {inst pin net} {
 proc ::eco_disconnect {inst pin} {
   [[eco_find_inst $inst] findITerm $pin] disconnect
 }
-# A removed gate's output net goes with it, and so do the antenna diodes on that net.
-proc ::eco_remove_inst {name} {
-  set inst [eco_find_inst $name]
-  set outputs [lmap iterm [$inst getITerms] {
-    expr {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
-  }]
-  odb::dbInst_destroy $inst
-  lappend ::eco_removed $name
-  foreach net $outputs {
-    foreach iterm [$net getITerms] {
-      set other [$iterm getInst]
-      if {[[$other getMaster] getType] ne "CORE_ANTENNACELL"} { error "eco: $name still drives [$other getName]" }
-      lappend ::eco_removed [$other getName]
-      odb::dbInst_destroy $other
-    }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    odb::dbNet_destroy $net
-  }
-}
 set ::eco_added {}
-set ::eco_removed {}
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_PATCH)
@@ -185,7 +165,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "eco: [llength $::eco_added] cells added, [llength $::eco_removed] removed, $moved moved or resized"
+puts "eco: [llength $::eco_added] cells added, $moved moved or resized"
 
 # Timing of the new paths before routing. The placement estimate replaces the extraction
 # on every net, so only the paths through new cells are reported.
