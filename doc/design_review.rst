@@ -249,7 +249,7 @@ none, in the sign-off runs from commit d7672ca on.
        every cell that has a signal connection. It fails on any line that the
        netlist and SPEF readers print, on a loaded driver without parasitics
        and on a partly annotated driver.
-     - flat timing on the databases of s8 and in release run s9: no reader
+     - flat timing on the databases of s8 and in release runs s9 and s10: no reader
        warning, no partly annotated driver, hold +0.175 ns at the slow corner
        (passes). It fails on a SPEF with one loaded net removed
        ("Rognac-GSEL layout checks, Flat timing").
@@ -274,9 +274,9 @@ none, in the sign-off runs from commit d7672ca on.
        check, because the tester changes them only with the clocks stopped. The reset protocol check of the
        scan shift testbench asserts that ("Timing constraints, Asynchronous
        paths").
-     - flat timing on s8 with the new constraints and in release run s9:
+     - flat timing on s8 with the new constraints and in release runs s9 and s10:
        worst shift hold +0.048 ns at the fast corner, on another path
-       (passes). Scan shift with the reset protocol check in release run s9
+       (passes). Scan shift with the reset protocol check in release runs s9 and s10
        (passes).
    * - S12
      - The parity flag's table said that a clearing write while parity words
@@ -287,7 +287,7 @@ none, in the sign-off runs from commit d7672ca on.
      - The row says the flag is cleared at D unless a parity word transfers
        at D.
      - top ``workload`` and ``reg_traffic`` of the release 1.3 testbench, in
-       the ECO's sign-off of release run s9 (passes).
+       the ECO's sign-off of release runs s9 and s10 (passes).
    * - S13
      - A clearing write cut by a reset "may or may not clear the flag", while
        the reset table says that a cut write leaves the written data, which a

@@ -284,7 +284,7 @@ reads them back in the same way::
 
 Release 1.3 is delivered with these views. Its ports, pins, outline, power pins
 and partition placement are those of release 1.2, and its insertion delays
-differ from those under Clocks by 0.001 ns at most (release run s9, where both
+differ from those under Clocks by 0.001 ns at most (release runs s9 and s10, where both
 hand-offs passed all 20 checks of ``make handoff-check``).
 
 Any other name takes the top from ``build/flow/NAME/results`` into
@@ -860,7 +860,7 @@ slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing ("Rognac-GSEL
 layout checks, Flat timing") measures a skew of 0.466 ns at the slow corner and
-0.232 ns at the fast one in release run s9 (0.233 ns on the ECO's top), against
+0.232 ns at the fast one in release runs s9 and s10 (0.233 ns on the ECO's top), against
 the limit of 0.7 ns.
 
 
@@ -917,7 +917,7 @@ sign-off mode.
 Because ``test_mode`` at 1 passes ``rst_n`` and ``ctl_rst_n`` straight to the
 flops' reset pins, both resets must be held high while a chain shifts.
 
-.. list-table:: Chain lengths, from the scan shift runs of release run s9
+.. list-table:: Chain lengths, from the scan shift runs of release runs s9 and s10
    :header-rows: 1
    :widths: 40 30 30
 
@@ -937,7 +937,7 @@ flops' reset pins, both resets must be held high while a chain shifts.
 A full load therefore takes 745 shift cycles. ``scripts/scan_shift.sh`` prints
 the lengths of each build. The flop of ``PARITY_SEEN`` in release 1.3 lies in
 chain 16 between ``u_regfile/cfg_wdata[13]`` and ``u_regfile/cfg_wdata[14]``
-(release run s9).
+(release runs s9 and s10).
 
 
 Power

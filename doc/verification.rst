@@ -451,7 +451,7 @@ Results of release 1.3
    * - gate-level simulation
      - all 12 runs pass on the patched RTL's synthesized netlist and on the
        ECO's final netlist, from three random starts and from all ones
-       (sign-off of the ECO in release run s9)
+       (sign-off of the ECO in release runs s9 and s10)
    * - release 1.2's testbench, unchanged, on the patched RTL (a build-folder
        configuration, after release run s9)
      - 10 of the 12 runs pass. ``early_trig`` and ``reg_traffic`` stop at

@@ -487,7 +487,7 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
    * - e4
      - gsel_top_eco
      - 56
-     - ECO trial on s8, sign-off without decks
+     - ECO trial on s8, sign-off without DRC, LVS, coverage and mutants
      - +0.400
      - 0
      - +0.083 (fast)
@@ -497,8 +497,30 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
    * - s9
      - gsel_part / gsel_top / gsel_top_eco
      - 56
-     - release run, sign-off and own checks of the base and the ECO
+     - release run, sign-off and own checks of the base and the ECO, 27 dead
+       cells removed
      - +0.441 / +0.410 / +0.400
+     - 0
+     - +0.048 / +0.083 / +0.083 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.112 / 0.112
+   * - e5
+     - gsel_top_eco
+     - 56
+     - ECO trial on s8, dead cells kept, sign-off without DRC, bench,
+       coverage and mutants
+     - +0.399
+     - 0
+     - +0.083 (fast)
+     - \-
+     - \-
+     - 0.112
+   * - s10
+     - gsel_part / gsel_top / gsel_top_eco
+     - 56
+     - release run, sign-off and own checks of the base and the ECO
+     - +0.441 / +0.410 / +0.399
      - 0
      - +0.048 / +0.083 / +0.083 (fast)
      - 0
@@ -527,10 +549,10 @@ Runs p23 to p26 were made with the same targets from the working trees between
 commits 6728ee5 and 7ee8123, and p27 and p28 with the flow's own stage targets
 in scratch folders. Their record gives the figures of the clock budget.
 
-The release runs s2 to s9 were made with ``make signoff SIGNOFF_ARGS=--record``
+The release runs s2 to s10 were made with ``make signoff SIGNOFF_ARGS=--record``
 from clean checkouts with empty build folders. Their setup, hold and area
 figures are sign-off's, the partition's first and the top's second, with the
-ECO's top third in s9. The ECO trials e1 to e4 ran on s8's databases in a copy
+ECO's top third in s9 and s10. The ECO trials e1 to e5 ran on s8's databases in a copy
 of its build folder, and their figures are sign-off's. The
 trials t1 and t2 ran ``make top-route`` on eight threads in a scratch copy of
 s6's build folder, from the top's clock tree stage on, with s6's routed
@@ -551,4 +573,4 @@ Records:
 * "Release 1.0" (release runs s2 to s6)
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
-* "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e4, release run s9)
+* "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)

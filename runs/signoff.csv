@@ -28,7 +28,7 @@ gsel_top,synth_cells,2785
 gsel_top,timed_endpoints,5422
 gsel_top,wire_length_um,850546
 gsel_top_eco,bench_event_rate_khz,500.06
-gsel_top_eco,cell_area_um2,112043
+gsel_top_eco,cell_area_um2,112319
 gsel_top_eco,core_area_um2,9.05793e+06
 gsel_top_eco,die_area_um2,9.17701e+06
 gsel_top_eco,excepted_endpoints,1564
@@ -36,8 +36,8 @@ gsel_top_eco,exceptions,22
 gsel_top_eco,hold_slack_ns,0.083153
 gsel_top_eco,max_delays_ns,32.652
 gsel_top_eco,period_ns,7.352
-gsel_top_eco,power_mw,139.189
-gsel_top_eco,setup_slack_ns,0.399566
+gsel_top_eco,power_mw,139.19
+gsel_top_eco,setup_slack_ns,0.399297
 gsel_top_eco,synth_cells,2795
 gsel_top_eco,timed_endpoints,5428
-gsel_top_eco,wire_length_um,853043
+gsel_top_eco,wire_length_um,854502
