@@ -2,8 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
 
 .PHONY: part-synth part-floorplan part-place part-abstract part-route part-views top-synth top-floorplan top-place \
-	top-route signoff signoff-part signoff-top own-checks ci-flow check-floorplan handoff handoff-check FORCE \
-	eco-src eco-synth eco-route eco-signoff eco-own-checks
+	top-route signoff signoff-part signoff-top own-checks ci-flow check-floorplan handoff handoff-check FORCE
 
 # Each level runs the flow in its own folders under build/flow, one stage target at a
 # time, since the flow's stage targets do not depend on each other.
@@ -143,11 +142,9 @@ top-route: $(BUILD)/gsel_top/eco.hash
 # project's own checks. The partition's sign-off runs beside the top's flow, and the own
 # checks beside the top's sign-off. The top's sign-off waits for the partition's, whose
 # report its levels check reads when it starts. SIGNOFF_ARGS=--record keeps the figures.
-# The ECO of release 1.3 is built and signed off from the top's final database beside the
-# base's sign-off.
 signoff:
 	rm -f build/signoff/gsel_part.failed
-	$(MAKE) --no-print-directory -k -j5 signoff-part signoff-top own-checks eco-signoff eco-own-checks
+	$(MAKE) --no-print-directory -k -j3 signoff-part signoff-top own-checks
 	test ! -f build/signoff/gsel_part.failed
 
 # A failed partition sign-off is noted, so that the top's still runs.
@@ -160,66 +157,6 @@ signoff-top: top-route signoff-part
 
 own-checks: part-route top-route
 	scripts/own_checks.sh
-
-# Release 1.3 is an ECO on the released top. Its RTL and testbench are the patches in
-# eco/ applied to a copy, whose top cases the patched model generates again. The patched
-# RTL is synthesized like the top and copied into the released routed database by
-# register name. The partitions are not touched.
-eco = $(BUILD)/gsel_top_eco
-eco_sources = $(wildcard eco/*.patch rtl/*.v tb/* model/*.py tests/cases/*)
-build/eco/src.hash: FORCE
-	@mkdir -p $(@D)
-	@hash=$$(cat $(eco_sources) | sha1sum | cut -d' ' -f1); \
-	if [ "$$hash" = "$$(cat $@ 2>/dev/null)" ] && [ -d build/eco/src ]; then \
-		echo "eco sources: inputs unchanged"; \
-	else \
-		rm -rf build/eco/src $@ && mkdir -p build/eco/src && cp -r rtl tb model tests build/eco/src/ && \
-		patch -p1 -s -d build/eco/src < eco/rtl.patch && patch -p1 -s -d build/eco/src < eco/tb.patch && \
-		(cd build/eco/src && python3 model/gen_top_cases.py > /dev/null) && \
-		echo $$hash > $@; \
-	fi
-
-eco-src: build/eco/src.hash
-
-eco_synth_inputs = build/eco/src.hash designs/gsel_top.json flow/gsel_top/config.mk flow/gsel_top_eco/config.mk \
-	$(call constraints,gsel_top) $(BUILD)/gsel_part/abstract.hash
-$(BUILD)/gsel_top_eco/synth.hash: build/eco/src.hash $(BUILD)/gsel_part/abstract.hash
-$(eval $(call stage,gsel_top_eco,synth,$(eco_synth_inputs),,1_synth.odb,\
-	$$(call orfs,gsel_top_eco,$(placed_views)) do-yosys-canonicalize do-yosys do-1_synth))
-
-eco-synth: $(BUILD)/gsel_top_eco/synth.hash
-
-# The ECO starts from the top's final database and its extraction. The patch is written
-# from both databases' connectivity, and the ECO's database gets the final report and the
-# GDS like the base.
-eco_dump = ECO_DUMP_DB=$(1) ECO_DUMP_FILE=$(2) openroad -exit -no_splash -threads 1 flow/scripts/eco_dump.tcl > $(2).log 2>&1
-eco_route = cp $(BUILD)/gsel_top/results/6_final.odb $(eco)/results/6_start.odb && \
-	cp $(BUILD)/gsel_top/results/6_final.spef $(eco)/results/6_start.spef && \
-	cp $(BUILD)/gsel_top/results/6_1_fill.sdc $(eco)/results/6_1_fill.sdc && \
-	$(call eco_dump,$(eco)/results/6_start.odb,$(eco)/start.dump) && \
-	$(call eco_dump,$(eco)/results/1_synth.odb,$(eco)/patched.dump) && \
-	python3 scripts/eco_cone.py $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-		$(eco)/start.dump $(eco)/patched.dump $(eco)/patch.tcl $(eco)/reports/eco_cone.rpt && \
-	rm -f $(eco)/results/6_1_fill.odb && \
-	$(call orfs,gsel_top_eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=6_eco \
-		ECO_PATCH=$(CURDIR)/$(eco)/patch.tcl > /dev/null && \
-	test -f $(eco)/results/6_1_fill.odb && \
-	$(call orfs,gsel_top_eco) do-6_report do-gds
-eco_route_inputs = scripts/eco_cone.py flow/scripts/eco_dump.tcl flow/scripts/eco_top.tcl flow/scripts/routed_session.tcl \
-	flow/scripts/global_route.tcl flow/scripts/top_final.tcl $(BUILD)/gsel_top/eco.hash
-$(BUILD)/gsel_top_eco/route.hash: $(BUILD)/gsel_top/eco.hash
-$(eval $(call stage,gsel_top_eco,route,$(eco_route_inputs),synth,6_final.gds,$$(eco_route)))
-
-eco-route: $(BUILD)/gsel_top_eco/route.hash
-	$(call stage_report,gsel_top_eco,6_final)
-
-# The ECO's sign-off, which reads the partition's report like the top's, and the project's
-# own checks on its database. Without a report of the partition, its sign-off runs first.
-eco-signoff: eco-route $(if $(wildcard build/signoff/gsel_part/report.json),,signoff-part)
-	signoff run signoff/gsel_top_eco.toml --out build/signoff/gsel_top_eco $(SIGNOFF_ARGS)
-
-eco-own-checks: eco-route part-route
-	scripts/own_checks.sh --top-results $(eco)/results
 
 # The partition through global placement, held to its constraints, macros, supplies and
 # floorplan targets. A report without its verdict line counts as a failure.

@@ -474,8 +474,8 @@ transferred on the stream.
 A write of ``LAT`` outside 11 to ``DEPTH`` - 26 (11 to 38 at ``DEPTH`` 64, 11
 to 30 at 56) is ignored by all four partitions, and ``LAT`` keeps its value.
 
-``ID`` reads 0x65E2 in release 1.3, which adds ``PARITY_SEEN``. Release 1.2
-reads 0x65E1, and its ``STATUS`` bit 4 reads 0.
+``ID`` reads 0x65E2 from release 1.3 on, which added ``PARITY_SEEN``. Release
+1.2 reads 0x65E1, and its ``STATUS`` bit 4 reads 0.
 
 Parity flag
 -----------
@@ -493,8 +493,16 @@ The register file completes every access at one ``clk`` edge, called D here.
 D is the ninth ``clk`` edge after K0, or later if the first edge samples the
 request metastable or the ``clk`` side is in reset, and it comes before
 ``reg_ack`` rises. A write of ``STATUS`` clears the flag at D. A read of
-``STATUS`` returns the flag as it stands after edge D - 1. The runs named below
-are those of the release 1.3 testbench (``designs/gsel_top_eco.json``).
+``STATUS`` returns the flag as it stands after edge D - 1.
+
+A clearing write cut by ``rst_n`` leaves the flag at 0, since ``rst_n`` clears
+it from the assertion. A clearing write cut by ``ctl_rst_n`` alone is done by
+the ``clk`` side when the first ``clk`` edge after K0 comes before the reset is
+asserted, as the table below gives, also when ``ctl_rst_n`` is still asserted
+at D. If that edge samples the request metastable, a reset asserted between it
+and the next edge may give either outcome. A request still held at the release
+of either reset clears the flag again at its own D. A parity word transferred at
+D wins in every case.
 
 .. list-table::
    :header-rows: 1
@@ -539,14 +547,19 @@ are those of the release 1.3 testbench (``designs/gsel_top_eco.json``).
      - top ``reset_clk``
    * - ``ctl_rst_n`` alone with the flag set
      - the flag keeps its value. A read in the first cycle after the release
-       returns 1. A parity word transferred while ``ctl_rst_n`` is asserted
-       still sets it, which no run checks
+       returns 1
      - top ``reset_ctl``
-
-A clearing write cut by ``rst_n`` leaves the flag at 0, since ``rst_n`` clears it
-from the assertion. A clearing write cut by ``ctl_rst_n`` alone leaves the flag
-unchanged or clears it at one edge D, and a request still held at the release
-clears it again at its own D. A parity word transferred at D wins in both cases.
+   * - parity word transferred while ``ctl_rst_n`` is asserted, at its first
+       or last ``clk`` edge or between them
+     - the flag is set at that edge. A read in the first cycle after the
+       release returns 1
+     - top ``reset_ctl``
+   * - clearing write cut by ``ctl_rst_n`` in any ``clk`` cycle of its
+       handshake
+     - the flag is cleared at D if the reset is asserted after the first
+       ``clk`` edge after K0, and keeps its value if the reset is asserted
+       before that edge. A parity word transferred at D leaves it at 1
+     - top ``reset_ctl``
 
 Channel registers
 -----------------
@@ -834,8 +847,11 @@ The testbench runs that check each case are named by their ``+test`` value in
    * - ``PARITY_SEEN`` set by a word and cleared by a write at one edge, read
        while it sets, and each reset alone
      - see `Parity flag`_
-     - top ``reg_traffic``, ``workload``, ``reset_clk``, ``reset_ctl`` of the
-       release 1.3 testbench (``designs/gsel_top_eco.json``)
+     - top ``reg_traffic``, ``workload``, ``reset_clk``, ``reset_ctl``
+   * - clearing write of ``STATUS`` cut by ``ctl_rst_n``, and a parity word
+       transferred while ``ctl_rst_n`` is asserted
+     - see `Parity flag`_
+     - top ``reset_ctl``
    * - read of a counter or ``STATUS`` while it changes
      - one of the values that it held between the sixth ``clk`` edge after K0
        and the rise of ``reg_ack``, with all 16 bits from one edge

@@ -69,7 +69,8 @@ second.
      - content
    * - workload
      - a trigger every 272 cycles with ``ro_ready`` high, saturating channels,
-       prints ``FIGURE event_rate_khz``, gives the activity for power
+       parity words in six events, prints ``FIGURE event_rate_khz``, gives the
+       activity for power
    * - ready_gaps
      - random ``ro_ready`` gaps, every word once and in order (R3), then
        ``ro_ready`` toggled every cycle, one cycle in three and two in three
@@ -88,16 +89,91 @@ second.
    * - reg_traffic, calibration
      - register reads and writes during events, ``LAT`` in and out of range,
        and a sweep at the largest ``LAT`` that puts a window edge on every
-       code-array slot of every lane
+       code-array slot of every lane. ``reg_traffic`` ends with the timed
+       ``PARITY_SEEN`` accesses of `Parity flag`_
    * - reset_clk, reset_ctl, reset_both
      - each reset alone in mid-traffic and both together at the minimum length,
        from random traffic, with an access in the first cycle after each reset,
        a trigger in the first ``clk`` cycle after ``ctl_rst_n`` alone, and in
        ``reset_clk`` requests whose port inputs the master changes after K0
-       while ``rst_n`` holds the ``clk`` side
+       while ``rst_n`` holds the ``clk`` side. ``reset_clk`` and ``reset_ctl``
+       check ``PARITY_SEEN`` across their resets, and ``reset_ctl`` ends with
+       parity words during ``ctl_rst_n`` and clearing writes that it cuts
    * - r5_rst, r5_ctl
      - each reset at its minimum length starting in every ``clk`` cycle of a
        register write and of a read (R5, S1)
+
+Parity flag
+-----------
+
+``PARITY_SEEN`` ("Rognac-GSEL interface, Parity flag") is checked in four top
+runs. The top model follows the flag in bands of edges. An event whose words
+carry bit 30 may set it from the earliest transfer of its first word to the
+latest of its last, a ``STATUS`` write with bit 4 at 1 may clear it anywhere in
+its access window, and a ``clk`` reset clears it. A read's bit 4 is checked
+where the bands settle it. The generator stops when a read that a run places to
+check the flag is not settled, and every ``STATUS`` read of the twelve runs
+checks bit 4.
+
+The cycle-exact cases run at the end of ``reg_traffic`` and ``reset_ctl`` as
+directed sequences of the bench, on an event of parity words held at the port
+with ``ro_ready`` low. The bench moves one word at a time by driving
+``ro_ready`` high for one edge, and checks that a parity word was waiting and
+that exactly one word moved. K0 is taken as the ``ctl_clk`` edge after the
+master raises ``reg_req``, and ``clk`` edges are counted from it, so D is the
+ninth. An attempt whose K0 lies within 0.1 ns of a ``clk`` edge is repeated,
+since the count is then not certain. The two timed reads fix D from the read
+side, so the timed writes show the order at D and not a clear one edge
+earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - flag checks
+   * - workload
+     - ``PARITY_INJECT`` from the end of the first event's window, so events 1 to
+       6 carry parity words. ``STATUS`` reads 1 while they stream, a clearing
+       write among them is followed by a read of 1, and after ``PARITY_INJECT``
+       is cleared and the parity words are out, a clearing write leaves 0 while
+       plain words stream
+   * - reg_traffic
+     - the held word does not set the flag and one moved word does. A read with
+       ``reg_wdata`` at 0xFFFF, a ``STATUS`` write of 0xFFEF and writes of bit 4
+       to 0x000, 0x002, 0x003, 0x005, 0x011 and 0x201 leave it. A ``STATUS``
+       read with the word moved at D - 1 returns 1 and at D returns 0. A
+       clearing write with the word at D - 1 leaves 0, and at D and D + 1
+       leaves 1. A clear with the last word on ``ro_data`` and ``ro_valid`` low
+       leaves 0
+   * - reset_clk
+     - parity words from the second event on, ``STATUS`` read as 1 before the
+       long ``rst_n`` in mid-readout and as 0 after it, then the flag set once
+       more, a fourth ``rst_n`` and a clearing write raised in the first
+       ``ctl_clk`` cycle after its release, read back as 0
+   * - reset_ctl
+     - parity words from the second event on, a ``STATUS`` read of 1 in the
+       first cycle after one ``ctl_rst_n`` and a clearing write in the first
+       cycle after another, read back as 0, then the directed cases below
+
+The directed cases of ``reset_ctl`` hold ``ctl_rst_n`` for its minimum length of
+400 ns. Except in the third case, the reset falls about half a ``clk`` period
+away from a ``clk`` edge.
+
+#. A parity word moved at the first ``clk`` edge of the reset, at the 27th
+   and at the last one before the release, each after a clearing write. A
+   ``STATUS`` read in the first ``ctl_clk`` cycle after the release must
+   return 1.
+#. A clearing write with the reset asserted between the first and second
+   ``clk`` edges after K0, once with a parity word at D - 1 and once at D.
+   Neither write may be acknowledged, and the flag must read 0 and 1.
+#. A clearing write with the flag set and the reset asserted 0.5 ns after K0,
+   at least 1 ns before the next ``clk`` edge. The flag must read 1.
+#. A clearing write with the flag set and the reset asserted in each ``clk``
+   cycle from the rise of ``reg_req`` to two cycles past the end of an uncut
+   handshake, 112 cycles in the run. The flag must read 0 when the reset came
+   after the first ``clk`` edge after K0, and 1 when it came before. 105 of
+   the 112 writes cleared it.
 
 ``tb/part_xcheck.sh`` and ``tb/top_xcheck.sh`` run the benches in Icarus with
 four-state logic and fail when a control output (``lane*_valid``, ``cfg_rdata``,
@@ -108,9 +184,9 @@ Results
 =======
 
 These are the sign-off bench, coverage and mutant checks on the current
-sources (``DEPTH`` 56), with the release-phase checks in the reset run and the
-cycle-exact checks of "Rognac-GSEL interface, Requests that meet" in the runs
-that it names.
+sources (``DEPTH`` 56, release 1.4 with ``ID`` 0x65E2), with the release-phase
+checks in the reset run and the cycle-exact checks of "Rognac-GSEL interface,
+Requests that meet" in the runs that it names.
 
 .. list-table::
    :header-rows: 1
@@ -122,29 +198,87 @@ that it names.
      - 12 runs pass
      - 12 runs pass
    * - coverage, lines / branches
-     - 100% / 99.4%
-     - 100% / 99.6%
+     - 100% (282) / 99.4% (155 of 156)
+     - 100% (517) / 99.6% (278 of 279)
    * - mutants, all modules / control logic
      - 27 of 30 / 20 of 20
      - 27 of 30 / 18 of 20
    * - gate-level simulation
      - all 12 runs pass on the synthesized and the final netlist (release
        run s8)
-     - all 12 runs pass on the synthesized and the final netlist (release
-       run s8)
+     - not yet run on release 1.4. Release 1.3's bench passed on the
+       synthesized netlist of the same RTL and on the ECO's final netlist
+       (release runs s9 and s10)
+   * - four-state run after reset
+     - ``latency`` and ``reset`` pass
+     - passes, 2,930 ``clk`` edges and 512 readout words checked
 
 The one branch left uncovered is the ``test_mode`` arm of ``gsel_reset_sync``,
 which only a scan-mode run reaches. The mutant figures are the same as before
 the release-phase and cycle-exact checks were added, with the same draw and
-the same survivors at both levels. The
-extended reset run was repeated on the synthesized and the final netlist of
-run p10 from the same four start states, and it passes. It also passes in the
-four-state Icarus run. With the cycle-exact checks, every run of both benches
-passes the sign-off gate-level check on the synthesized and final netlists of
-both levels from the flow folder.
+the same survivors at both levels. On release 1.4 both draws hold the same
+mutants with the same verdicts as release 1.3's sign-off (release run s10),
+so the ``reset_ctl`` cases of release 1.4 catch no mutant that survived
+before. The twelve top runs take 17 s together in the sign-off bench check
+(14 s in release 1.3), within its 40 s.
+
+The extended reset run was repeated on the synthesized and the final netlist
+of run p10 from the same four start states, and it passes. It also passes in
+the four-state Icarus run. With the cycle-exact checks of release 1.2, every
+run of both benches passed the sign-off gate-level check on the synthesized and
+final netlists of both levels from the flow folder.
 
 Both benches are at the sign-off command's limit of twelve runs, so new checks
 extend an existing run instead of adding one.
+
+Mutant draws over the register file
+-----------------------------------
+
+The sign-off draw picks its mutants from each expression's text, so it holds
+none of the flag's logic. The mutant check is therefore also run in a
+build-folder configuration that keeps every module but ``gsel_top`` and
+``gsel_regfile`` (``[[mutants.keep]]`` for the others), with the default draw
+and seeds 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - draw
+     - all modules
+     - control logic
+     - flag and ``ID`` mutants
+   * - default
+     - 29 of 30, 2 equivalent
+     - 17 of 20
+     - 5 caught
+   * - seed 1
+     - 26 of 30, 2 equivalent
+     - 19 of 20, 1 equivalent
+     - 4 caught, 1 equivalent
+   * - seed 2
+     - 28 of 30, 1 equivalent
+     - 18 of 20, 1 equivalent
+     - 4 caught
+   * - seed 3
+     - 26 of 30, 1 equivalent
+     - 18 of 20, 2 equivalent
+     - 3 caught
+
+Each draw meets the bars and holds the same mutants with the same verdicts as
+in release 1.3. The 17 mutants of the flag's logic and of the ``ID`` arm are
+caught by ``workload``, ``reg_traffic``, ``reset_clk`` and ``early_trig``, except
+the ``ID`` arm's address bit 0 stuck at 0, which is proved equivalent. The
+survivors lie in logic of release 1.2 (``clk_ready`` stuck at 1 or never reset,
+``start`` as the load condition of the held access, ``step == 0`` stuck at 1 in
+``issue``, ``cfg_addr[5]`` stuck at 0, and reset and ``test_mode`` pins of
+neighbouring instances), except one that the new logic reads.
+``cfg_wdata[4]`` inverted at its flop's output makes the flop toggle while it
+holds, since the hold path takes the inverted output. Its readers take the
+value held after the first edge past the load (the partitions' port flops) and
+after the fifth (the clear), so in both the toggle and the inversion cancel.
+Every run passes on this mutant, and no stimulus at the ports can show it,
+because the load-to-use distances are fixed by the access sequence.
 
 Known weaknesses
 ================
@@ -269,7 +403,12 @@ Some outcomes of "Rognac-GSEL interface" are checked only in part:
   are checked at the partition.
 * The variants that move one edge later after a metastable first sample are not
   simulated, since the benches change inputs half a period away from the
-  sampling edges.
+  sampling edges. This includes a clearing write cut by ``ctl_rst_n`` between
+  the first and second ``clk`` edges after K0 when the first samples the
+  request metastable.
+* The master of the top bench drops ``reg_req`` while ``ctl_rst_n`` is
+  asserted, so a request held through ``ctl_rst_n`` and its access repeated
+  after the release are not simulated, for ``STATUS`` or any other register.
 
 Checks seen to fail
 -------------------
@@ -342,6 +481,43 @@ files were left as they are.
        other top run passes on this copy, because out of reset the ``clk``
        side starts an access within one ``ctl_clk`` period of K0.
 
+   * - parity words during ``ctl_rst_n`` in ``reset_ctl``
+     - A copy of ``gsel_regfile`` whose set term also needs ``ctl_running``, the
+       ``clk`` side's view of ``ctl_rst_n``. The word at the first edge of the
+       reset still sets the flag, since that view turns two edges later, and
+       the run stops at the next word: ``parity word in the middle of
+       ctl_rst_n: STATUS reads 0x000b, PARITY_SEEN expected 1``.
+
+   * - cut clearing write with a word at D - 1 in ``reset_ctl``
+     - A copy whose clear term also needs ``ctl_running``. The run reports
+       ``cut clearing write, parity word one edge before D: STATUS reads
+       0x001b, PARITY_SEEN expected 0``.
+
+   * - cut clearing write with a word at D in ``reset_ctl``
+     - A copy in which a clear wins over a parity word at the same edge. The
+       run reports ``cut clearing write, parity word at D: STATUS reads 0x000b,
+       PARITY_SEEN expected 1``, and ``reg_traffic`` stops at its own
+       clearing write with a word at D.
+
+   * - clearing write cut between K0 and the first ``clk`` edge in
+       ``reset_ctl``
+     - A copy of ``gsel_reg_port`` whose ``request`` and ``ctl_ready`` flops
+       ignore ``ctl_rst_n``, so that a request cut after K0 still reaches the
+       ``clk`` side. The run reports ``clearing write cut between K0 and the
+       first clk edge: STATUS reads 0x000b, PARITY_SEEN expected 1``. Every
+       other top run passes on this copy, ``r5_ctl`` included, since a channel
+       write cut by ``ctl_rst_n`` may leave the old or the new value.
+
+   * - clearing writes cut in every cycle in ``reset_ctl``
+     - A copy of ``gsel_regfile`` that sets the flag one edge after its view of
+       ``ctl_rst_n`` falls. The run reports ``clearing write cut by ctl_rst_n
+       at offset 12, 7 clk edges after K0: STATUS reads 0x001b, PARITY_SEEN
+       expected 0``, and every other top run passes. On the ``gsel_reg_port``
+       copy above, with the three directed cut writes left out of a bench
+       copy, the run stops at the first write of the sweep: ``clearing write
+       cut by ctl_rst_n at offset 0, before the first clk edge after K0:
+       STATUS reads 0x000b, PARITY_SEEN expected 1``.
+
    * - reset protocol in the scan shift bench
      - ``SCAN_PLUSARGS=+reset_near_edge scripts/scan_shift.sh gsel_part`` on
        the final partition of run p20 releases the reset 1 ns after a shift
@@ -363,75 +539,26 @@ checked in the capture cycle, 0 mismatches).
 Release 1.3 ECO
 ===============
 
-Release 1.3 adds ``PARITY_SEEN`` as ``STATUS`` bit 4 and reads ``ID`` 0x65E2
-("Rognac-GSEL interface, Parity flag"). The frozen RTL, testbench, model and
-cases stay as they are. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a
-copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` in ``build/eco/src``, and
-``designs/gsel_top_eco.json`` names the patched files. The patched testbench
-reads its cases from ``build/eco/src/tests/cases`` and runs from the repository
-root like the released one. The partition and its bench are not changed.
+Release 1.3 added ``PARITY_SEEN`` as ``STATUS`` bit 4 and changed ``ID`` to
+0x65E2 ("Rognac-GSEL interface, Parity flag") as an ECO on release 1.2's
+routed top.
+Its RTL, testbench and model changes were patches applied to a copy of the
+sources, whose model generated the top's cases in that copy. Release 1.4
+merged the patches into ``rtl/``, ``tb/`` and ``model/``. The merged ``rtl/`` is
+identical to the copy that release run s10 built at commit 4a83bcb. The merged
+testbench, model and cases differ from that copy in the folder that the bench
+reads its cases from and in the ``reset_ctl`` cases added in release 1.4.
 
-The RTL patch adds one flop to ``gsel_regfile`` (``parity_seen``, on the register
-file's ``rst_n``), its set and clear terms, and the ports that ``gsel_top`` wires
-to ``ro_valid``, ``ro_ready`` and ``ro_data[30]``. Of the existing registers only
-``read_data_hold`` bits 0, 1 and 4 get a new next-state function, through the
-``ID`` constant and the new ``STATUS`` bit. A Yosys equivalence run of the
-released and the patched ``gsel_regfile`` leaves only ``local_data`` bits 0, 1
-and 4 unproven.
-
-The patched top model expects 0x65E2 and follows the flag in bands of edges. An
-event whose words carry bit 30 may set it from the earliest transfer of its first
-word to the latest of its last, a ``STATUS`` write with bit 4 at 1 may clear it
-anywhere in its access window, and a ``clk`` reset clears it. A read's bit 4 is
-checked where the bands settle it. The generator stops when a read that a run
-places to check the flag is not settled, and with the new stimulus every
-``STATUS`` read of the twelve runs checks bit 4.
-
-The bench stays at twelve runs, so the new checks extend four of them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - run
-     - added for release 1.3
-   * - workload
-     - ``PARITY_INJECT`` from the end of the first event's window, so events 1 to
-       6 carry parity words. ``STATUS`` reads 1 while they stream, a clearing
-       write among them is followed by a read of 1, and after ``PARITY_INJECT``
-       is cleared and the parity words are out, a clearing write leaves 0 while
-       plain words stream
-   * - reg_traffic
-     - an event of parity words held at the port with ``ro_ready`` low, then a
-       directed sequence: the held word does not set the flag, one moved word
-       does, a read with ``reg_wdata`` at 0xFFFF, a ``STATUS`` write of 0xFFEF
-       and writes of bit 4 to 0x000, 0x002, 0x003, 0x005, 0x011 and 0x201 leave
-       it, a ``STATUS`` read with the word moved at D - 1 returns 1 and at D
-       returns 0, a clearing write with the word at D - 1 leaves 0 and at D and
-       D + 1 leaves 1, and a clear with the last word on ``ro_data`` and
-       ``ro_valid`` low leaves 0
-   * - reset_clk
-     - parity words from the second event on, ``STATUS`` read as 1 before the
-       long ``rst_n`` in mid-readout and as 0 after it, then the flag set once
-       more, a fourth ``rst_n`` and a clearing write raised in the first
-       ``ctl_clk`` cycle after its release, read back as 0
-   * - reset_ctl
-     - parity words from the second event on, then two more ``ctl_rst_n``
-       resets: a ``STATUS`` read in the first cycle after the first returns 1,
-       and a clearing write in the first cycle after the second is read back as
-       0
-
-``early_trig`` and ``reg_traffic`` also expect ``ID`` 0x65E2 where they read it.
-
-The timed accesses of ``reg_traffic`` take K0 as the ``ctl_clk`` edge after the
-master raises ``reg_req`` and count ``clk`` edges from it. ``ro_ready`` is driven
-high for the one edge D - 1, D or D + 1 (D being the ninth edge after K0), and
-the bench checks that a parity word was waiting and that exactly one word moved
-at that edge. An attempt whose K0 lies within 0.1 ns of a ``clk`` edge is
-repeated, since the count is then not certain. The two timed reads fix D from
-the read side, so the three timed writes show the order at D and not a clear one
-edge earlier. With the margin widened to 2.5 ns in a build-folder copy, five
-attempts were repeated and the run still passed.
+The RTL change adds one flop to ``gsel_regfile`` (``parity_seen``, on the
+register file's ``rst_n``), its set and clear terms, and the ports that
+``gsel_top`` wires to ``ro_valid``, ``ro_ready`` and ``ro_data[30]``. Of the
+existing registers only ``read_data_hold`` bits 0, 1 and 4 get a new next-state
+function, through the ``ID`` constant and the new ``STATUS`` bit. A Yosys
+equivalence run of the released and the patched ``gsel_regfile`` leaves only
+``local_data`` bits 0, 1 and 4 unproven. The checks that release 1.3 added are
+those of `Parity flag`_ without the directed ``reset_ctl`` cases. With the
+margin around K0 widened to 2.5 ns in a build-folder copy, five timed
+attempts of ``reg_traffic`` were repeated and the run still passed.
 
 Results of release 1.3
 ----------------------
@@ -461,24 +588,8 @@ Results of release 1.3
    * - four-state run (``tb/top_xcheck.sh`` on the patched files)
      - passes, no control output unknown after reset
 
-The sign-off draw picks its mutants from each expression's text, so it holds
-none of the new logic. The mutant check was therefore also run in a build-folder
-configuration that keeps every module but ``gsel_top`` and ``gsel_regfile``, with
-the default draw and seeds 1, 2 and 3. Each of the four draws meets the bars
-(26 to 29 of 30, 17 to 19 of 20). They hold 16 mutants of the flag's logic and
-of the ``ID`` arm, and all are caught (by ``reg_traffic``,
-``workload``, ``reset_clk``, ``reset_ctl`` and ``early_trig``). One more, the
-``ID`` arm's address bit 0 stuck at 0, is proved equivalent. Their survivors
-lie in logic of release 1.2 (``clk_ready`` stuck at 1 or never reset, ``start``
-as the load condition of the held access, ``step == 0`` stuck at 1 in ``issue``,
-``cfg_addr[5]`` stuck at 0, and reset and ``test_mode`` pins of neighbouring
-instances), except one that the new logic reads. ``cfg_wdata[4]`` inverted at
-its flop's output makes the flop toggle while it holds, since the hold path takes
-the inverted output. Its readers take the value held after the first edge past
-the load (the partitions' port flops) and after the fifth (the clear), so in
-both the toggle and the inversion cancel. Every run passes on this mutant, and no
-stimulus at the ports can show it, because the load-to-use distances are fixed
-by the access sequence.
+The four draws over the register file of `Mutant draws over the register
+file`_ were first run on the patched copy, with the same mutants and verdicts.
 
 Checks seen to fail
 -------------------
@@ -521,6 +632,6 @@ Each faulty copy was made in a build folder and run with the patched bench.
      - ``workload``, ``early_trig``, ``reg_traffic``, ``reset_clk`` and
        ``reset_ctl`` fail, and the other seven runs pass
 
-Not checked: a clearing write cut by ``ctl_rst_n`` (the r5 runs cut writes of
-channel registers only), a parity word transferred while ``ctl_rst_n`` is
-asserted, and the metastable variants of D, as for every other access.
+Release 1.3 left a clearing write cut by ``ctl_rst_n`` and a parity word
+transferred while ``ctl_rst_n`` is asserted unsimulated. Both are checked in
+``reset_ctl`` from release 1.4 on.

@@ -47,6 +47,8 @@ OP_SEGMENT = 0x09
 OP_END = 0x0A
 OP_R5 = 0x0B
 OP_TRIG_AFTER = 0x0C
+OP_PARITY = 0x0D
+OP_PARITY_CTL = 0x0E
 
 FLAG_MAY_ABORT = 1
 FLAG_AFTER_RESET = 2
@@ -159,6 +161,7 @@ class Run:
         self.native_us = 0
         self.end_edge = None
         self.model = None
+        self.parity_reads = []
         self.command(0, OP_CONFIG, FRAME_OFFSET, TABLE_FRAMES)
 
     def command(self, edge, op, x=0, y=0, z=0, w=0):
@@ -226,6 +229,12 @@ class Run:
     def read(self, edge, address, **options):
         return self.access(edge, False, address, **options)
 
+    def parity_read(self, edge, seen, **options):
+        """A STATUS read whose PARITY_SEEN bit the stimulus must settle at seen."""
+        access = self.read(edge, top.ADDRESS_STATUS, **options)
+        self.parity_reads.append((access, seen))
+        return access
+
     def prologue(self):
         """Both resets from time 0; rst_n is released at edge 24 and ctl_rst_n after 400 ns."""
         self.clock_reset(0, 24)
@@ -261,6 +270,10 @@ class Run:
         if self.model is None:
             self.resolve()
         model = self.model
+        for access, seen in self.parity_reads:
+            if not access.mask & top.STATUS_PARITY or bool(access.expect[0] & top.STATUS_PARITY) != seen:
+                raise ValueError(f"{self.name}: STATUS read at edge {access.edge} does not settle PARITY_SEEN"
+                                 f" at {int(seen)}")
         for access in self.stimulus.accesses:
             entry = access.command
             flags = FLAG_MAY_ABORT if access.may_abort else 0
@@ -352,7 +365,17 @@ def workload(adc):
     ]
     for address, value in settings:
         run.write(70, address, value)
-    run.trigger(run.master_free + 60, count=12, spacing=272)
+    first = run.master_free + 60
+    run.trigger(first, count=12, spacing=272)
+
+    # parity words in events 1 to 6, a clear while they stream and a clear once they are out
+    run.write(first + 5, top.ADDRESS_TEST, 1)
+    run.parity_read(first + 3 * 272, True)
+    run.write(first + 4 * 272 + 5, top.ADDRESS_STATUS, 0x0010)
+    run.write(first + 6 * 272 + 5, top.ADDRESS_TEST, 0)
+    run.parity_read(first + 6 * 272 + 205, True)
+    run.write(first + 8 * 272, top.ADDRESS_STATUS, 0x0010)
+    run.parity_read(first + 8 * 272 + 200, False)
     run.end(rate=True)
     return run
 
@@ -540,7 +563,22 @@ def register_traffic(adc):
     for address in (register(5, THR_H), register(12, PED_M), register(20, RATIO_L), register(27, THR_M), lat, test,
                     top.ADDRESS_ACCEPTED, top.ADDRESS_DROPPED):
         run.read(after, address)
-    run.end()
+
+    # An event of parity words is held at the port with ro_ready low. The testbench then moves single
+    # words at chosen edges of STATUS accesses and lets the rest go.
+    run.write(run.master_free, test, 1)
+    return held_parity_event(run, OP_PARITY, 400)
+
+
+def held_parity_event(run, command, native_us):
+    """An event held at the port with ro_ready low, released by the testbench's native command."""
+    trigger = run.master_free + 100
+    run.trigger(trigger)
+    run.ready(trigger + 100, 0)
+    native = trigger + 400
+    run.command(native, command)
+    run.stimulus.ready.append((native, 1))
+    run.end(native_us=native_us)
     return run
 
 
@@ -636,6 +674,9 @@ def reset_clock(adc):
     random_ready(run, 900, 7500, high=(5, 40), low=(1, 5))
     for number in range(4):
         run.trigger(1000 + 601 * number)
+    # parity words from the second event on, so that the long reset meets PARITY_SEEN set
+    run.write(1010, top.ADDRESS_TEST, 1)
+    run.parity_read(2700, True)
 
     # long reset in mid-readout: triggers ignored, a request held through it
     long_reset = run.clock_reset(2803 + 180, 300)
@@ -649,7 +690,7 @@ def reset_clock(adc):
     run.read(running + 220, register(6, PED_H))
     run.read(running + 220, top.ADDRESS_DROPPED)
     run.read(running + 220, top.ADDRESS_ACCEPTED)
-    run.read(running + 220, top.ADDRESS_STATUS)
+    run.parity_read(running + 220, False)
     run.read(running + 220, register(18, THR_H))
     rearmed = running + top.ARM_CYCLES + 40
     for number in range(3):
@@ -673,6 +714,17 @@ def reset_clock(adc):
               deadline=last_reset.running_edge + top.ACCESS_CYCLES)
     for address in (register(18, PED_M), register(19, PED_M)):
         run.read(last_reset.running_edge + 300, address)
+
+    # PARITY_SEEN set once more, then a clearing write in the first cycle after rst_n
+    run.write(run.master_free, top.ADDRESS_TEST, 1)
+    run.trigger(max(run.master_free + 100, last_reset.running_edge + top.ARM_CYCLES + 40))
+    run.parity_read(run.master_free + 600, True)
+    final_reset = run.clock_reset(run.master_free + 100)
+    release = final_reset.release_edge
+    run.master_free = release
+    run.write(release, top.ADDRESS_STATUS, 0x0010, command_edge=final_reset.assert_edge + 10, after_reset=True,
+              deadline=release + top.ACCESS_CYCLES + 20)
+    run.parity_read(run.master_free, False)
     run.end()
     return run
 
@@ -688,6 +740,8 @@ def reset_control(adc):
     first = 1000
     for number in range(8):
         run.trigger(first + spacing * number)
+    # parity words from the second event on
+    run.write(1100, top.ADDRESS_TEST, 1)
 
     # write cut by ctl_rst_n, then an access in the first cycle after it
     trigger = first + spacing
@@ -717,8 +771,22 @@ def reset_control(adc):
     for address, _ in settings:
         run.read(after, address)
     run.read(after, top.ADDRESS_DROPPED)
-    run.end()
-    return run
+
+    # ctl_rst_n leaves PARITY_SEEN set, and a clearing write in the first cycle after a second one clears it
+    for clear in (False, True):
+        reset_edge = run.master_free + 50
+        release = run.control_reset(reset_edge)
+        run.master_free = release
+        options = dict(command_edge=reset_edge + 10, after_reset=True, deadline=release + top.ACCESS_CYCLES + 20)
+        if clear:
+            run.write(release, top.ADDRESS_STATUS, 0x0010, **options)
+        else:
+            run.parity_read(release, True, **options)
+    run.parity_read(run.master_free, False)
+
+    # An event of parity words is held at the port with ro_ready low. The testbench moves single words
+    # during ctl_rst_n and against clearing writes that ctl_rst_n cuts, then lets the rest go.
+    return held_parity_event(run, OP_PARITY_CTL, 2000)
 
 
 def reset_both(adc):

@@ -34,12 +34,14 @@ ADDRESS_LAT = 0x010
 ADDRESS_TEST = 0x011
 CHANNEL_BASE = 0x200
 CHANNEL_STRIDE = 16
-ID_VALUE = 0x65E1
+ID_VALUE = 0x65E2
 COUNTER_MAX = 0xFFFF
 
 STATUS_ARMED = 0x1
 STATUS_HELD = 0x6
 STATUS_BUSY = 0x8
+STATUS_PARITY = 0x10
+PARITY_WORD = 1 << 30
 
 # timing bands
 # armed is counted from the synchronized release, which the pins see only to within
@@ -189,6 +191,7 @@ class Event:
     trigger: int
     segment: int
     words: list = field(default_factory=list)
+    first_transfer_min: int = 0
     first_transfer_max: int = 0
     last_transfer_min: int = 0
     last_transfer_max: int = 0
@@ -294,6 +297,8 @@ class TopModel:
         self.accept_triggers()
         for event in self.events:
             self.attempt(event.trigger, self.fill_words, event)
+        self.parity_transfers = self.parity_transfer_spans()
+        self.parity_clears = self.parity_clear_spans()
         for access in self.stimulus.accesses:
             if not access.write:
                 self.attempt(access, self.expect_read, access)
@@ -416,6 +421,7 @@ class TopModel:
             first_max = max(first_max, previous.last_transfer_max + 1 + STREAM_GAP)
         # the last read waits for a free FIFO entry, so most of the event has left by then
         read_min = max(read_min, self.ready_edge(first_min, EVENT_WORDS - 6))
+        event.first_transfer_min = first_min
         event.last_transfer_min = self.ready_edge(first_min, EVENT_WORDS)
         event.first_transfer_max = self.ready_edge(first_max, 1)
         event.last_transfer_max = self.ready_edge(first_max, EVENT_WORDS + STREAM_SLACK)
@@ -471,14 +477,65 @@ class TopModel:
             high = count_high if high is None else max(high, count_high)
         return min(low, COUNTER_MAX), min(high, COUNTER_MAX)
 
+    def parity_transfer_spans(self):
+        """Per event that may carry parity words: the span in which they may transfer, and the
+        spans in which its first and its last word surely transfer when they are parity words."""
+        result = []
+        for event in self.events:
+            if event.words and not any(word & PARITY_WORD for word in event.words):
+                continue
+            cut = min([reset.assert_edge for reset in self.clock_resets if reset.assert_edge > event.trigger]
+                      + [10**12])
+            sure = []
+            if event.words and event.words[0] & PARITY_WORD and event.first_transfer_max < cut:
+                sure.append((event.first_transfer_min, event.first_transfer_max))
+            if event.words and event.words[-1] & PARITY_WORD and event.last_transfer_max < cut:
+                sure.append((event.last_transfer_min, event.last_transfer_max))
+            result.append(((event.first_transfer_min, min(event.last_transfer_max, cut - 1)), sure))
+        return result
+
+    def parity_clear_spans(self):
+        """(first, last, sure) spans of the edges that clear PARITY_SEEN: STATUS writes with bit 4 at 1
+        and clk resets. A write that ctl_rst_n may cut is not sure."""
+        result = [(reset.assert_edge, reset.assert_edge, True) for reset in self.clock_resets]
+        for access in self.stimulus.accesses:
+            if access.write and access.address == ADDRESS_STATUS and access.data & STATUS_PARITY:
+                spans = self.access_window(access)
+                result.append((spans[0][0], spans[-1][1], not access.may_abort))
+        return result
+
+    def parity_values(self, edge):
+        """Values that PARITY_SEEN may hold after edge. A word and a clear at one edge leave it at 1."""
+        values = set()
+        for (low, high), _ in self.parity_transfers:
+            latest = min(high, edge)
+            if latest >= low and not any(sure and first > latest and last <= edge
+                                         for first, last, sure in self.parity_clears):
+                values.add(1)
+                break
+        zeroings = [min(last, edge) for first, last, _ in self.parity_clears if first <= edge]
+        if not zeroings:
+            return {0, 1}
+        zero = max(zeroings)
+        if not any(zero <= low and high <= edge for _, sure in self.parity_transfers for low, high in sure):
+            values.add(0)
+        return values
+
     def status(self, spans):
         """Expected STATUS value and the mask of its bits that the timing settles."""
+        parity = set()
+        for first, last in spans:
+            for edge in range(first, last + 1):
+                parity |= self.parity_values(edge)
+        value = 0
+        mask = 0xFFE0
+        if len(parity) == 1:
+            value |= STATUS_PARITY * parity.pop()
+            mask |= STATUS_PARITY
         if len(spans) != 1:
-            return 0, 0xFFF0
+            return value, mask
         first, last = spans[0]
         reset = self.reset_before(first)
-        value = 0
-        mask = 0xFFF0
         if self.reset_before(last) is reset:
             early = first - reset.running_edge
             late = last - reset.running_edge

@@ -14,6 +14,9 @@ module gsel_regfile (
     input wire readout_busy,
     input wire [15:0] accepted_count,
     input wire [15:0] dropped_count,
+    input wire ro_valid,
+    input wire ro_ready,
+    input wire parity_error,
     output reg [3:0] cfg_valid,
     output reg cfg_write,
     output reg [7:0] cfg_addr,
@@ -52,6 +55,7 @@ module gsel_regfile (
     reg [2:0] step;
     reg [9:0] access_addr;
     reg [63:0] cfg_rdata_capture;
+    reg parity_seen;
 
     wire start = request_seen & ctl_running & ~ack_flag & ~busy;
     wire issue = busy & (step == 3'd0);
@@ -70,7 +74,7 @@ module gsel_regfile (
     assign partition_select[3] = channel_register ? (channel_partition == 2'd3) : lane_register & cfg_write;
 
     // read data sources
-    wire [15:0] status = {12'd0, readout_busy, events_held, armed};
+    wire [15:0] status = {11'd0, parity_seen, readout_busy, events_held, armed};
     wire [1:0] read_partition = channel_register ? channel_partition : 2'd0;
     wire [15:0] partition_data = cfg_rdata_capture[16 * read_partition +: 16];
     reg [15:0] local_data;
@@ -78,7 +82,7 @@ module gsel_regfile (
 
     always @(*) begin
         case (access_addr[1:0])
-            2'd0: local_data = 16'h65E1;
+            2'd0: local_data = 16'h65E2;
             2'd1: local_data = status;
             2'd2: local_data = accepted_count;
             default: local_data = dropped_count;
@@ -143,6 +147,20 @@ module gsel_regfile (
             ack_flag <= 1'b1;
         end else if (!request_seen) begin
             ack_flag <= 1'b0;
+        end
+    end
+
+    // parity flag, a parity word wins over a clear at the same edge
+    wire parity_transfer = ro_valid & ro_ready & parity_error;
+    wire parity_clear = done & cfg_write & local_register & (access_addr[1:0] == 2'd1) & cfg_wdata[4];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity_seen <= 1'b0;
+        end else if (parity_transfer) begin
+            parity_seen <= 1'b1;
+        end else if (parity_clear) begin
+            parity_seen <= 1'b0;
         end
     end
 

@@ -27,11 +27,6 @@ step function_gsel_part signoff run signoff/gsel_part.toml --only lock,design,be
 step function_gsel_top signoff run signoff/gsel_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_gsel_top
 
-# release 1.3: the patched RTL and testbench of the top's ECO
-step eco_sources make --no-print-directory eco-src
-step function_gsel_top_eco signoff run signoff/gsel_top_eco.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff/ci_gsel_top_eco
-
 # four-state runs after reset
 step xcheck_gsel_part tb/part_xcheck.sh latency reset
 step xcheck_gsel_top tb/top_xcheck.sh
@@ -48,9 +43,6 @@ step early_gsel_part signoff run signoff/gsel_part.toml --early build/flow/gsel_
 step top_synthesis make --no-print-directory top-synth
 step early_gsel_top signoff run signoff/gsel_top.toml --early build/flow/gsel_top/results/1_2_yosys.v \
   --out build/signoff/early_gsel_top
-step eco_synthesis make --no-print-directory eco-synth
-step early_gsel_top_eco signoff run signoff/gsel_top_eco.toml --early build/flow/gsel_top_eco/results/1_2_yosys.v \
-  --out build/signoff/early_gsel_top_eco
 
 echo
 if [ $failed -gt 0 ]; then

@@ -26,12 +26,17 @@ module gsel_top_tb;
   localparam logic [7:0] OP_END = 8'h0A;
   localparam logic [7:0] OP_R5 = 8'h0B;
   localparam logic [7:0] OP_TRIG_AFTER = 8'h0C;
+  localparam logic [7:0] OP_PARITY = 8'h0D;
+  localparam logic [7:0] OP_PARITY_CTL = 8'h0E;
 
   localparam int FLAG_MAY_ABORT = 1;
   localparam int FLAG_AFTER_RESET = 2;
   localparam int FLAG_SCRAMBLE = 4;
 
   localparam logic [9:0] ADDRESS_STATUS = 10'h001;
+  localparam logic [15:0] PARITY_SEEN = 16'h0010;
+  // the register file completes an access at the ninth clk edge after K0 when the first edge samples cleanly
+  localparam int COMPLETION_EDGE = 9;
 
   // ports
   logic clk = 1'b0;
@@ -120,8 +125,11 @@ module gsel_top_tb;
     forever #(CTL_PERIOD_NS / 2.0) ctl_clk = ~ctl_clk;
   end
 
-  always @(posedge clk)
+  real clk_edge_ns = 0.0;
+  always @(posedge clk) begin
     edge_count = edge_count + 1;
+    clk_edge_ns = $realtime;
+  end
 
   // load the run
   initial begin
@@ -335,7 +343,7 @@ module gsel_top_tb;
     current = access_queue.pop_front();
     reg_we = current.write;
     reg_addr = current.address;
-    reg_wdata = current.write ? current.data : 16'h0000;
+    reg_wdata = current.write || current.native ? current.data : 16'h0000;
     reg_req = 1'b1;
     scrambled = 1'b0;
     request_ns = $realtime;
@@ -594,10 +602,326 @@ module gsel_top_tb;
     end
   endtask
 
+  // one parity word moved at the edge given, with ro_ready low at every other edge
+  task automatic parity_transfer(input int transfer_edge);
+    int words_before;
+    if (edge_count >= transfer_edge)
+      fail($sformatf("parity word due at edge %0d, too late to drive ro_ready for it", transfer_edge));
+    wait (edge_count == transfer_edge);
+    #1;
+    if (!ro_valid || !ro_data[30])
+      fail($sformatf("no parity word waiting for edge %0d", transfer_edge));
+    words_before = word_index;
+    ro_ready = 1'b1;
+    wait (edge_count == transfer_edge + 1);
+    #1;
+    ro_ready = 1'b0;
+    if (word_index != words_before + 1)
+      fail($sformatf("%0d words moved at edge %0d instead of one", word_index - words_before, transfer_edge));
+  endtask
+
+  task automatic parity_status(input logic [15:0] expected, input string where);
+    logic [15:0] data;
+    native_read(ADDRESS_STATUS, data);
+    if ((data & PARITY_SEEN) != expected)
+      fail($sformatf("%s: STATUS reads 0x%04h, PARITY_SEEN expected %0d", where, data, expected != 0));
+  endtask
+
+  // A STATUS access with one parity word moved at its completion edge plus offset. K0 is the ctl_clk
+  // edge that registers the request; when a clk edge comes within 0.1 ns of it the count is not certain
+  // and the attempt is repeated.
+  task automatic parity_timed(input bit write, input int offset, output logic [15:0] data);
+    int done_before;
+    int first_edge;
+    bit clean;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      native_write(ADDRESS_STATUS, PARITY_SEEN);
+      parity_status(16'h0000, "before a timed access");
+      done_before = accesses_done;
+      native_access(write, ADDRESS_STATUS, write ? PARITY_SEEN : 16'h0000);
+      wait (master_state == MASTER_REQUEST && current.native);
+      @(posedge ctl_clk);
+      first_edge = edge_count;
+      clean = $realtime - clk_edge_ns > 0.1 && $realtime - clk_edge_ns < period_ns - 0.1;
+      parity_transfer(first_edge + COMPLETION_EDGE - 1 + offset);
+      native_wait(done_before);
+      if (!last_acked)
+        fail("timed STATUS access not acknowledged");
+      data = last_data;
+      if (clean)
+        return;
+      $display("parity: K0 at %0.3f ns is too close to a clk edge, access repeated", $realtime);
+    end
+    fail("no timed STATUS access with a clean K0");
+  endtask
+
+  task automatic drain_event();
+    int drained;
+    int idle_edges;
+    drained = 0;
+    idle_edges = 0;
+    @(posedge clk);
+    #1;
+    ro_ready = 1'b1;
+    while (word_index != segment_end || idle_edges < 8) begin
+      @(posedge clk);
+      #1;
+      idle_edges = ro_valid ? 0 : idle_edges + 1;
+      if (++drained > 2000)
+        fail("event not drained");
+    end
+  endtask
+
+  task automatic parity_checks();
+    logic [15:0] data;
+    int done_before;
+    wait (ro_valid);
+    @(negedge clk);
+
+    // a parity word held at the port does not set the flag
+    parity_status(16'h0000, "parity word held with ro_ready low");
+    parity_transfer(edge_count + 2);
+    parity_status(PARITY_SEEN, "one parity word moved");
+    done_before = accesses_done;
+    native_access(1'b0, ADDRESS_STATUS, 16'hFFFF);
+    native_wait(done_before);
+    parity_status(PARITY_SEEN, "read with reg_wdata at 0xFFFF");
+
+    // writes that leave the flag
+    native_write(ADDRESS_STATUS, 16'hFFEF);
+    native_write(10'h000, 16'hFFFF);
+    native_write(10'h002, 16'hFFFF);
+    native_write(10'h003, 16'hFFFF);
+    native_write(10'h005, 16'hFFFF);
+    native_write(10'h011, 16'h0011);
+    native_write(10'h201, 16'h3FFF);
+    parity_status(PARITY_SEEN, "writes of bit 4 at 0, or to other addresses");
+    native_write(ADDRESS_STATUS, PARITY_SEEN);
+    parity_status(16'h0000, "clearing write");
+
+    // a read takes the flag after the edge before its completion edge
+    parity_timed(1'b0, -1, data);
+    if ((data & PARITY_SEEN) == 0)
+      fail("STATUS read misses a parity word moved one edge before its completion edge");
+    parity_timed(1'b0, 0, data);
+    if ((data & PARITY_SEEN) != 0)
+      fail("STATUS read returns a parity word moved at its completion edge");
+    parity_status(PARITY_SEEN, "after a parity word at a read's completion edge");
+    $display("parity: STATUS read completes at clk edge %0d after K0", COMPLETION_EDGE);
+
+    // a clearing write against a parity word one edge before, at and one edge after its completion edge
+    parity_timed(1'b1, -1, data);
+    parity_status(16'h0000, "parity word one edge before the clearing edge");
+    parity_timed(1'b1, 0, data);
+    parity_status(PARITY_SEEN, "parity word at the clearing edge");
+    parity_timed(1'b1, 1, data);
+    parity_status(PARITY_SEEN, "parity word one edge after the clearing edge");
+    $display("parity: set wins at the clearing edge");
+
+    // the rest of the event, then a clear with the last word still on ro_data and ro_valid low
+    drain_event();
+    if (!ro_data[30])
+      fail("ro_data does not hold a parity word after the event");
+    native_write(ADDRESS_STATUS, PARITY_SEEN);
+    parity_status(16'h0000, "ro_valid low with a parity word on ro_data");
+  endtask
+
+  // A parity word moved at the given clk edge after ctl_rst_n falls, then a STATUS read in the first
+  // ctl_clk cycle after the release. The reset falls half a clk period from an edge and lasts its
+  // minimum length.
+  task automatic parity_in_ctl_reset(input int word_edge, input string where);
+    int assert_edge;
+    real assert_ns;
+    real word_ns;
+    bit moved;
+    native_write(ADDRESS_STATUS, PARITY_SEEN);
+    parity_status(16'h0000, {where, ", before ctl_rst_n"});
+    assert_edge = edge_count + 2;
+    moved = 1'b0;
+    fork
+      begin
+        parity_transfer(assert_edge + word_edge - 1);
+        word_ns = clk_edge_ns;
+        moved = 1'b1;
+      end
+    join_none
+    wait (edge_count == assert_edge);
+    @(negedge clk);
+    #1;
+    ctl_rst_n_native = 1'b0;
+    assert_ns = $realtime;
+    #(MIN_RESET_NS);
+    ctl_rst_n_native = 1'b1;
+    wait (moved);
+    if (word_ns < assert_ns || word_ns >= assert_ns + MIN_RESET_NS)
+      fail($sformatf("%s: parity word moved at %0.3f ns, outside ctl_rst_n", where, word_ns));
+    parity_status(PARITY_SEEN, where);
+  endtask
+
+  // A clearing write with ctl_rst_n asserted between the first and second clk edges after K0, and one
+  // parity word moved at the clearing edge D plus offset while the reset lasts.
+  task automatic parity_cut_timed(input int offset, input logic [15:0] expected, input string where);
+    int done_before;
+    int first_edge;
+    real assert_ns;
+    bit clean;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      native_write(ADDRESS_STATUS, PARITY_SEEN);
+      parity_status(16'h0000, {where, ", before the cut write"});
+      done_before = accesses_done;
+      native_access(1'b1, ADDRESS_STATUS, PARITY_SEEN);
+      wait (master_state == MASTER_REQUEST && current.native);
+      @(posedge ctl_clk);
+      first_edge = edge_count;
+      clean = $realtime - clk_edge_ns > 0.1 && $realtime - clk_edge_ns < period_ns - 0.1;
+      wait (edge_count == first_edge + 1);
+      @(negedge clk);
+      #1;
+      ctl_rst_n_native = 1'b0;
+      assert_ns = $realtime;
+      parity_transfer(first_edge + COMPLETION_EDGE - 1 + offset);
+      #(assert_ns + MIN_RESET_NS - $realtime);
+      ctl_rst_n_native = 1'b1;
+      native_wait(done_before);
+      if (last_acked)
+        fail({where, ": clearing write acknowledged although ctl_rst_n cut it"});
+      if (clean) begin
+        parity_status(expected, where);
+        return;
+      end
+      $display("parity: K0 at %0.3f ns is too close to a clk edge, cut write repeated", $realtime);
+    end
+    fail({where, ": no cut write with a clean K0"});
+  endtask
+
+  // A clearing write with ctl_rst_n asserted 0.5 ns after K0, at least 1 ns before the first clk edge
+  // after it, so that the clk side never takes the request
+  task automatic parity_cut_at_k0(input string where);
+    logic [15:0] data;
+    int done_before;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      native_read(ADDRESS_STATUS, data);
+      if ((data & PARITY_SEEN) == 0)
+        parity_transfer(edge_count + 2);
+      parity_status(PARITY_SEEN, {where, ", flag set before"});
+      done_before = accesses_done;
+      native_access(1'b1, ADDRESS_STATUS, PARITY_SEEN);
+      wait (master_state == MASTER_REQUEST && current.native);
+      @(posedge ctl_clk);
+      if ($realtime - clk_edge_ns < period_ns - 1.5) begin
+        #0.5;
+        ctl_rst_n_native = 1'b0;
+        #(MIN_RESET_NS);
+        ctl_rst_n_native = 1'b1;
+        native_wait(done_before);
+        if (last_acked)
+          fail({where, ": clearing write acknowledged although ctl_rst_n cut it"});
+        parity_status(PARITY_SEEN, where);
+        return;
+      end
+      native_wait(done_before);
+      $display("parity: clk edge within 1.5 ns after K0 at %0.3f ns, cut write repeated", $realtime);
+    end
+    fail({where, ": no K0 far enough from the next clk edge"});
+  endtask
+
+  // A clearing write cut by ctl_rst_n in every clk cycle of its handshake, with the flag set before. The
+  // write is done, and the flag cleared at D, when the first clk edge after K0 took the request before
+  // the reset fell. A K0 within 0.1 ns of a clk edge leaves that edge or the next one as the first.
+  task automatic parity_cut_sweep();
+    logic [15:0] data;
+    int length;
+    int done_before;
+    int assert_edge;
+    int k0_edge;
+    real k0_gap;
+    int earliest;
+    int latest;
+    int cleared;
+    string where;
+    native_write(ADDRESS_STATUS, PARITY_SEEN);
+    length = ack_low_edge - request_edge;
+    cleared = 0;
+    $display("parity: clearing write handshake %0d clk cycles", length);
+
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      where = $sformatf("clearing write cut by ctl_rst_n at offset %0d", offset);
+      native_read(ADDRESS_STATUS, data);
+      if ((data & PARITY_SEEN) == 0) begin
+        parity_transfer(edge_count + 2);
+        parity_status(PARITY_SEEN, {where, ", flag set before"});
+      end
+
+      done_before = accesses_done;
+      native_access(1'b1, ADDRESS_STATUS, PARITY_SEEN);
+      wait (master_state == MASTER_REQUEST && current.native);
+      k0_edge = -1;
+      fork
+        begin
+          @(posedge ctl_clk);
+          k0_edge = edge_count;
+          k0_gap = $realtime - clk_edge_ns;
+        end
+      join_none
+      while (edge_count < request_edge + offset)
+        @(posedge clk);
+      @(negedge clk);
+      #1;
+      assert_edge = edge_count;
+      ctl_rst_n_native = 1'b0;
+      #(MIN_RESET_NS);
+      ctl_rst_n_native = 1'b1;
+      native_wait(done_before);
+      #(1000.0);
+      if (k0_edge < 0)
+        fail({where, ": no ctl_clk edge after the request"});
+
+      earliest = k0_gap < 0.1 ? k0_edge : k0_edge + 1;
+      latest = k0_gap > period_ns - 0.1 ? k0_edge + 2 : k0_edge + 1;
+      if (assert_edge > k0_edge)
+        where = $sformatf("%s, %0d clk edges after K0", where, assert_edge - k0_edge);
+      else
+        where = {where, ", before the first clk edge after K0"};
+      native_read(ADDRESS_STATUS, data);
+      if (assert_edge >= latest && (data & PARITY_SEEN) != 0)
+        fail($sformatf("%s: STATUS reads 0x%04h, PARITY_SEEN expected 0", where, data));
+      if (assert_edge < earliest && (data & PARITY_SEEN) == 0)
+        fail($sformatf("%s: STATUS reads 0x%04h, PARITY_SEEN expected 1", where, data));
+      if ((data & PARITY_SEEN) == 0)
+        cleared++;
+    end
+    $display("parity: %0d of %0d cut clearing writes cleared the flag", cleared, length + 3);
+  endtask
+
+  task automatic parity_ctl_checks();
+    int last_edge;
+    wait (ro_valid);
+    @(negedge clk);
+
+    // a parity word during ctl_rst_n sets the flag
+    parity_in_ctl_reset(1, "parity word at the first clk edge of ctl_rst_n");
+    parity_in_ctl_reset(27, "parity word in the middle of ctl_rst_n");
+    last_edge = $rtoi((MIN_RESET_NS + 1.0) / period_ns + 0.5);
+    parity_in_ctl_reset(last_edge, "parity word at the last clk edge of ctl_rst_n");
+
+    // a clearing write cut in the middle of its crossing still clears at D, and a word at D wins
+    parity_cut_timed(-1, 16'h0000, "cut clearing write, parity word one edge before D");
+    parity_cut_timed(0, PARITY_SEEN, "cut clearing write, parity word at D");
+    parity_cut_at_k0("clearing write cut between K0 and the first clk edge");
+
+    parity_cut_sweep();
+    drain_event();
+  endtask
+
   initial begin
     forever begin
       wait (native_request);
-      reset_in_handshake(native_command);
+      if (field_op(native_command) == OP_PARITY)
+        parity_checks();
+      else if (field_op(native_command) == OP_PARITY_CTL)
+        parity_ctl_checks();
+      else
+        reset_in_handshake(native_command);
       native_request = 1'b0;
     end
   end
@@ -678,7 +1002,7 @@ module gsel_top_tb;
           word_index = segment_start;
           stalled = 1'b0;
         end
-        OP_R5: begin
+        OP_R5, OP_PARITY, OP_PARITY_CTL: begin
           native_command = command_index;
           native_request = 1'b1;
         end

@@ -1,4 +1,4 @@
-# The ECO of release 1.3: the top's configuration, with the RTL taken from the patched copy
+# A functional ECO on the released top: the top's configuration, with the RTL taken from the patched copy
 include $(dir $(lastword $(MAKEFILE_LIST)))../gsel_top/config.mk
 
 ECO_SOURCE ?= $(PROJECT_ROOT)/build/eco/src

@@ -1,4 +1,4 @@
-# Functional ECO of release 1.3 on the released top. The edits come from
+# Functional ECO on the released top. The edits come from
 # scripts/eco_cone.py (ECO_PATCH). New cells take free sites and every cell of the release
 # stays where it is. Only the nets whose pins changed lose their wires.
 set ::env(ROUTED_STAGE) 6_start
