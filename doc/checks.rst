@@ -193,9 +193,13 @@ be parsed fails the run.
     done
     exit $status
 
-The report is ``build/checks/flat_MODE_CORNER.rpt``, and every sink's arrival
-is listed in ``build/checks/flat_MODE_CORNER_arrivals.txt`` for the clock
-budget's breakdown by branch. A run takes one to two minutes. The inputs and
+The report is ``build/checks/flat_MODE_CORNER.rpt``. Every sink's arrival is
+listed in ``build/checks/flat_MODE_CORNER_arrivals.txt``, and every sink of
+``clk`` with its branch buffer, its delay buffers in series and the last cell
+that it shares with the partitions' registers in
+``build/checks/flat_MODE_CORNER_clock_tree.txt``, which also gives the
+arrival at each partition's ``clk`` pin. The pin's only load inside the
+partition, the input of ``clk_trunk_root`` right below it, stands for the pin. A run takes one to two minutes. The inputs and
 the report folder can be named in the environment:
 
 .. list-table::
@@ -279,6 +283,51 @@ parasitics from its clock tree database into ``build/checks/cts/``::
       FLAT_SPEF_gsel_part=build/checks/cts/gsel_part_slow.spef \
       FLAT_SPEF_gsel_top=build/checks/cts/gsel_top_slow.spef \
       FLAT_CORNER=slow FLAT_MODE=func sta -exit scripts/flat_timing.tcl
+
+
+Clock budget
+============
+
+``scripts/clock_budget.py`` checks every row of the specification's clock
+budget ("Rognac-GSEL specification", "Clock budget") from flat timing's files
+of ``func`` at the slow and fast corners, so it runs after flat timing. R is
+the mean arrival of the partitions' registers at the slow corner, and each
+sink is taken midway between its early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - row
+     - fails when
+   * - each partition's registers
+     - one lies outside R - 0.12 to R + 0.12 ns
+   * - each partition's SRAM clock pins
+     - one lies outside R - 0.36 to R - 0.24 ns
+   * - the four partitions' ``clk`` pins
+     - they spread over more than 0.05 ns
+   * - the top's registers
+     - their mean lies more than 0.06 ns from R, or one more than 0.12 ns
+   * - the derandomizer SRAM clock pins
+     - one lies outside R - 0.36 to R - 0.24 ns
+   * - skew of ``clk`` over both levels
+     - it exceeds 0.7 ns at the slow corner (the fast corner is reported)
+
+The report, ``build/checks/clock_budget.rpt``, also gives the insertion delays
+at both corners, and for each branch of the top's tree its sinks, its delay
+buffers in series and the clock delay after the last cell that it shares with
+the partitions' registers, on which the derates act. Each partition's branches
+follow with their spread against R. A missing file, a line that cannot be
+read, a sink without a clock path or a partition count other than four fails
+the script::
+
+    python3 scripts/clock_budget.py build/checks
+
+On the databases of release 1.3 (release run s10), which missed two rows, the
+script fails with ``FAIL u_part0 registers, u_part1 registers, u_part2
+registers, u_part3 registers, top registers``: the partitions' registers lie
+from R - 0.184 ns to R + 0.128 ns, and the top's from R - 0.209 ns to
+R + 0.137 ns.
 
 
 TopMetal2 spacing

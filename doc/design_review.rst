@@ -12,8 +12,10 @@ used it. That review read only the specification, the plan and the constraints. 
 S8 were found in the reports of release run s6, and S9 to S11 in a review of release
 1.2's scripts on the databases of release run s8. S12 to S14 were found when the parity flag of release 1.3
 was reviewed against the requirements, the interface text, the RTL patch and the ECO's
-sign-off configuration, in the same way and before the ECO's first layout. The plan in "Rognac-GSEL specification"
-includes the fixes.
+sign-off configuration, in the same way and before the ECO's first layout. S15 to S20
+were found when the clock plan of release 1.4 was reviewed in the same way, from the
+requirements and the specification alone, before the first full run that used it. The
+plan in "Rognac-GSEL specification" includes the fixes.
 
 A test marked passes has passed in the run that it names, or, where it names
 none, in the sign-off runs from commit d7672ca on.
@@ -306,3 +308,77 @@ none, in the sign-off runs from commit d7672ca on.
      - minor
      - The row names the release 1.3 testbench.
      - none needed
+   * - S15
+     - The SRAM clock pins' band of -0.30 +- 0.06 ns could not be met with
+       whole delay buffers. A buffer adds 0.11 to 0.14 ns at the slow
+       corner, not 0.10, so a branch lands up to 0.07 ns off its target, and
+       with the pins' own spread of 0.05 ns (s8) they reach -0.40 or
+       -0.20 ns.
+     - major
+     - The last delay buffer of every trimmed branch takes the drive strength
+       of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` that brings the branch's mean
+       nearest its target.
+     - clock budget script in release run s11
+   * - S16
+     - No step moved a late group earlier. With branch means up to 0.07 ns
+       after their target and groups up to 0.10 ns after their branch's mean,
+       the top's latest register lands at R + 0.16 ns against 0.12 ns (s8
+       already had R + 0.155 ns), and a sink group delayed by a
+       ``sg13g2_buf_8`` of its own overshoots by up to 0.15 ns.
+     - major
+     - A branch is moved no later than lets its latest group stay 0.11 ns
+       after the goal. A group that trails its branch's mean by more than
+       0.06 ns gets a ``sg13g2_buf_16`` leaf buffer where that brings it
+       nearer, and every buffer that delays a group takes the drive strength
+       that brings it nearest the mean.
+     - clock budget script in release run s11
+   * - S17
+     - The steps moved their own targets. Delaying early groups after the
+       branches were set raised a top branch's mean by 0.02 to 0.04 ns, and
+       the derandomizer SRAMs, set from the top's own mean, would follow it
+       out of their band (s8: -0.254 ns, 0.014 ns from its edge).
+     - minor
+     - The groups are trimmed first, then the branches, then the SRAM
+       branches. At the top every target counts from R, the derandomizer's
+       at R - 0.30 ns. A second extraction after routing is not taken. The
+       clock budget script measures the final layout and fails
+       ``make signoff`` on a miss.
+     - clock budget script in release run s11
+   * - S18
+     - The budget's arithmetic did not add up. Its table of shares summed to
+       0.58 ns with the margin included while the text spent 0.58 ns and kept
+       0.12 ns more, it left out the 0.12 ns between the SRAM band and the
+       register band, and it counted the pins' match twice.
+     - minor
+     - The specification derives the span from the targets (0.53 ns) and
+       gives the steps' residuals against the 0.17 ns left.
+     - none needed
+   * - S19
+     - "Each group's branch buffer among its registers" and "under the east
+       quarter's wire" conflict for groups beyond the wire's ends (the clk
+       pins of partitions 2 and 3). A branch buffer among those registers
+       makes the quarter net a stub of up to 515 um, which would add up to
+       0.03 ns to the pins of partitions 2 and 3 and spend most of the pins'
+       0.05 ns.
+     - major
+     - The only tap is the root of the west and centre branches and the
+       derandomizer SRAMs, in the H's row within the west quarter wire's
+       span. Its output net carries the distance to the branch buffers. The
+       east groups stay on the spine's last segment, because with them on
+       the east quarter that segment took a Metal3 jog in trials c1 and c2.
+       The west quarter's extra load costs about 0.008 ns on the pins of
+       partitions 0 and 1. The tap gets no Metal2 and Metal3 keep-out, and
+       the trunk report covers the quarter nets.
+     - trunk report and clock budget script (partitions' clk pins) in
+       release run s11
+   * - S20
+     - The rule for trimming the top's shared chain was not given. With the
+       west branch 0.07 ns late, the centre 0.03 ns early and the
+       derandomizer on target, removing a shared buffer moves two of the
+       three the wrong way by 0.12 ns.
+     - minor
+     - The shared chain is trimmed only by whole buffers by which every
+       branch below the split is late or early, the derandomizer measured
+       against its own target. Every other difference is trimmed on the
+       branches.
+     - clock budget script in release run s11

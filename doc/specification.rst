@@ -618,13 +618,66 @@ Trees below the trunk
 Below the first branch buffers the tree is built by CTS, with leaf clusters of
 at most 8 (the fanout limit of the library). A partition has one branch buffer
 for each lane's registers, one for each lane's code-array clock gates, one for
-the calibration clock gates and one for the SRAMs on each side. The top's own
-registers hang on three branches of the spine, one for each region of the top
-(west, centre and the spine rows over partitions 2 and 3), and the
-derandomizer SRAMs on a fourth. Once the trees are built, each branch whose
-sinks arrive early is delayed by buffers at its branch buffer's output until
-it meets its target in the clock budget below. The clock uncertainty is 220 ps
-for setup and 50 ps for hold.
+the calibration clock gates and one for the SRAMs on each side.
+
+The top's own registers in the west and centre of the top region and the
+derandomizer SRAMs take their clock from the H's west quarter net, which they
+share with the ``clk`` pins of partitions 0 and 1 up to the drop buffers. Their
+root buffer stands in the H's row under the quarter's wire, 100 um east of the
+quarter's buffer, and drives the branches of the west, the centre and the
+derandomizer SRAMs. The quarter then carries one load more than the east
+quarter, a ``sg13g2_buf_16`` input of about 0.016 pF, which delays the pins of
+partitions 0 and 1 by about 0.008 ns. In release 1.2 these registers took
+their clock from the spine ahead of the H, and the 0.8 ns of the H and the drops
+had to be added back by 9 delay buffers in series ahead of their split.
+
+Each group of registers in the spine rows over partitions 2 and 3 has its own
+branch buffer among its registers, on a stub of the spine's last segment, as
+in release 1.2. Fed from the H's east quarter (trials c1 and c2 of release
+1.4), the spine's last segment ended at the H's centre buffer and took a Metal3
+jog beside the signal wires that run along the spine, which breaks the trunk's
+rule. These groups therefore keep their delay buffers in series, 14 to 16.
+
+The branches are balanced in two stages. Once the trees are built, each
+branch whose sinks arrive early is delayed by buffers at its branch buffer's
+output until its mean meets its target, from placement estimates. At the top,
+the delay that every branch below the root needs goes ahead of the split.
+Before the routed layout's nets are routed again, the extraction is read and
+three steps follow. A delay buffer adds 0.11 to 0.14 ns at the slow corner, and
+the steps use 0.12 ns.
+
+1. Within each register branch, every group of sinks on one driver that leads
+   the branch's mean by more than 0.06 ns is delayed on its own. A leaf buffer
+   that drives only the group gets a buffer ahead of its input. Sinks that CTS
+   hung on a buffer of a higher level get a buffer of their own, which gives
+   them the depth of the leaves. Of ``sg13g2_buf_2`` to ``sg13g2_buf_8``, the
+   new buffer takes the drive strength that brings the group nearest the
+   branch's mean. A group that trails the mean by more than 0.06 ns gets a
+   ``sg13g2_buf_16`` leaf buffer if that brings it nearer. In release 1.2 the
+   sinks on a buffer of a higher level arrived up to 0.18 ns ahead of their
+   partition's mean.
+2. Each register branch is moved onto the register goal by adding or removing
+   delay buffers, whole buffers only for three quarters of a buffer's delay
+   or more. The buffer that the branch buffer drives, a delay buffer or the
+   tree's root, then takes the drive strength of ``sg13g2_buf_2`` to
+   ``sg13g2_buf_16`` that comes nearest. A branch is moved no later than lets
+   its latest group stay within 0.11 ns after the goal. At the top, the chain ahead of the split is trimmed first, and only
+   by whole buffers that every branch below the split can take or lose, the
+   derandomizer's against its own target. This corrects a tree stage that
+   balanced to a late estimate of the trunk.
+3. The SRAM branches are moved onto the register goal less 0.30 ns in the same
+   way. In a partition the goal is now the registers' mean.
+
+The register goal of a partition is the latest of its register branches'
+means after step 1, and that of the top is R, the partitions' ``clk`` pin
+arrival from the top's extraction plus the partition's mean register latency
+from its final slow timing view. A net that these steps create or change has
+no wires until routing, so it is timed with its pins' half perimeter of signal
+wire as a load. Timed without it, a ``sg13g2_buf_1`` chosen for a top branch
+came out 0.43 ns later than the steps had reckoned (trial c1). Setup is not
+repaired after these steps. The
+final report and sign-off check it. The clock uncertainty is 220 ps for setup
+and 50 ps for hold.
 
 Clock budget
 ------------
@@ -639,36 +692,30 @@ budgets count.
 
 .. list-table:: Shares of the skew limit, slow corner
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 60 40
 
    * - sinks
      - target against R
-     - share
    * - a partition's registers
      - -0.12 to +0.12 ns
-     - 0.24 ns
    * - a partition's SRAM clock pins
      - -0.30 +- 0.06 ns
-     - 0.12 ns
    * - the four partitions' ``clk`` pins, matched by the trunk
      - within 0.05 ns
-     - 0.05 ns
    * - the top's registers
      - mean within 0.06 ns, each within 0.12 ns
-     - 0.05 ns
    * - the derandomizer SRAM clock pins
      - -0.30 +- 0.06 ns
-     - 0
-   * - margin from the CTS estimate to extraction
-     -
-     - 0.12 ns
 
-A branch's mean is matched to its target within half the delay of one buffer,
-0.06 ns at this corner, and the trees below the branches spread by up to
-0.12 ns at CTS. The earliest sink may then lie at R - 0.36 - 0.05 ns and the
-latest register at R + 0.12 + 0.05 ns, so the budget spends 0.58 ns of the
-0.7 ns and keeps 0.12 ns for the change from the CTS estimate to the
-extracted layout.
+The shares bound the span of arrivals from the earliest SRAM clock pin to the
+latest register. The SRAM pins may lie at R - 0.36 ns, the registers at
+R + 0.12 ns, and a partition's sinks move with its ``clk`` pin by up to
+0.05 ns against the other partitions', so the targets span 0.53 ns of the
+0.7 ns. The balancing steps land a branch's mean within about 0.02 ns of its
+target once the last delay buffer is sized, and leave each register group
+from 0.06 ns before its branch's mean to 0.11 ns after the goal. The 0.17 ns
+left covers the change from the extraction that the steps read to the
+extraction of the routed layout, and the fast corner, which is reported.
 
 The SRAM clock pins are the only sinks with a planned offset. The SRAM's own
 timing data place its internal clock well after its clock pin. At the slow

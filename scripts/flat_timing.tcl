@@ -288,6 +288,80 @@ dict for {clock pins} $arrivals {
 }
 close $out
 
+# Clock path of every sink of clk, for the clock budget: the partitions' clk pins, each
+# sink's branch buffer, its delay buffers in series and the last cell that it shares with
+# the partitions' registers. A pin's driver is found across the hierarchy.
+proc clock_driver {pin} {
+  set found ""
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_driver] && ([$other is_leaf] || [$other is_top_level_port])} { set found $other; break }
+  }
+  $connected finish
+  return $found
+}
+
+proc clock_input {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {A CLK}} { return $pin }
+  }
+  return ""
+}
+
+proc middle_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+# cells from the pin's driver up to the die pin, as name and output arrival, memoized by driver
+set upstream {}
+proc clock_cells {pin} {
+  global upstream
+  set driver [clock_driver $pin]
+  if {$driver eq "" || [$driver is_top_level_port]} { return {} }
+  set name [get_full_name $driver]
+  if {![dict exists $upstream $name]} {
+    set cell [$driver instance]
+    set input [clock_input $cell]
+    set above [expr {$input eq "" ? {} : [clock_cells $input]}]
+    dict set upstream $name [linsert $above 0 [list [get_full_name $cell] [middle_arrival $driver]]]
+  }
+  return [dict get $upstream $name]
+}
+
+if {[dict exists $arrivals clk]} {
+  set out [open $out_dir/flat_${mode}_${corner}_clock_tree.txt w]
+  set shared {}
+  foreach partition $partitions {
+    set root [sta::find_pin $partition/clk_trunk_root/A]
+    puts $out [format "pin %s %.4f" $partition [middle_arrival $root]]
+    foreach cell [clock_cells $root] { dict set shared [lindex $cell 0] 1 }
+  }
+  foreach sink [dict get $arrivals clk] {
+    lassign $sink name owner middle
+    set cells [clock_cells [sta::find_pin $name]]
+    set branch -
+    set delays 0
+    set common -
+    set common_arrival 0
+    foreach cell $cells {
+      lassign $cell cell_name cell_arrival
+      set leaf [lindex [split $cell_name /] end]
+      if {[regexp {_(delay|trim)\d+$|^clk_leaf_delay} $leaf]} { incr delays }
+      if {$branch eq "-" && [regexp {^clk_branch_[a-z_0-9]+$} $leaf] && ![regexp {_(delay|trim)\d+$} $leaf]} {
+        set branch $leaf
+      }
+      if {$common eq "-" && [dict exists $shared $cell_name]} {
+        set common $cell_name
+        set common_arrival $cell_arrival
+      }
+    }
+    puts $out [format "sink %s %s %.4f %s %d %s %.4f" $owner $name $middle $branch $delays $common \
+      [expr {$common eq "-" ? 0 : $middle - $common_arrival}]]
+  }
+  close $out
+}
+
 set out [open $report a]
 puts $out "\nregister clock pins without a clock: [llength $unclocked]"
 foreach name $unclocked { puts $out "    $name" }

@@ -79,6 +79,9 @@ for corner in slow fast; do
   done
 done
 
+# clock budget over both levels, from flat timing's arrivals in func mode
+python3 scripts/clock_budget.py $out || status=1
+
 # the kit's antenna deck on both levels' GDS, the top's with the partitions merged
 if [ $eco = 0 ]; then
   scripts/antenna_deck.sh $part/6_final.gds gsel_part $out/antenna/gsel_part || status=1

@@ -78,20 +78,222 @@ proc ::balance_clock {} {
   }
 }
 
-# Final stage. A branch that the extraction still finds early by more than half a
-# buffer gets as many more delay buffers as its shortfall holds, at the 0.1 ns a buffer
-# added in the tree stage. The new buffers' nets are timed without wires until routing.
+# Final stage, from the extraction before every net is routed again, in three steps.
+# First, every group of register sinks on one driver that leads its branch's mean by
+# more than half a buffer is delayed on its own, and every group that trails it by as
+# much gets a stronger leaf buffer. Then each register branch is moved onto its goal by
+# adding or removing delay buffers, the last of them sized to the remainder, but no
+# further than its latest group allows. At the top, where the tree stage balanced to an
+# estimate of the trunk from placement, the chain shared by the split is trimmed first,
+# by whole buffers that every branch below it can lose or take. Last, the SRAM branches
+# are moved onto the registers' goal less the SRAM offset. A buffer adds 0.11 to 0.14 ns
+# at the slow corner. The new buffers' nets are timed without wires until routing.
+set ::clock_step 0.12
+set ::clock_late_limit 0.11
+
 proc ::trim_clock {} {
   set block [ord::get_db_block]
+  set top [expr {[$block findInst clk_branch_top] ne "NULL"}]
+  set registers {}
   dict for {name goal} [clock_targets] {
-    set inst [$block findInst $name]
-    set latency [mean_sink_latency [branch_sinks $inst] slow]
-    set count [expr {max(0, int(round(($goal - $latency) / 0.1)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      delay_buffer $inst ${name}_trim$index sg13g2_buf_8
-    }
-    puts [format "clock: %s at %.3f ns against %.3f ns, %d delay buffers added" $name $latency $goal $count]
+    if {![string match *_sram* $name]} { lappend registers [$block findInst $name] }
   }
+  foreach inst $registers { trim_groups $inst }
+
+  set targets [clock_targets]
+  if {$top} {
+    set root [$block findInst clk_branch_top]
+    set shortfalls {}
+    dict for {name goal} $targets {
+      set inst [$block findInst $name]
+      if {[clock_parent $inst $root] eq $root} {
+        lappend shortfalls [expr {$goal - [mean_sink_latency [branch_sinks $inst] slow]}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$shortfalls]
+    set high [tcl::mathfunc::max {*}$shortfalls]
+    set count [expr {$low > 0 ? int($low / $::clock_step) : $high < 0 ? -int(-$high / $::clock_step) : 0}]
+    step_branch $root $count
+  }
+  foreach inst $registers {
+    trim_branch $inst [dict get $targets [$inst getName]]
+  }
+
+  set goal [dict get $targets [[lindex $registers 0] getName]]
+  if {!$top} {
+    set goal [mean_sink_latency [concat {*}[lmap inst $registers { branch_sinks $inst }]] slow]
+  }
+  puts [format "clock: registers at %.3f ns after trimming" $goal]
+  dict for {name target} $targets {
+    if {[string match *_sram* $name]} {
+      trim_branch [$block findInst $name] [expr {$goal - $::clock_sram_offset}]
+    }
+  }
+}
+
+# Register sinks below a branch, grouped by the net that drives them
+proc ::sink_groups {inst} {
+  set groups {}
+  foreach iterm [branch_sinks $inst] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { dict lappend groups [[$iterm getNet] getName] $iterm }
+  }
+  return $groups
+}
+
+# Leaves the master of the list with which the sinks' mean latency comes nearest the goal.
+proc ::tune_master {inst sinks goal masters} {
+  set best ""
+  foreach master $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set error [expr {abs([mean_sink_latency $sinks slow] - $goal)}]
+    if {$best eq "" || $error < [lindex $best 1]} { set best [list $master $error] }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  return [lindex $best 0]
+}
+
+# A leaf buffer that drives only its group gets a buffer ahead of its input. Sinks that
+# hang on a buffer of a higher level get one of their own, which gives them the depth of
+# the leaves.
+proc ::trim_groups {branch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [mean_sink_latency [branch_sinks $branch] slow]
+  set delayed 0
+  set upsized 0
+  dict for {net_name sinks} [sink_groups $branch] {
+    set lead [expr {$mean - [mean_sink_latency $sinks slow]}]
+    set net [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    set leaf [expr {[llength $loads] == [llength $sinks] && [string match sg13g2_buf* $master] && ![$driver isDoNotTouch]}]
+    if {$lead < -$::clock_step / 2 && $leaf} {
+      if {[tune_master $driver $sinks $mean {sg13g2_buf_8 sg13g2_buf_16}] ne $master} { incr upsized }
+      continue
+    }
+    if {$lead <= $::clock_step / 2} continue
+    if {$leaf} {
+      set target [list [$driver findITerm A]]
+      set location [$driver getLocation]
+    } elseif {[llength $sinks] <= 8} {
+      set target $sinks
+      set location [[[lindex $sinks 0] getInst] getLocation]
+    } else {
+      puts [format "clock: %d sinks on %s lead by %.3f ns, left" [llength $sinks] $net_name $lead]
+      continue
+    }
+    set pins [lmap iterm $target { sta::find_pin [$iterm getName] }]
+    set name clk_group_delay[incr ::clock_group_index]
+    set net [expr {[llength $pins] > 1 ? [list -net [get_nets -of_objects [lindex $pins 0]]] : {}}]
+    insert_buffer -buffer_cell sg13g2_buf_2 {*}$net -load_pins $pins -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+    set buffer [[[[lindex $target 0] getNet] getFirstOutput] getInst]
+    lump_wires $buffer
+    tune_master $buffer $sinks $mean {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    incr delayed
+  }
+  puts [format "clock: %s groups, %d delayed, %d with a stronger leaf buffer" [$branch getName] $delayed $upsized]
+}
+set ::clock_group_index 0
+
+# The buffer that drives a branch buffer, past the delay buffers of the root's chain
+proc ::clock_parent {inst root} {
+  set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  while {[regexp "^[$root getName]_(delay|trim)\\d+$" [$driver getName]]} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return $driver
+}
+
+# Delay buffers of a branch's own chain, newest first
+proc ::branch_delays {inst} {
+  set name [$inst getName]
+  return [lsort -decreasing [lmap other [[ord::get_db_block] getInsts] {
+    expr {[regexp "^${name}_(delay|trim)\\d+$" [$other getName]] ? [$other getName] : [continue]}
+  }]]
+}
+
+# Adds or removes whole delay buffers at a branch buffer's output.
+proc ::step_branch {inst count} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  for {set index 0} {$index < $count} {incr index} {
+    delay_buffer $inst ${name}_trim$index sg13g2_buf_8
+  }
+  set removed [lrange [branch_delays $inst] 0 [expr {-$count - 1}]]
+  foreach buffer $removed {
+    remove_delay_buffer [$block findInst $buffer]
+  }
+  if {$count > 0} {
+    lump_wires $inst X
+    foreach buffer [branch_delays $inst] {
+      if {[string match *_trim* $buffer]} { lump_wires [$block findInst $buffer] }
+    }
+  }
+  puts [format "clock: %s %d delay buffers added, %d removed" $name [expr {max(0, $count)}] [llength $removed]]
+}
+
+# A branch moved onto its goal, no further than lets its latest group stay within the
+# late limit of the goal. Whole buffers are added only for three quarters of a buffer's
+# delay or more, and the buffer that the branch buffer drives, a delay buffer or the
+# tree's root, then takes the drive strength that comes nearest. A weaker buffer adds a
+# few tens of picoseconds, a stronger one takes off less.
+proc ::trim_branch {inst goal} {
+  set sinks [branch_sinks $inst]
+  set mean [mean_sink_latency $sinks slow]
+  set shift [expr {$goal - $mean}]
+  set groups [sink_groups $inst]
+  if {[dict size $groups]} {
+    set latest [tcl::mathfunc::max {*}[lmap {net group} $groups { mean_sink_latency $group slow }]]
+    set shift [expr {min($shift, $goal + $::clock_late_limit - $latest)}]
+  }
+  step_branch $inst [expr {int(floor($shift / $::clock_step + 0.25))}]
+  set target [expr {$mean + $shift}]
+  set first [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}
+  }] 0]
+  if {[string match sg13g2_buf* [[$first getMaster] getName]] && ![$first isDoNotTouch]} {
+    tune_master $first $sinks $target {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  }
+  puts [format "clock: %s at %.3f ns, target %.3f ns, goal %.3f ns" [$inst getName] \
+    [mean_sink_latency $sinks slow] $target $goal]
+}
+
+# The nets around a buffer that this stage added or moved have no wires until routing,
+# and parasitics that no longer cover their pins. Each is given its pins' half
+# perimeter of the platform's signal wire as a load, so that a weak buffer is not
+# chosen for a long net. With the wire left out, a sg13g2_buf_1 on a top branch's
+# 200 um net came out 0.43 ns later than the stage had reckoned.
+proc ::lump_wires {inst {pins {A X}}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach name $pins {
+    set net [[$inst findITerm $name] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set_load [expr {$length * 1.73e-4}] [get_nets -of_objects [sta::find_pin [$inst getName]/$name]]
+  }
+}
+
+# A delay buffer taken out of its chain: its loads move to its input net.
+proc ::remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  lump_wires [[$input getFirstOutput] getInst] X
 }
 
 # A clock buffer that drives more than the library's fanout limit of 8 gets a twin on the

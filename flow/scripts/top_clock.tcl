@@ -101,16 +101,23 @@ foreach inst $partitions {
   }
 }
 
-# The top's own registers hang on one branch of the spine at W/3, ahead of the H, which
-# splits beside it into the west and centre of the top region. The derandomizer SRAMs
-# take a third split without a tree. The spine rows east of the middle can hold two groups,
-# over partitions 2 and 3, 1.3 mm from W/3 and 1 mm apart. Each has its branch buffer
-# among its registers, on a stub of the spine's last segment, because one tree over
-# the thin strip of both left leaf nets 1 mm long. Fed from the H's east quarter
-# instead, the stub ran beside the H and pushed its trunk onto Metal3 (release run s3).
-# Delay is added once the trees are built
-# (balance_clock), shared ahead of the split as far as possible so that the branches
-# keep most of their clock path in common.
+# The top's own registers in the west and centre of the top region and the derandomizer
+# SRAMs take their clock from the H's west quarter, which they share with the
+# partitions' clk pins, so that the delay they need to meet the partitions' registers is
+# mostly the length of their own trees. Fed from the spine ahead of the H (release 1.2),
+# they needed 9 delay buffers in series ahead of their split. The root buffer stands in
+# the H's row under the quarter's wire, like the H's own buffers, so that the wire drops
+# straight onto its input, 100 um east of the quarter's buffer. Beside the spine's second
+# repeater at W/3 (trial c1), the root's wires took the repeater's pin access, and the
+# spine's last segment was routed on Metal3 for 700 um.
+# The spine rows east of the middle hold two groups, over partitions 2 and 3, 1 mm apart.
+# Each has its branch buffer among its registers, on a stub of the spine's last segment,
+# because one tree over the thin strip of both left leaf nets 1 mm long. Fed from the
+# H's east quarter instead (trials c1 and c2), the spine's last segment ended at the H's
+# centre buffer and took a Metal3 jog beside the signal wires along the spine (33 um in
+# c2), and in release run s3 the stub ran beside the H and pushed its trunk onto Metal3.
+# Delay is added once the trees are built (balance_clock), shared ahead of the split as
+# far as possible so that the branches keep most of their clock path in common.
 set sinks {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
@@ -128,21 +135,23 @@ foreach iterm [$port_net getITerms] {
     dict lappend sinks top_east_outer $iterm
   }
 }
-set top_root [trunk_buffer clk_branch_top sg13g2_buf_16 [expr {$width / 3 + 9.6}] [expr {$spine_y + 2 * $row}] \
-  $middle [clock_net clk_top]]
+set root_x [expr {$width / 4 + 100}]
+set top_root [trunk_buffer clk_branch_top sg13g2_buf_16 $root_x $h_y [dict get $quarters west] [clock_net clk_top]]
+fix_at_site $top_root $root_x $h_y
 lappend trunk_insts $top_root
 set index 1
 dict for {name iterms} $sinks {
   set net [clock_net clk_$name]
   if {[string match top_east_* $name]} {
     set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_x $iterm }]] / [llength $iterms]}]
-    set input $middle
+    set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] $middle $net]
   } else {
-    set x [expr {$width / 3 + 9.6 + 14.4 * $index}]
-    set input [[$top_root findITerm X] getNet]
+    set x [expr {$root_x + 14.4 * $index}]
+    set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] \
+      [[$top_root findITerm X] getNet] $net]
     incr index
   }
-  lappend trunk_insts [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] $input $net]
+  lappend trunk_insts $inst
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
