@@ -45,21 +45,20 @@ foreach {name dx dy} {lane0 -14.4 0 lane1 9.6 0 gates_lane0 -14.4 1 gates_lane1 
   lappend buffers $inst
 }
 
-# Metal3 is kept out between the two columns of branch inputs, and for 3 um beside them
-# in their three rows, except within 1 um of each column, so that the trunk reaches the
-# inputs on Metal4 and Metal5 with their via stacks. In trial c1 the router joined the
-# columns with 24 um of Metal3 below the rows, and with Metal3 kept out from between them
-# only (trial c2) it came 5 um to the west column on Metal3. Kept out for 12 um or 3 um
-# beside them over seven rows, the signal wires around the columns did not route (Metal2
-# shorts left after 20 passes). The final report deletes the obstructions.
+# Metal3 is kept out between the two columns of branch inputs and for 3 um beside them,
+# in the three rows of the branch buffers, except within 1 um of each column, so that the
+# trunk reaches the inputs on Metal4 and Metal5 with their via stacks. In trial c1 the
+# router joined the columns with 24 um of Metal3 in the lowest of these rows, and with
+# Metal3 kept out from between them only (trial c2) it came 5 um to the west column on
+# Metal3 in the highest. Kept out over seven rows, the signal wires around the columns
+# routed in c2 but left Metal2 shorts after 17 to 20 passes in three other runs. The
+# edges lie inside the rows, off the supply rails. The final report deletes the
+# obstructions.
 set metal3 [[ord::get_db_tech] findLayer Metal3]
 set west_column [expr {$centre_x - 14.4}]
 set east_column [expr {$centre_x + 9.6}]
-odb::dbObstruction_create $block $metal3 [expr {round(($west_column + 1) * $dbu)}] \
-  [expr {round(($centre_y - 3 * $row) * $dbu)}] [expr {round(($east_column - 1) * $dbu)}] \
-  [expr {round(($centre_y + 4 * $row) * $dbu)}]
-foreach {left right} [list [expr {$west_column - 4}] [expr {$west_column - 1}] [expr {$east_column + 1}] \
-    [expr {$east_column + 4}]] {
+foreach {left right} [list [expr {$west_column - 4}] [expr {$west_column - 1}] [expr {$west_column + 1}] \
+    [expr {$east_column - 1}] [expr {$east_column + 1}] [expr {$east_column + 4}]] {
   odb::dbObstruction_create $block $metal3 [expr {round($left * $dbu)}] [expr {round(($centre_y - $row + 0.5) * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round(($centre_y + 2 * $row - 0.5) * $dbu)}]
 }
