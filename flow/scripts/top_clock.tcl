@@ -112,7 +112,11 @@ foreach inst $partitions {
 # spine's last segment was routed on Metal3 for 700 um.
 # The spine rows east of the middle hold two groups, over partitions 2 and 3, 1 mm apart.
 # Each has its branch buffer among its registers, on a stub of the spine's last segment,
-# because one tree over the thin strip of both left leaf nets 1 mm long. Fed from the
+# because one tree over the thin strip of both left leaf nets 1 mm long. The buffer
+# stands in the spine's row, mirrored like the spine's repeaters, so that the stub
+# continues on the spine's own track. From two rows above the spine (release run s11)
+# the stub ran on a track that the supply via stacks cross every 75.6 um, and took
+# Metal3 for 52 um where it could not step round them on Metal5. Fed from the
 # H's east quarter instead (trials c1 and c2), the spine's last segment ended at the H's
 # centre buffer and took a Metal3 jog beside the signal wires along the spine (33 um in
 # c2), and in release run s3 the stub ran beside the H and pushed its trunk onto Metal3.
@@ -144,7 +148,8 @@ dict for {name iterms} $sinks {
   set net [clock_net clk_$name]
   if {[string match top_east_* $name]} {
     set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_x $iterm }]] / [llength $iterms]}]
-    set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] $middle $net]
+    set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x $spine_y $middle $net]
+    fix_at_site $inst $x $spine_y 1
   } else {
     set x [expr {$root_x + 14.4 * $index}]
     set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] \
