@@ -268,30 +268,20 @@ whose partition cell was emptied, it merged the partition's GDS in, and the
 result compared equal to the partition's own GDS.
 
 
-Views of the ECO database
--------------------------
+Views of an ECO database
+------------------------
 
-An ECO changes the top's routed database and keeps the partition's. With
-``HANDOFF_TOP=gsel_top_eco``, ``make handoff`` takes the top from
-``build/flow/gsel_top_eco/results`` and the partition from
+An ECO changes the top's routed database and keeps the partition's
+("Rognac-GSEL functional ECO flow"). With ``HANDOFF_TOP=NAME``, ``make
+handoff`` takes the top from ``build/flow/NAME/results`` and the partition from
 ``build/flow/gsel_part/results`` as before, and writes both levels' views to
-``build/handoff_eco/``. The views keep the level's name, ``gsel_top``, in their
-files, cells and libraries. ``make handoff-check HANDOFF_TOP=gsel_top_eco``
-reads them back in the same way::
-
-    make handoff HANDOFF_TOP=gsel_top_eco
-    make handoff-check HANDOFF_TOP=gsel_top_eco
-
-Release 1.3 is delivered with these views. Its ports, pins, outline, power pins
-and partition placement are those of release 1.2, and its insertion delays
-differ from those under Clocks by 0.001 ns at most (release runs s9 and s10, where both
-hand-offs passed all 20 checks of ``make handoff-check``).
-
-Any other name takes the top from ``build/flow/NAME/results`` into
-``build/handoff_NAME``, with ``gsel_top_`` left out of the folder name. A
-``6_final.odb`` or ``6_final.gds`` missing from the top's folder stops make
-with no rule to make it, and ``HANDOFF_DIR`` still names the hand-off folder
-outright.
+``build/handoff_NAME``, with ``gsel_top_`` left out of the folder name. The
+views keep the level's name, ``gsel_top``, in their files, cells and
+libraries, and ``make handoff-check HANDOFF_TOP=NAME`` reads them back in the
+same way. A ``6_final.odb`` or ``6_final.gds`` missing from the top's folder
+stops make with no rule to make it, and ``HANDOFF_DIR`` still names the
+hand-off folder outright. Release 1.3 was delivered with the views of
+``HANDOFF_TOP=gsel_top_eco`` in a checkout of commit 4a83bcb.
 
 
 Outline, pins and keep-outs
@@ -800,7 +790,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns), release run s8
+.. list-table:: gsel_top clock insertion delay (ns), release run s12
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -811,31 +801,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 2.559 (2.328 to 2.674)
-     - 1.623 (1.474 to 1.722)
-     - 1.119 (1.017 to 1.207)
+     - 2.545 (2.504 to 2.604)
+     - 1.637 (1.610 to 1.676)
+     - 1.132 (1.112 to 1.162)
    * - ``clk``
      - SRAM clock pins
-     - 2.265 (2.262 to 2.268)
-     - 1.433 (1.430 to 1.436)
-     - 0.990 (0.988 to 0.993)
+     - 2.266 (2.262 to 2.270)
+     - 1.462 (1.458 to 1.466)
+     - 1.021 (1.017 to 1.024)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.267 (1.262 to 1.274)
-     - 0.836 (0.832 to 0.842)
-     - 0.593 (0.590 to 0.598)
+     - 1.268 (1.264 to 1.271)
+     - 0.838 (0.835 to 0.842)
+     - 0.594 (0.591 to 0.598)
    * - ``clk``
      - partition registers
-     - 2.519 (2.335 to 2.646)
-     - 1.644 (1.534 to 1.728)
-     - 1.151 (1.086 to 1.215)
+     - 2.531 (2.464 to 2.636)
+     - 1.650 (1.611 to 1.723)
+     - 1.153 (1.121 to 1.210)
    * - ``ctl_clk``
      - registers
-     - 0.312 (0.306 to 0.321)
-     - 0.200 (0.197 to 0.206)
-     - 0.137 (0.134 to 0.141)
+     - 0.305 (0.297 to 0.320)
+     - 0.196 (0.190 to 0.205)
+     - 0.134 (0.130 to 0.139)
 
-.. list-table:: gsel_part clock insertion delay (ns), release run s8
+.. list-table:: gsel_part clock insertion delay (ns), release run s12
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -846,22 +836,23 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 1.252 (1.073 to 1.372)
-     - 0.808 (0.702 to 0.886)
-     - 0.558 (0.496 to 0.617)
+     - 1.263 (1.200 to 1.365)
+     - 0.812 (0.776 to 0.881)
+     - 0.559 (0.530 to 0.612)
    * - ``clk``
      - SRAM clock pins
-     - 0.953 (0.928 to 0.980)
-     - 0.625 (0.611 to 0.641)
-     - 0.447 (0.439 to 0.455)
+     - 0.957 (0.931 to 0.984)
+     - 0.627 (0.611 to 0.644)
+     - 0.448 (0.438 to 0.458)
 
 The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing ("Rognac-GSEL
-layout checks, Flat timing") measures a skew of 0.466 ns at the slow corner and
-0.232 ns at the fast one in release runs s9 and s10 (0.233 ns on the ECO's top), against
-the limit of 0.7 ns.
+layout checks, Flat timing") measures a skew of 0.442 ns at the slow corner
+and 0.198 ns at the fast one in release run s12, against the limit of
+0.7 ns, and ``scripts/clock_budget.py`` finds every share of the clock budget
+met ("Rognac-GSEL layout checks, Clock budget").
 
 
 Resets
@@ -917,7 +908,7 @@ sign-off mode.
 Because ``test_mode`` at 1 passes ``rst_n`` and ``ctl_rst_n`` straight to the
 flops' reset pins, both resets must be held high while a chain shifts.
 
-.. list-table:: Chain lengths, from the scan shift runs of release runs s9 and s10
+.. list-table:: Chain lengths, from the scan shift runs of release runs s11 and s12
    :header-rows: 1
    :widths: 40 30 30
 
@@ -929,15 +920,15 @@ flops' reset pins, both resets must be held high while a chain shifts.
      - 745, 745, 745 and 744
    * - 16 to 18
      - ``clk``
-     - 218, 218 and 216 in release 1.2; 219, 218 and 216 in release 1.3
+     - 218, 218 and 217
    * - 19
      - ``ctl_clk``
      - 52
 
 A full load therefore takes 745 shift cycles. ``scripts/scan_shift.sh`` prints
-the lengths of each build. The flop of ``PARITY_SEEN`` in release 1.3 lies in
-chain 16 between ``u_regfile/cfg_wdata[13]`` and ``u_regfile/cfg_wdata[14]``
-(release runs s9 and s10).
+the lengths of each build. The flop of ``PARITY_SEEN`` lies in chain 16.
+Release 1.3's chains 16 to 18 held 219, 218 and 216 flops, and release 1.2's
+218, 218 and 216.
 
 
 Power

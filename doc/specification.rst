@@ -633,7 +633,8 @@ had to be added back by 9 delay buffers in series ahead of their split.
 
 Each group of registers in the spine rows over partitions 2 and 3 has its own
 branch buffer among its registers, on a stub of the spine's last segment, as
-in release 1.2. Fed from the H's east quarter (trials c1 and c2 of release
+in release 1.2. The buffer stands in the spine's row, mirrored like the
+spine's repeaters, so that the stub can continue on the spine's track. Fed from the H's east quarter (trials c1 and c2 of release
 1.4), the spine's last segment ended at the H's centre buffer and took a Metal3
 jog beside the signal wires that run along the spine, which breaks the trunk's
 rule. These groups therefore keep their delay buffers in series, 14 to 16.

@@ -205,10 +205,9 @@ Requests that meet" in the runs that it names.
      - 27 of 30 / 18 of 20
    * - gate-level simulation
      - all 12 runs pass on the synthesized and the final netlist (release
-       run s8)
-     - not yet run on release 1.4. Release 1.3's bench passed on the
-       synthesized netlist of the same RTL and on the ECO's final netlist
-       (release runs s9 and s10)
+       runs s11 and s12)
+     - all 12 runs pass on the synthesized and the final netlist (release
+       runs s11 and s12)
    * - four-state run after reset
      - ``latency`` and ``reset`` pass
      - passes, 2,930 ``clk`` edges and 512 readout words checked

@@ -527,6 +527,46 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0.393 / 0.112 / 0.112
 
+   * - c2
+     - gsel_part
+     - 56
+     - final stage, Metal3 kept out between the input columns
+     - +0.550
+     - 0
+     - +0.189 / +0.049
+     - \-
+     - 0
+     - \-
+   * - c3
+     - gsel_top
+     - 56
+     - final stage, root on the H's west quarter
+     - +0.351
+     - 0
+     - +0.189 / +0.074
+     - \-
+     - 0
+     - \-
+   * - s11
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks (top trunk fails)
+     - +0.452 / +0.218
+     - 0
+     - +0.046 / +0.067 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.109
+   * - s12
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks
+     - +0.452 / +0.210
+     - 0
+     - +0.046 / +0.073 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.109
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
 is left out. Runs p1 and p2 were made from the working tree of commit 9d8c21b
@@ -560,6 +600,13 @@ partition, and t3 likewise in a copy of s7's; their figures are the flow's
 final stage report, and overflow and the detailed-route markers of t1 and t3
 were not kept.
 
+Release 1.4's trials c1 to c4 ran ``make part-views``, ``make part-route`` and
+``make top-route`` on eight threads in scratch copies of s10's build folder,
+from the clock tree stage on. Their figures are the final stage's report from
+the flow's extraction. c1's and c4's logs were not kept, and c2's top was
+rerun as c3 in the same folder. Their clock figures are in their record. The
+release runs s11 and s12 were made like s2 to s10.
+
 Records:
 
 * "Trial netlist and first placement" (runs p1 and p2)
@@ -574,3 +621,4 @@ Records:
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
 * "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)
+* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c4, release runs s11 and s12)
