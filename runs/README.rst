@@ -600,11 +600,12 @@ partition, and t3 likewise in a copy of s7's; their figures are the flow's
 final stage report, and overflow and the detailed-route markers of t1 and t3
 were not kept.
 
-Release 1.4's trials c1 to c4 ran ``make part-views``, ``make part-route`` and
+Release 1.4's trials c1 to c5 ran ``make part-views``, ``make part-route`` and
 ``make top-route`` on eight threads in scratch copies of s10's build folder,
 from the clock tree stage on. Their figures are the final stage's report from
-the flow's extraction. c1's and c4's logs were not kept, and c2's top was
-rerun as c3 in the same folder. Their clock figures are in their record. The
+the flow's extraction. c1's and c4's logs were not kept, c2's top was rerun
+as c3 in the same folder, and c5 (a top in a copy of s12's build folder) was
+judged by its trunk report alone. Their clock figures are in their record. The
 release runs s11 and s12 were made like s2 to s10.
 
 Records:
@@ -621,4 +622,4 @@ Records:
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
 * "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)
-* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c4, release runs s11 and s12)
+* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c5, release runs s11 and s12)

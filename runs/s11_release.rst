@@ -208,9 +208,19 @@ the last 6.9 um to the buffer's input pin, beyond the 3.78 um that the report
 counts as pin access. The east branch buffer is the only trunk buffer whose
 input the spine reaches from the side within its own row. The drop buffers
 and the H's buffers, which pass, take their input from above or in line with
-the run. Release 1.4 is therefore not closed. The fix to try next is to give
-that input a keep-out of Metal2 and Metal3 as the drop buffers have, or to
-route the stub's end on Metal4 from above. Every other target is met, and the
+the run. Release 1.4 is therefore not closed.
+
+Trial c5 ran ``make top-route`` on eight threads in a copy of s12's build
+folder, with Metal3 kept out for 10 um on both sides of the east branch
+buffer's input in the spine's row. The stub then left the spine's track and
+ran two rows higher again, where it stepped round the supply via stacks on
+Metal3 twice (5.48 um each at y = 1382.54 um), and the trunk report failed with
+six faults. The stub's course is the router's choice in a region crowded by
+the signal wires along the spine and by the straps' via stacks, and neither
+placement of the buffer fixed it. Candidates for the next run are a stub
+routed by script as a special wire on the spine's track, or the east groups
+fed from the H's east quarter with the spine's last segment kept as long as
+before. Every other target is met, and the
 databases of s12 are the ones that the hand-off was built from.
 
 ``make handoff`` and ``make handoff-check`` on s12's databases passed all 20

@@ -51,7 +51,7 @@ Closed:
 - Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s12 (the trunk report delivered with the views carries the top's failing verdict).
 
 Open:
-- Issue: the top's trunk report fails in s12 on 6.9 um of Metal3 at the input of the east registers' branch buffer, which stands in the spine's row and takes the spine's stub from the side. In s11, with the buffer two rows above the spine, it failed on 52 um of Metal3 in the stub, where its track met the supply via stacks of the TopMetal1 straps. The next step is a Metal2 and Metal3 keep-out at that input, as the drop buffers have. `make signoff` fails until it passes, so release 1.4 is not closed.
+- Issue: the top's trunk report fails in s12 on 6.9 um of Metal3 at the input of the east registers' branch buffer, which stands in the spine's row and takes the spine's stub from the side. In s11, with the buffer two rows above the spine, it failed on 52 um of Metal3 in the stub, where its track met the supply via stacks of the TopMetal1 straps. A trial with Metal3 kept out beside that input (c5) failed too, with the stub back two rows above the spine. Candidates for the next run are in the record. `make signoff` fails until the report passes, so release 1.4 is not closed.
 
 Nothing is in `signoff/pending`. Known weaknesses, which no check fails:
 - The ECO flow's router moved the wires of 27 nets that release 1.3's ECO did not touch, the `clk` trunk among them, although `flow/scripts/eco_top.tcl` sets the trunk nets do-not-touch (release run s10). It stays open until an ECO run shows it fixed ("Rognac-GSEL functional ECO flow").
