@@ -19,7 +19,7 @@ constraints = constraints/longlife.tcl $(wildcard constraints/$(1)_*.sdc)
 part_scripts = $(addprefix flow/scripts/,clock_trunk.tcl clock_balance.tcl part_clock.tcl post_cts.tcl global_route.tcl \
 	pre_route.tcl)
 top_scripts = $(addprefix flow/scripts/,clock_trunk.tcl clock_balance.tcl top_clock.tcl post_cts.tcl global_route.tcl pre_route.tcl top_antennas.tcl \
-	top_final.tcl)
+	top_final.tcl trunk_wires.tcl trunk_route.tcl)
 flow_scripts = $(filter-out %/place_report.tcl %/open_placed.tcl %/ci_checks.tcl %/abstract.tcl %/stage_report.tcl %/route_eco.tcl %/hold_eco.tcl %/routed_session.tcl \
 	%/eco_dump.tcl %/eco_top.tcl $(part_scripts) $(top_scripts),$(wildcard flow/scripts/*.tcl))
 
@@ -91,8 +91,8 @@ $(eval $(call stage,gsel_part,cts,$(part_backend),legalize,4_cts.odb,\
 $(eval $(call stage,gsel_part,grt,$(part_backend),cts,5_1_grt.odb,$$(call orfs,gsel_part) do-5_1_grt))
 $(eval $(call stage,gsel_part,route,$(part_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_routed.odb,$$(call finish,gsel_part)))
-$(eval $(call stage,gsel_part,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl,final,6_final.gds,$$(call hold_eco,gsel_part)))
+$(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl flow/scripts/trunk_wires.tcl,route,6_routed.odb,$$(call finish,gsel_part)))
+$(eval $(call stage,gsel_part,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl flow/scripts/trunk_wires.tcl,final,6_final.gds,$$(call hold_eco,gsel_part)))
 $(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl,eco,../views/gsel_part.lef,\
 	$$(call views,6_final,views)))
 
@@ -127,11 +127,14 @@ top_backend = flow/gsel_top/backend.mk $(top_scripts) $(call constraints,gsel_to
 $(BUILD)/gsel_top/cts.hash: $(BUILD)/gsel_part/views.hash
 $(eval $(call stage,gsel_top,cts,$(top_backend),legalize,4_cts.odb,\
 	$$(call orfs,gsel_top) do-3_place do-3_place.sdc do-4_1_cts do-4_cts))
-$(eval $(call stage,gsel_top,grt,$(top_backend),cts,5_1_grt.odb,$$(call orfs,gsel_top) do-5_1_grt))
+# The clock trunk is routed alone first and rewrites 4_cts.odb from 4_1_cts.odb.
+$(eval $(call stage,gsel_top,grt,$(top_backend),cts,5_1_grt.odb,\
+	$$(call orfs,gsel_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_route.tcl RUN_LOG_NAME_STEM=4_2_trunk_route > /dev/null && \
+	$$(call orfs,gsel_top) do-5_1_grt))
 $(eval $(call stage,gsel_top,route,$(top_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl,route,6_routed.odb,$$(call finish,gsel_top)))
-$(eval $(call stage,gsel_top,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl,final,6_final.gds,$$(call hold_eco,gsel_top)))
+$(eval $(call stage,gsel_top,final,$(top_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl flow/scripts/trunk_wires.tcl,route,6_routed.odb,$$(call finish,gsel_top)))
+$(eval $(call stage,gsel_top,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl flow/scripts/trunk_wires.tcl,final,6_final.gds,$$(call hold_eco,gsel_top)))
 
 top-route: $(BUILD)/gsel_top/eco.hash
 	$(call stage_report,gsel_top,4_1_cts)

@@ -64,6 +64,12 @@ buffer's Metal1 pin, the short stub beside it, and the stub into a pin that is
 narrower than the trunk (a partition's ``clk`` pin is 0.42 um wide). The script also fails when a
 trunk net has no routing, when fewer than two first branch buffers are reached
 in the partition, or when the top's trunk misses a partition's ``clk`` pin.
+It fails, too, on a trunk net that is still special: the top's flow holds the
+trunk's wires as special wires while it routes the other nets and releases
+them before each extraction (``flow/scripts/trunk_wires.tcl``), and a net left
+held would be missing from extraction and timing. That verdict was seen to
+fail on a bad input, the top's trunk routed alone and held (13 faults, one a
+trunk net), and to pass once the same database was released.
 Loads on a trunk net other than these are listed in the report.
 
 ::

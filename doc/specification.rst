@@ -612,6 +612,24 @@ at a single input pin. Every trunk buffer on an eastward run is mirrored, with
 its input pin at its west end, so that the wires into and out of it do not
 cross over the cell (record "Release 1.1").
 
+The top's trunk is routed alone, before every other net
+(``flow/scripts/trunk_route.tcl`` and ``flow/scripts/trunk_wires.tcl``). After
+the tree stage, in a session of its own, every other net is set aside and the
+global and detailed routers route only the trunk nets. Their wires are then
+held while the other nets are routed, and routed again by the hold repairs on
+the routed layout: each trunk net gets a copy of its wires as special wires and
+is made special, so that the routers count them as blockages and leave the net
+alone, and its own wire is kept aside in the database, since the detailed
+router destroys the wires of special nets. Before each extraction the copies
+are removed and the wires attached again, so that extraction, timing, the
+netlists and the GDS see the trunk as ordinary routed wires. Routed together with the other nets (release runs s11 and s12 and trial
+c5 of release 1.4), the spine's last segment lost the spine's track to signal
+wires, ran on a track that the supply via stacks under the TopMetal1 straps
+cross every 75.6 um, and took Metal3 where it could not step round them, at a
+different place in every routing pass. The partition's trunk is routed with
+its other nets and meets the rule with Metal3 kept out beside its branch
+buffers' inputs.
+
 Trees below the trunk
 ---------------------
 

@@ -151,6 +151,9 @@ puts $out [format "\n%-24s %-6s %-14s %8s %10s %10s %10s %10s %10s  %s" \
 set failures {}
 set counts {}
 dict for {name net} $trunk {
+  # A trunk held as special wires while other nets were routed (flow/scripts/trunk_wires.tcl)
+  # must have been released, or extraction and timing would not see its wires.
+  if {[$net isSpecial]} { lappend failures "$name is still held as a special net" }
   set shapes [net_shapes $net]
   if {![llength $shapes]} {
     lappend failures "$name has no routing"

@@ -76,6 +76,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "hold_eco: [dict size $touched] nets routed again"
+# A trunk routed first keeps its wires (trunk_wires.tcl) while the router works.
+hold_trunk
 # With nothing changed no net is routed here.
 foreach name [dict keys $touched] {
   if {[[dict get $touched $name] getSigType] eq "CLOCK"} { puts "hold_eco: clock net $name routed again" }
@@ -87,6 +89,8 @@ global_route -end_incremental
 if {[dict size $touched]} {
   route_and_repair_antennas 6_hold_eco
 }
+# released before the wires are compared, so that the trunk's count as kept
+release_trunk
 
 # The router may rip up a neighbour's wire and leave it incomplete (the top's clk port
 # net lost its Metal5 run from the pin), and incremental global routing dropped the wire
@@ -119,8 +123,10 @@ if {[llength $changed]} {
     $net setDoNotTouch [lindex $held 0]
     $inst setDoNotTouch [lindex $held 1]
   }
+  hold_trunk
   global_route -end_incremental
   route_and_repair_antennas 6_hold_eco_again
+  release_trunk
 }
 
 filler_placement $::env(FILL_CELLS)

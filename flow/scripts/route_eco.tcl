@@ -82,12 +82,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route_eco: $repaired cells added, moved or resized"
+# A trunk routed first keeps its wires (trunk_wires.tcl).
+hold_trunk
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route
 
 route_and_repair_antennas 5_route_eco
+release_trunk
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -2,6 +2,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ROUTED_STAGE).odb
+# A trunk held through routing is released, so that extraction and timing see its wires.
+source $::env(FLOW_SCRIPTS)/trunk_wires.tcl
+release_trunk
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
