@@ -74,3 +74,13 @@ but no check compares those wires with the release's. This stays open until
 an ECO run shows it fixed. A way to try is to route the changed nets in a
 separate session in which every other net is special, and to copy only their
 wires back.
+
+Since release 1.4 the top's trunk is routed alone and held as special wires
+whenever other nets are routed (``flow/scripts/trunk_wires.tcl``, described in
+"Rognac-GSEL specification, Main clock trunk"). ``eco_top.tcl`` holds the
+trunk in the same way around each of its routing passes on a database whose
+trunk was routed first, as the last hold repair of the base flow does. This
+has not yet run in an ECO, so it is not known to fix the weakness for the
+trunk, and it does nothing for the other untouched nets. The router's pin
+access crashed in one placement of the trunk buffers with the trunk held
+(record "Release 1.4", trial c7).

@@ -567,6 +567,17 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.393 / 0.109
+   * - c6
+     - gsel_top
+     - 56
+     - final stage, trunk routed alone and held
+     - +0.242
+     - 0
+     - +0.195 / +0.071
+     - \-
+     - 0
+     - \-
+
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
 is left out. Runs p1 and p2 were made from the working tree of commit 9d8c21b
@@ -605,7 +616,9 @@ Release 1.4's trials c1 to c5 ran ``make part-views``, ``make part-route`` and
 from the clock tree stage on. Their figures are the final stage's report from
 the flow's extraction. c1's and c4's logs were not kept, c2's top was rerun
 as c3 in the same folder, and c5 (a top in a copy of s12's build folder) was
-judged by its trunk report alone. Their clock figures are in their record. The
+judged by its trunk report alone. Their clock figures are in their record.
+c6 and c7 ran ``make top-route`` in copies of s12's build folder, c6 on eight
+threads and c7 on four; c7 stopped in global routing and has no row. The
 release runs s11 and s12 were made like s2 to s10.
 
 Records:
@@ -622,4 +635,4 @@ Records:
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
 * "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)
-* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c5, release runs s11 and s12)
+* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c7, release runs s11 and s12)

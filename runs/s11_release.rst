@@ -226,6 +226,63 @@ databases of s12 are the ones that the hand-off was built from.
 ``make handoff`` and ``make handoff-check`` on s12's databases passed all 20
 checks. The trunk report delivered with the views carries the failing verdict.
 
+The trunk routed alone: trials c6 and c7
+========================================
+
+The three failures had one cause: the stub's track is the router's choice
+among the signal wires along the spine, and every routing pass chose again.
+Run on s12's databases, the trunk report fails on the detailed router's
+result (``5_route.odb``, 52 um of Metal3 two rows above the spine, as in s11)
+and on the final stage's (``6_routed.odb``, the 6.9 um at the buffer's input),
+since the final stage routes every net again. Routed alone on s12's tree
+stage, with every other net set aside, the trunk took 10 seconds, kept to the
+spine's track, and passed: 7,111 um of wire, of it 7 um of Metal3, all pin
+access.
+
+Trial c6 ran ``make top-route`` on eight threads in a copy of s12's build
+folder, with the trunk routed alone in a session of its own after the tree
+stage (``flow/scripts/trunk_route.tcl``) and held through every later routing
+pass (``flow/scripts/trunk_wires.tcl``): each trunk net carries a copy of its
+wires as special wires and is special, and its own wire is kept aside, until it
+is released before each extraction. Four faults of the method were found in
+c6 and fixed before the release run:
+
+- Routed inside the global routing stage's own session, the detailed router
+  crashed when the session ended (signal 11 in its pin access data, once the
+  design had changed after it ran). The trunk is routed in a session that only
+  writes the database.
+- Global routing's guides, left on a net that is then special, stopped the
+  detailed routing stage (signal 11 in the global router's ``mergeSegments``).
+  Holding a net clears its guides.
+- The detailed router destroys the wires of special nets, so the first release
+  found no wire. The wire is now detached from the net while it is held and
+  attached again on release.
+- The last hold repair took the held trunk nets for untouched nets that had
+  lost their wires, and routed the design once more for nothing. It now
+  releases the trunk before it compares the wires.
+
+With these, the top's trunk report passes on ``6_routed.odb`` and
+``6_final.odb`` (16 Metal5 and 13 Metal4 segments, no Metal3 beyond pin
+access), the detailed router leaves no violation in any pass, and the flow's
+final timing is slow setup +0.242 ns, slow hold +0.195 ns, fast hold +0.071 ns
+(the flow's extraction, not sign-off). A second run of c6 with the last fix
+gave the same figures. The trunk report also fails on a trunk net left held
+(seen on the held database, 13 faults).
+
+Trial c7 added, on four threads, the east groups fed from the H's east quarter,
+which the held trunk now allowed. The tree stage balanced the east branch with
+10 delay buffers in place of 16. With the branch buffer in the H's row, under
+the H's wires, the detailed placer's blocked-layers check failed on it
+(``DPL-0033``). One row above the H, the global routing stage's pin access
+crashed (signal 11 in ``dbITerm::setAccessPoint``) twice. In scratch sessions
+on the same database the router's pin access crashed every time with all 13
+trunk nets held (three runs), and passed with the trunk released or with any
+one of the 13 left unheld (three nets tried, one of them on the H's west
+side, far from the moved buffer). The cause lies inside the router's pin
+access and was not found, and the east groups stay on the spine's stub. c6
+and the release run do not meet the crash; it stays on the open list, since
+another placement of the trunk buffers may meet it.
+
 .. list-table:: Release 1.3 (s10, the ECO's top) against release 1.4 (s12)
    :header-rows: 1
    :widths: 44 28 28

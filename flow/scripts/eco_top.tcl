@@ -189,8 +189,12 @@ dict for {name net} $touched {
   if {[$net getSigType] eq "CLOCK"} { puts "eco: clock net $name routed again" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# On a database whose trunk was routed first (release 1.4 on), the trunk's wires are
+# held while the router works (trunk_wires.tcl). Not yet run in an ECO.
+hold_trunk
 global_route -end_incremental
 route_and_repair_antennas 6_eco
+release_trunk
 
 # An untouched net whose wire the router changed or dropped is routed again from new
 # guides, made by reconnecting one of its pins.
@@ -216,8 +220,10 @@ if {[llength $changed]} {
     $net setDoNotTouch [lindex $held 0]
     [$iterm getInst] setDoNotTouch [lindex $held 1]
   }
+  hold_trunk
   global_route -end_incremental
   route_and_repair_antennas 6_eco_again
+  release_trunk
 }
 
 filler_placement $::env(FILL_CELLS)
