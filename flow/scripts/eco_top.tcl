@@ -225,6 +225,7 @@ if {[llength $changed]} {
   route_and_repair_antennas 6_eco_again
   release_trunk
 }
+release_trunk last
 
 filler_placement $::env(FILL_CELLS)
 global_connect

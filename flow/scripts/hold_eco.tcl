@@ -128,6 +128,7 @@ if {[llength $changed]} {
   route_and_repair_antennas 6_hold_eco_again
   release_trunk
 }
+release_trunk last
 
 filler_placement $::env(FILL_CELLS)
 global_connect

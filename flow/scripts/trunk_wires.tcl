@@ -10,12 +10,15 @@
 #
 # While held, a trunk net is special: the global router counts its wires as blockages
 # and leaves it unrouted, and the detailed router routes round its wires and leaves
-# them. Its own routed wire is kept aside in the database, and releasing the net removes
-# the special copy and attaches the wire again, so that extraction, timing and the GDS
-# see the trunk as routed. A block property
-# records that the trunk was routed first, so that the later passes hold it too; the
-# partition, whose trunk is routed with its other nets, has no such property and these
-# procedures leave it alone.
+# them. The wire that the router made is kept aside in the database, since the detailed
+# router destroys the wires of special nets. Releasing the net removes the special
+# wires and attaches a copy of the kept wire, which extraction may rewrite: extraction
+# drops the router's minimum-area patches from the wires that it reads (release run
+# s13 lost them on the trunk's via stacks, and sign-off's routing check failed on them).
+# The next hold starts again from the kept wire, and the last release of the flow
+# attaches the kept wire itself. A block property records that the trunk was routed
+# first, so that the later passes hold it too; the partition, whose trunk is routed
+# with its other nets, has no such property and these procedures leave it alone.
 # Hook scripts are sourced inside a procedure, so everything here lives in the global
 # namespace.
 
@@ -56,16 +59,24 @@ proc ::route_trunk {} {
   puts "route_trunk: [llength $trunk] trunk nets routed alone and held"
 }
 
-# Copies each trunk net's routed wire into special wires, detaches the wire itself from
-# the net, since the detailed router destroys the wires of special nets, and makes the
-# net special. The wire stays in the database, found again by its id.
+# Makes each trunk net special with its kept wire as special wires. The first hold keeps
+# the net's own wire; later holds drop the attached copy and use the kept wire.
 proc ::hold_trunk {} {
   if {![trunk_routed_first]} return
+  set block [ord::get_db_block]
   set held 0
   foreach net [trunk_nets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { error "hold_trunk: [$net getName] has no wire to hold" }
+    set property [odb::dbIntProperty_find $net trunk_wire]
+    if {$property eq "NULL"} {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} { error "hold_trunk: [$net getName] has no wire to hold" }
+      set property [odb::dbIntProperty_create $net trunk_wire [$wire getId]]
+    } else {
+      set wire [kept_wire $net]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $wire attach $net
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -84,7 +95,6 @@ proc ::hold_trunk {} {
         }
       }
     }
-    odb::dbIntProperty_create $net trunk_wire [$wire getId]
     $wire detach
     # Global routing's guides of a special net stop the detailed routing stage's check of
     # the routes (signal 11 in the global router's mergeSegments).
@@ -95,23 +105,41 @@ proc ::hold_trunk {} {
   puts "hold_trunk: $held trunk nets held"
 }
 
-# Removes the special copies and attaches each trunk net's own wire again.
-proc ::release_trunk {} {
+proc ::kept_wire {net} {
+  set property [odb::dbIntProperty_find $net trunk_wire]
+  if {$property eq "NULL"} { error "trunk_wires: [$net getName] has no kept wire" }
+  set wire [odb::dbWire_getWire [ord::get_db_block] [$property getValue]]
+  if {$wire eq "NULL" || [$wire getNet] ne "NULL"} { error "trunk_wires: [$net getName] lost its kept wire" }
+  return $wire
+}
+
+# Removes the special wires and attaches a copy of each trunk net's kept wire. With
+# "last", attaches the kept wire itself and forgets it, for the database that the flow
+# hands on.
+proc ::release_trunk {{last ""}} {
   if {![trunk_routed_first]} return
-  set block [ord::get_db_block]
   set released 0
   foreach net [trunk_nets] {
-    if {![$net isSpecial]} continue
-    set property [odb::dbIntProperty_find $net trunk_wire]
-    if {$property eq "NULL"} { error "release_trunk: [$net getName] is special but was not held" }
-    set wire [odb::dbWire_getWire $block [$property getValue]]
-    if {$wire eq "NULL" || [$wire getNet] ne "NULL"} { error "release_trunk: [$net getName] lost its wire" }
-    if {[$net getWire] ne "NULL"} { error "release_trunk: [$net getName] was routed while held" }
-    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-    $wire attach $net
-    odb::dbProperty_destroy $property
-    $net clearSpecial
-    incr released
+    if {[odb::dbIntProperty_find $net trunk_wire] eq "NULL"} {
+      if {[$net isSpecial]} { error "release_trunk: [$net getName] is special but was not held" }
+      continue
+    }
+    set wire [kept_wire $net]
+    if {[$net isSpecial]} {
+      if {[$net getWire] ne "NULL"} { error "release_trunk: [$net getName] was routed while held" }
+      foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+      $net clearSpecial
+      incr released
+    } elseif {$last eq ""} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$last eq "last"} {
+      $wire attach $net
+      odb::dbProperty_destroy [odb::dbIntProperty_find $net trunk_wire]
+    } else {
+      [odb::dbWire_create $net] append $wire
+    }
   }
-  puts "release_trunk: $released trunk nets released"
+  puts "release_trunk: $released trunk nets released[expr {$last eq "last" ? ", kept wires attached" : ""}]"
 }
