@@ -283,6 +283,36 @@ access and was not found, and the east groups stay on the spine's stub. c6
 and the release run do not meet the crash; it stays on the open list, since
 another placement of the trunk buffers may meet it.
 
+Release run s13
+===============
+
+Release run s13 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit 84715de with an empty build folder, on eight threads, in
+about 70 minutes, with trials c6 and c8 running beside it. The partition signed off (29 checks) and every own check
+passed, the top's trunk report among them, with the same timing as c6 in the
+flow's final report. Sign-off of the top failed two checks on one cause,
+routing and drc (58 markers of ``M2.d``, ``M3.d`` and ``M4.d``, minimum area,
+all at the trunk's via stacks):
+
+::
+
+    FAIL  routing      5 of 8 items passed, 194 s
+            fail rules/Min_Area/Metal2: 26 in .../routing/violations.txt: clk at 15.840 1351.560 um, ...
+    FAIL  drc          3 of 6 items passed, 1376 s
+            fail rule/M2.d: 26 of 'Min. Metal2 area (µm²) = 0.144' at (2685.60, 1343.58) in gsel_top, ...
+
+The final stage extracts the routed database before its repairs, and
+extraction rewrites the wires it reads and drops the router's minimum-area
+patches. Until now every net was routed again after it, so the patches came
+back. The trunk, released for that extraction and then held again, kept the
+rewritten wires (``clk``: 16 wire entries from the trunk's own routing, 2
+after extraction). Fix (commit fe4f639): a release attaches a copy of the kept
+wire, each hold starts again from the kept wire, and the last hold repair
+attaches the kept wire itself. Trial c8 ran the top's final stages again in a
+copy of s13's build folder with the fix: the trunk nets' wires in
+``6_final.odb`` have their 16, 52 and 52 entries again, and sign-off's routing
+check passes (``signoff run --only routing``).
+
 .. list-table:: Release 1.3 (s10, the ECO's top) against release 1.4 (s12)
    :header-rows: 1
    :widths: 44 28 28
