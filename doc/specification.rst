@@ -620,9 +620,12 @@ held while the other nets are routed, and routed again by the hold repairs on
 the routed layout: each trunk net gets a copy of its wires as special wires and
 is made special, so that the routers count them as blockages and leave the net
 alone, and its own wire is kept aside in the database, since the detailed
-router destroys the wires of special nets. Before each extraction the copies
-are removed and the wires attached again, so that extraction, timing, the
-netlists and the GDS see the trunk as ordinary routed wires. Routed together with the other nets (release runs s11 and s12 and trial
+router destroys the wires of special nets. Before each extraction the special
+wires are removed and a copy of the kept wire is attached, so that extraction
+and timing see the trunk as routed; extraction rewrites the wires that it
+reads and drops the router's minimum-area patches (release run s13), so each
+hold starts again from the kept wire, and the last repair attaches the kept
+wire itself, which the netlists and the GDS then carry. Routed together with the other nets (release runs s11 and s12 and trial
 c5 of release 1.4), the spine's last segment lost the spine's track to signal
 wires, ran on a track that the supply via stacks under the TopMetal1 straps
 cross every 75.6 um, and took Metal3 where it could not step round them, at a
