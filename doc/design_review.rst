@@ -318,7 +318,7 @@ none, in the sign-off runs from commit d7672ca on.
      - The last delay buffer of every trimmed branch takes the drive strength
        of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` that brings the branch's mean
        nearest its target.
-     - clock budget script in release runs s11 and s12 (passes)
+     - clock budget script in release runs s11 to s14 (passes)
    * - S16
      - No step moved a late group earlier. With branch means up to 0.07 ns
        after their target and groups up to 0.10 ns after their branch's mean,
@@ -331,7 +331,7 @@ none, in the sign-off runs from commit d7672ca on.
        0.06 ns gets a ``sg13g2_buf_16`` leaf buffer where that brings it
        nearer, and every buffer that delays a group takes the drive strength
        that brings it nearest the mean.
-     - clock budget script in release runs s11 and s12 (passes)
+     - clock budget script in release runs s11 to s14 (passes)
    * - S17
      - The steps moved their own targets. Delaying early groups after the
        branches were set raised a top branch's mean by 0.02 to 0.04 ns, and
@@ -343,7 +343,7 @@ none, in the sign-off runs from commit d7672ca on.
        at R - 0.30 ns. A second extraction after routing is not taken. The
        clock budget script measures the final layout and fails
        ``make signoff`` on a miss.
-     - clock budget script in release runs s11 and s12 (passes)
+     - clock budget script in release runs s11 to s14 (passes)
    * - S18
      - The budget's arithmetic did not add up. Its table of shares summed to
        0.58 ns with the margin included while the text spent 0.58 ns and kept
@@ -369,10 +369,11 @@ none, in the sign-off runs from commit d7672ca on.
        The west quarter's extra load costs about 0.008 ns on the pins of
        partitions 0 and 1. The tap gets no Metal2 and Metal3 keep-out, and
        the trunk report covers the quarter nets.
-     - clock budget script (partitions' clk pins within 0.007 ns) in
-       release runs s11 and s12 (passes). The top's trunk report fails in
-       both on the east branch's stub, which is not the tap
-       ("Release 1.4", release runs s11 and s12).
+     - clock budget script (partitions' clk pins within 0.007 ns in s11
+       and s12, 0.008 ns in s14) in release runs s11 to s14 (passes). The
+       top's trunk report failed in s11 and s12 on the east branch's stub,
+       which is not the tap, and passes in s13 and s14 with the trunk routed
+       alone ("Release 1.4").
    * - S20
      - The rule for trimming the top's shared chain was not given. With the
        west branch 0.07 ns late, the centre 0.03 ns early and the
@@ -383,4 +384,4 @@ none, in the sign-off runs from commit d7672ca on.
        branch below the split is late or early, the derandomizer measured
        against its own target. Every other difference is trimmed on the
        branches.
-     - clock budget script in release runs s11 and s12 (passes)
+     - clock budget script in release runs s11 to s14 (passes)

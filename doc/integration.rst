@@ -790,7 +790,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns), release run s12
+.. list-table:: gsel_top clock insertion delay (ns), release run s14
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -801,31 +801,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 2.545 (2.504 to 2.604)
-     - 1.637 (1.610 to 1.676)
-     - 1.132 (1.112 to 1.162)
+     - 2.577 (2.532 to 2.662)
+     - 1.657 (1.628 to 1.716)
+     - 1.145 (1.124 to 1.188)
    * - ``clk``
      - SRAM clock pins
-     - 2.266 (2.262 to 2.270)
-     - 1.462 (1.458 to 1.466)
-     - 1.021 (1.017 to 1.024)
+     - 2.307 (2.303 to 2.310)
+     - 1.487 (1.483 to 1.490)
+     - 1.036 (1.033 to 1.039)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.268 (1.264 to 1.271)
-     - 0.838 (0.835 to 0.842)
-     - 0.594 (0.591 to 0.598)
+     - 1.291 (1.288 to 1.295)
+     - 0.852 (0.850 to 0.856)
+     - 0.603 (0.602 to 0.606)
    * - ``clk``
      - partition registers
-     - 2.531 (2.464 to 2.636)
-     - 1.650 (1.611 to 1.723)
-     - 1.153 (1.121 to 1.210)
+     - 2.554 (2.488 to 2.660)
+     - 1.664 (1.626 to 1.737)
+     - 1.162 (1.132 to 1.218)
    * - ``ctl_clk``
      - registers
-     - 0.305 (0.297 to 0.320)
-     - 0.196 (0.190 to 0.205)
+     - 0.305 (0.297 to 0.316)
+     - 0.195 (0.190 to 0.202)
      - 0.134 (0.130 to 0.139)
 
-.. list-table:: gsel_part clock insertion delay (ns), release run s12
+.. list-table:: gsel_part clock insertion delay (ns), release run s14
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -850,7 +850,7 @@ slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing ("Rognac-GSEL
 layout checks, Flat timing") measures a skew of 0.442 ns at the slow corner
-and 0.198 ns at the fast one in release run s12, against the limit of
+and 0.190 ns at the fast one in release run s14, against the limit of
 0.7 ns, and ``scripts/clock_budget.py`` finds every share of the clock budget
 met ("Rognac-GSEL layout checks, Clock budget").
 
@@ -908,7 +908,7 @@ sign-off mode.
 Because ``test_mode`` at 1 passes ``rst_n`` and ``ctl_rst_n`` straight to the
 flops' reset pins, both resets must be held high while a chain shifts.
 
-.. list-table:: Chain lengths, from the scan shift runs of release runs s11 and s12
+.. list-table:: Chain lengths, from the scan shift runs of release runs s11 to s14
    :header-rows: 1
    :widths: 40 30 30
 

@@ -205,9 +205,9 @@ Requests that meet" in the runs that it names.
      - 27 of 30 / 18 of 20
    * - gate-level simulation
      - all 12 runs pass on the synthesized and the final netlist (release
-       runs s11 and s12)
+       runs s11 to s14)
      - all 12 runs pass on the synthesized and the final netlist (release
-       runs s11 and s12)
+       runs s11 to s14)
    * - four-state run after reset
      - ``latency`` and ``reset`` pass
      - passes, 2,930 ``clk`` edges and 512 readout words checked

@@ -588,6 +588,16 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.393 / 0.109
+   * - s14
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks
+     - +0.452 / +0.200
+     - 0
+     - +0.046 / +0.070 (fast)
+     - 0
+     - 0
+     - 0.393 / 0.109
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -631,7 +641,7 @@ judged by its trunk report alone. Their clock figures are in their record.
 c6 and c7 ran ``make top-route`` in copies of s12's build folder, c6 on eight
 threads and c7 on four; c7 stopped in global routing and has no row. c8
 ran the top's final stages again in a copy of s13's build folder and was
-judged by sign-off's routing check alone. The release runs s11 to s13 were
+judged by sign-off's routing check alone. The release runs s11 to s14 were
 made like s2 to s10.
 
 Records:
@@ -648,4 +658,4 @@ Records:
 * "Release 1.1: the scan port budget and the H" (trials t1 and t2, release run s7)
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
 * "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)
-* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c8, release runs s11 to s13)
+* "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c8, release runs s11 to s14)

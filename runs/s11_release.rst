@@ -1,7 +1,6 @@
-=======================================================
-Release 1.4: the parity flag in the RTL, the clock tree
-within its budget shares
-=======================================================
+================================================================================
+Release 1.4: the parity flag in the RTL, the clock tree within its budget shares
+================================================================================
 
 Release 1.4 merges release 1.3's change (``STATUS.PARITY_SEEN``, ``ID``
 0x65E2) into the RTL, testbench and model, and builds the block again from
@@ -221,7 +220,7 @@ placement of the buffer fixed it. Candidates for the next run are a stub
 routed by script as a special wire on the spine's track, or the east groups
 fed from the H's east quarter with the spine's last segment kept as long as
 before. Every other target is met, and the
-databases of s12 are the ones that the hand-off was built from.
+databases of s12 were the ones that the hand-off was built from until s14.
 
 ``make handoff`` and ``make handoff-check`` on s12's databases passed all 20
 checks. The trunk report delivered with the views carries the failing verdict.
@@ -313,7 +312,27 @@ copy of s13's build folder with the fix: the trunk nets' wires in
 ``6_final.odb`` have their 16, 52 and 52 entries again, and sign-off's routing
 check passes (``signoff run --only routing``).
 
-.. list-table:: Release 1.3 (s10, the ECO's top) against release 1.4 (s12)
+Release run s14
+===============
+
+Release run s14 ran ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of commit fe4f639 with an empty build folder, on eight threads, in
+68 minutes, with trial c8's drc check running beside it until s14's own had
+passed. ``make signoff`` ended without an error: SIGNOFF PASS for the partition
+(29 checks) and the top (30 checks), and every own check passed, the top's
+trunk report among them. The partition is that of s12 and s13, figure for
+figure. The spine's last segment runs on the spine's track from the second
+repeater to the east branch buffer (excerpt ``runs/excerpts/s14_trunk_gsel_top.txt``):
+
+::
+
+    clk_spine_2  wire  Metal5  0.400  715.140  1438.840 1350.940  2153.980 1351.340  trunk
+    clk_spine_2  wire  Metal5  0.400  639.740  2153.580 1351.360  2793.320 1351.760  trunk
+
+``make handoff`` and ``make handoff-check`` on s14's databases passed all 20
+checks, the trunk reports delivered with the views among them.
+
+.. list-table:: Release 1.3 (s10, the ECO's top) against release 1.4 (s14)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -325,61 +344,61 @@ check passes (``signoff run --only routing``).
      - +0.452 / +0.046
    * - top setup, slow / hold, fast (sign-off, ns)
      - +0.399 / +0.083
-     - +0.210 / +0.073
+     - +0.200 / +0.070
    * - flat setup, slow / hold, fast, func (ns)
      - +0.427 / +0.048
-     - +0.208 / +0.046
+     - +0.207 / +0.046
    * - flat setup, slow, shift (ns)
      - +0.611
-     - +0.865
+     - +0.520
    * - skew over both levels, slow / fast (ns)
      - 0.466 / 0.233
-     - 0.442 / 0.198
+     - 0.442 / 0.190
    * - partitions' registers against R (ns)
      - -0.184 to +0.128
-     - -0.068 to +0.105
+     - -0.067 to +0.107
    * - partitions' SRAM clock pins against R (ns)
      - -0.329 to -0.265
-     - -0.336 to -0.276
+     - -0.335 to -0.275
    * - partitions' clk pins, spread (ns)
      - 0.013
-     - 0.007
+     - 0.008
    * - top's registers against R, range / mean (ns)
      - -0.209 to +0.137 / +0.022
-     - -0.046 to +0.054 / -0.005
+     - -0.041 to +0.089 / +0.004
    * - derandomizer SRAM clock pins against R (ns)
      - -0.275 to -0.269
-     - -0.288 to -0.280
+     - -0.270 to -0.262
    * - insertion, die pin to clk pins, slow / fast (ns)
      - 1.321 / 0.613
-     - 1.322 / 0.614
+     - 1.345 / 0.623
    * - insertion, clk pin to registers, slow / fast (ns)
      - 1.269 / 0.563
      - 1.281 / 0.564
    * - R, slow / fast (ns)
      - 2.590 / 1.176
-     - 2.603 / 1.178
+     - 2.626 / 1.187
    * - top's delay buffers in series: west, centre, derandomizer, east
      - 10, 11, 13, 16
      - 4 to 5, 4 to 5, 7, 15
    * - top's unshared clock delay: west, centre, derandomizer, east (ns)
      - 1.97-2.18, 1.88-2.09, 1.82, 2.22
-     - 1.41-1.51, 1.43-1.49, 1.17, 2.12-2.13
+     - 1.41-1.54, 1.43-1.49, 1.18, 2.12-2.13
    * - cells: partition logic / placed
      - 19,395 / 25,697
      - 19,395 / 25,691
    * - cells: top logic / placed / all levels
      - 2,611 / 7,028 / 80,191
-     - 2,611 / 6,813 / 80,191
+     - 2,611 / 6,839 / 80,191
    * - cell area: partition / top (um2)
      - 392,961 / 112,319
-     - 392,934 / 108,536
+     - 392,934 / 108,840
    * - power, partition: total / clock / registers / logic / SRAMs (mW)
      - 32.47 / 5.73 / 8.09 / 4.48 / 14.16
      - 32.54 / 5.81 / 8.10 / 4.48 / 14.16
    * - power, top: total / clock / registers / logic / macros (mW)
      - 139.19 / 3.82 / 3.72 / 0.60 / 131.05
-     - 139.02 / 3.37 / 3.71 / 0.61 / 131.34
+     - 139.08 / 3.42 / 3.71 / 0.61 / 131.34
    * - IR drop: partition / top
      - 0.047% / 0.687%
      - 0.053% / 0.689%
@@ -391,18 +410,26 @@ check passes (``signoff run --only routing``).
      - 218, 218, 217; 52
    * - trunk reports: partition / top
      - pass / pass
-     - pass / fail (6.9 um of Metal3)
+     - pass / pass
 
 The top's macros count each partition at its own run's power (32.54 mW in
-s12) and the two derandomizer SRAMs. The top's setup lost 0.189 ns on the same
+s14) and the two derandomizer SRAMs. The top's setup lost 0.199 ns on the same
 path as release 1.3's worst, ``ro_ready`` into the readout FIFO
-(``u_readout/fifo_data[3]``). The port's net now carries 85.8 fF to an input
-buffer of size 2 (release 1.3: 20.8 fF to size 8), which puts 0.074 ns more on
-the port net and 0.077 ns more in the buffer. The capture register clocks
-0.023 ns earlier, and its setup time grew by 0.017 ns. The placement of the
-input buffer changed with the merged RTL's synthesis. The top's hold lost
-0.010 ns. The partition's clock power rose by 0.07 mW with the group buffers,
-and the top's fell by 0.45 mW with the delay buffers taken off.
+(``u_readout/fifo_data[1]``, excerpt ``runs/excerpts/s14_gsel_top_worst_paths.txt``).
+The port's net now carries 88.7 fF to an input buffer of size 2 (release 1.3:
+20.8 fF to size 8), which puts about 0.08 ns more on the port net and about
+0.08 ns more in the buffer; the capture register clocks earlier and its setup
+time grew. The placement of the input buffer changed with the merged RTL's
+synthesis. The top's hold lost 0.013 ns. The flat shift mode's worst path, the
+``rst_n`` path into partition 3's calibration registers under its 20 ns
+``set_max_delay``, lost 0.091 ns against release 1.3 and 0.345 ns against s12:
+the top's reset buffers ``place5813``, ``place5810`` and ``place5808`` drive
+0.247, 0.195 and 0.194 pF (s12: 0.202, 0.157 and 0.127 pF), since their wires,
+routed round the trunk that is now routed first, came out longer. The
+partition's clock power rose by 0.07 mW with the group buffers, and the top's
+fell by 0.40 mW with the delay buffers taken off. The trunk routed first added
+0.023 ns to the die pin's insertion delay to the partitions' pins (1.345 ns
+against 1.322 ns in s12).
 
 Why the top keeps delay buffers
 ===============================
@@ -418,17 +445,21 @@ own 1.281 ns), and the top's root, branch buffer and four-level trees about
 1.1 ns, so 4 or 5 delay buffers (about 0.45 ns) make up the rest. The
 derandomizer SRAMs have no tree below their branch buffer and need 7. The east
 groups are fed from the spine ahead of the H, which takes 0.8 ns of H and drops
-out of their shared path, and their trees have two levels, so they need 15. A
+out of their shared path, and their trees have two levels, so they need 15.
+Fed from the H's east quarter in trial c7, their tree stage needed 10, but the
+trial stopped in the router's pin access (see c7). A
 partition tree with fewer levels would shorten both the partition's insertion
 and the top's chains; it was not tried.
 
 Records
 =======
 
-Excerpts of s12 are in ``runs/excerpts/``: the clock budget report
-(``s12_clock_budget.txt``), the top's worst setup path (``s12_gsel_top_worst_paths.txt``),
-and release 1.3's clock budget for the same script (``s10_clock_budget.txt``).
-``runs/signoff.csv`` holds s12's recorded figures. The layout pictures
-``runs/gsel_top_routed.png`` and ``runs/gsel_part_routed.png`` are made from
-s12's final databases by ``scripts/layout_boxes.tcl`` and
-``scripts/layout_png.py``.
+Excerpts of s14 are in ``runs/excerpts/``: the clock budget report
+(``s14_clock_budget.txt``), the top's worst setup path
+(``s14_gsel_top_worst_paths.txt``) and the top's trunk report
+(``s14_trunk_gsel_top.txt``). Those of s12 (``s12_clock_budget.txt``,
+``s12_gsel_top_worst_paths.txt``) and release 1.3's clock budget for the same
+script (``s10_clock_budget.txt``) stay beside them. ``runs/signoff.csv`` holds
+s14's recorded figures. The layout pictures ``runs/gsel_top_routed.png`` and
+``runs/gsel_part_routed.png`` are made from s14's final databases by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_png.py``.

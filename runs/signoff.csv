@@ -14,19 +14,19 @@ gsel_part,synth_cells,20867
 gsel_part,timed_endpoints,18381
 gsel_part,wire_length_um,1.35972e+06
 gsel_top,bench_event_rate_khz,500.06
-gsel_top,cell_area_um2,108536
+gsel_top,cell_area_um2,108840
 gsel_top,core_area_um2,9.05793e+06
 gsel_top,die_area_um2,9.17701e+06
-gsel_top,excepted_endpoints,1566
+gsel_top,excepted_endpoints,1564
 gsel_top,exceptions,22
-gsel_top,hold_slack_ns,0.072726
+gsel_top,hold_slack_ns,0.069657
 gsel_top,max_delays_ns,32.652
 gsel_top,period_ns,7.352
-gsel_top,power_mw,139.022
-gsel_top,setup_slack_ns,0.210122
+gsel_top,power_mw,139.079
+gsel_top,setup_slack_ns,0.200109
 gsel_top,synth_cells,2795
-gsel_top,timed_endpoints,5429
-gsel_top,wire_length_um,847211
+gsel_top,timed_endpoints,5428
+gsel_top,wire_length_um,847119
 gsel_top_eco,bench_event_rate_khz,500.06
 gsel_top_eco,cell_area_um2,112319
 gsel_top_eco,core_area_um2,9.05793e+06

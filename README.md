@@ -4,18 +4,18 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 ![Routed top level: four partitions along the south edge, the notch in the north-east, the derandomizer SRAMs in the top region](runs/gsel_top_routed.png)
 
-Routed top level of release run s12 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file; black: the flop of `PARITY_SEEN`). The routed partition of s12 is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
+Routed top level of release run s14 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file; black: the flop of `PARITY_SEEN`). The routed partition of s14 is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: release 1.4 has SIGNOFF PASS at both levels, but one own check fails, so it is not closed.** Release 1.4 carries release 1.3's function (`STATUS.PARITY_SEEN`, `ID` 0x65E2) in its RTL and is built from it, with the clock tree brought within every share of the specification's clock budget. Release run s12, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit c304dae with an empty build folder, gives SIGNOFF PASS for the partition (29 checks) and the top (30 checks) in the run itself, and every one of the project's own checks passes but one: scan shift through all 20 chains, the partition's trunk report, clock slew, flat timing in both modes at both corners, the clock budget, the kit's antenna deck, TopMetal2 spacing and the floorplan checks pass, and the top's trunk report fails on 6.9 um of Metal3 where the spine's stub reaches the east registers' branch buffer. `make signoff` therefore ends with an error. Release 1.3 (commit 4a83bcb) stays the last closed release. `signoff/pending` is empty. Weaknesses that no check fails are listed below.
+**Status: release 1.4 is closed.** Release 1.4 carries release 1.3's function (`STATUS.PARITY_SEEN`, `ID` 0x65E2) in its RTL and is built from it, with the clock tree brought within every share of the specification's clock budget. Release run s14, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit fe4f639 with an empty build folder, gives SIGNOFF PASS for the partition (29 checks) and the top (30 checks) in the run itself, and every one of the project's own checks passes: scan shift through all 20 chains, both trunk reports, clock slew, flat timing in both modes at both corners, the clock budget, the kit's antenna deck, TopMetal2 spacing and the floorplan checks. `signoff/pending` is empty. Weaknesses that no check fails are listed below.
 
 ## Targets and results
 
-Every figure comes from release run s12 (record "Release 1.4" in `runs/s11_release.rst`, which compares it with release 1.3 item by item), built from commit c304dae. Later commits change only documents and records. Runs before it are in `runs/README.rst`.
+Every figure comes from release run s14 (record "Release 1.4" in `runs/s11_release.rst`, which compares it with release 1.3 item by item), built from commit fe4f639. Later commits change only documents and records. Runs before it are in `runs/README.rst`.
 
-| target | specification | measured in s12 | source |
+| target | specification | measured in s14 | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.452 ns; top +0.210 ns; flat +0.208 ns | sign-off; flat timing script |
-| hold at slow and fast corners | WNS >= 0 | partition +0.046 ns, top +0.073 ns (fast); flat +0.046 ns in both modes (fast) | sign-off; flat timing script |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.452 ns; top +0.200 ns; flat +0.207 ns | sign-off; flat timing script |
+| hold at slow and fast corners | WNS >= 0 | partition +0.046 ns, top +0.070 ns (fast); flat +0.046 ns in both modes (fast) | sign-off; flat timing script |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
@@ -26,15 +26,15 @@ Every figure comes from release run s12 (record "Release 1.4" in `runs/s11_relea
 | outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | sign-off goals |
 | routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
 | static IR drop | 1% per level (2% per rail) | partition 0.053%, top 0.69% | sign-off ir check |
-| clock skew over both levels | 0.7 ns | 0.442 ns slow, 0.198 ns fast | flat timing script |
-| clock budget shares (against R, slow) | partition registers -0.12 to +0.12; SRAM pins -0.30 +- 0.06; clk pins within 0.05; top registers mean +-0.06, each +-0.12 | partition registers -0.068 to +0.105; SRAM pins -0.336 to -0.276 (partitions), -0.288 to -0.280 (derandomizer); clk pins within 0.007; top registers -0.046 to +0.054, mean -0.005 ns | clock budget script |
-| clock slew | 0.4 ns | partition 0.159 ns, top 0.252 ns (slow) | clock slew script, every corner and mode |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | partition passes; **top fails on 6.9 um of Metal3** in the spine's stub to the east branch buffer | trunk report script |
+| clock skew over both levels | 0.7 ns | 0.442 ns slow, 0.190 ns fast | flat timing script |
+| clock budget shares (against R, slow) | partition registers -0.12 to +0.12; SRAM pins -0.30 +- 0.06; clk pins within 0.05; top registers mean +-0.06, each +-0.12 | partition registers -0.067 to +0.107; SRAM pins -0.335 to -0.275 (partitions), -0.270 to -0.262 (derandomizer); clk pins within 0.008; top registers -0.041 to +0.089, mean +0.004 ns | clock budget script |
+| clock slew | 0.4 ns | partition 0.159 ns, top 0.276 ns (slow) | clock slew script, every corner and mode |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | both levels pass (the top's trunk routed alone and held, see the specification's main clock trunk) | trunk report script |
 | data transition | 0.8 ns | every level passes | sign-off electrical check |
 | antennas | kit's rule deck, no marker | 0 markers at both levels, the top with the partitions merged; sign-off antenna passes at both levels | sign-off antenna check; kit's deck |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes (no line wider than 5 um; nearest parallel pair 2.0 um) | TopMetal2 spacing script |
 | DRC and LVS | clean | clean at both levels (0 DRC violations at the top with the partitions merged) | sign-off drc and lvs |
-| power (typical corner, `workload`) | reported | partition 32.54 mW, top 139.02 mW with the partitions (clock 3.37, registers 3.71, logic 0.61, macros 131.34 mW) | sign-off power check |
+| power (typical corner, `workload`) | reported | partition 32.54 mW, top 139.08 mW with the partitions (clock 3.42, registers 3.71, logic 0.61, macros 131.34 mW) | sign-off power check |
 | last ECO of the base flow | touches only what violates | 0 nets routed again at either level | flow log |
 
 ## What is closed and what is open
@@ -44,26 +44,27 @@ Closed:
 - Reference model (`model/`) and the cases it generates (`tests/cases/`).
 - RTL of every unit and wrapper at full size, `DEPTH` 56, with release 1.3's parity flag merged, frozen (see below).
 - Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels. The top's `reset_ctl` run now also checks a clearing write of `STATUS` cut by `ctl_rst_n` (in every `clk` cycle of its handshake) and parity words transferred while `ctl_rst_n` is asserted, within the limit of 12 runs. Every surviving mutant has a tested reason in `doc/verification.rst`, and the four register-file draws of release 1.3 catch 16 of their 17 mutants of the new logic again, the last proved equivalent.
-- Sign-off of both levels in release run s12 from commit c304dae, and every own check but the top's trunk report (see the status above).
+- Release 1.4: sign-off of both levels and every own check in release run s14 from commit fe4f639 (see the status above).
 - Clock budget: every share of the specification's clock budget is met on the final databases, and `scripts/clock_budget.py` fails `make signoff` where one is missed (it fails on release 1.3's databases). The top's west and centre registers and the derandomizer SRAMs share the H with the partitions' pins, which took their delay buffers in series from 9 to 4 or 5 and their unshared clock delay from about 2.1 ns to about 1.5 ns.
 - Flat timing in both modes at both corners, on netlists that match the extracted databases, with every loaded driver annotated; an unclocked register or SRAM clock pin fails it.
-- The partition's trunk on Metal4 and Metal5 at double width, clock slew at every pin, antennas with the kit's deck, TopMetal2 spacing, IR drop, DRC and LVS with the partitions merged.
-- Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s12 (the trunk report delivered with the views carries the top's failing verdict).
+- Both levels' trunks on Metal4 and Metal5 at double width (the top's routed alone before every other net and held through every later routing pass), clock slew at every pin, antennas with the kit's deck, TopMetal2 spacing, IR drop, DRC and LVS with the partitions merged.
+- Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s14.
 
-Open:
-- Issue: the top's trunk report fails in s12 on 6.9 um of Metal3 at the input of the east registers' branch buffer, which stands in the spine's row and takes the spine's stub from the side. In s11, with the buffer two rows above the spine, it failed on 52 um of Metal3 in the stub, where its track met the supply via stacks of the TopMetal1 straps. A trial with Metal3 kept out beside that input (c5) failed too, with the stub back two rows above the spine. Candidates for the next run are in the record. `make signoff` fails until the report passes, so release 1.4 is not closed.
+Open: no issue is open.
 
 Nothing is in `signoff/pending`. Known weaknesses, which no check fails:
 - The ECO flow's router moved the wires of 27 nets that release 1.3's ECO did not touch, the `clk` trunk among them, although `flow/scripts/eco_top.tcl` sets the trunk nets do-not-touch (release run s10). It stays open until an ECO run shows it fixed ("Rognac-GSEL functional ECO flow").
-- The top's east registers (45 in the spine rows over partitions 2 and 3) still take their clock from the spine ahead of the H, behind 15 delay buffers in series, because fed from the H's east quarter the spine's last segment broke the trunk rule in trials c1 and c2. The partition's own insertion delay (1.281 ns from its `clk` pin to its registers at the slow corner) sets the delay that the top's registers must make up. A shallower partition tree would shorten both, and was not tried.
-- The partition's trunk rule is met by a Metal3 keep-out at its branch input columns found in trials. The detailed router's result near the trunks changes with small changes elsewhere, as the trials, the stopped release attempts and release runs s11 and s12 showed (`runs/s11_release.rst`).
-- The top's worst setup path, `ro_ready` into the readout FIFO, lost 0.189 ns against release 1.3 (+0.210 ns against +0.399 ns): the port's input buffer is now a size 2 at 85.8 fF of port wire (release 1.3: size 8 at 20.8 fF), which adds 0.151 ns.
+- The top's east registers (45 in the spine rows over partitions 2 and 3) still take their clock from the spine ahead of the H, behind 15 delay buffers in series, because fed from the H's east quarter the spine's last segment broke the trunk rule in trials c1 and c2, and with the trunk held the router's pin access crashed in trial c7 (where the tree stage needed 10). The partition's own insertion delay (1.281 ns from its `clk` pin to its registers at the slow corner) sets the delay that the top's registers must make up. A shallower partition tree would shorten both, and was not tried.
+- The partition's trunk rule is met by a Metal3 keep-out at its branch input columns found in trials, and its trunk is still routed with the other nets. The detailed router's result near the trunks changes with small changes elsewhere, as the trials, the stopped release attempts and release runs s11 and s12 showed (`runs/s11_release.rst`).
+- The top's trunk is held as special wires while other nets are routed. With one other placement of the trunk buffers (trial c7, the east groups fed from the H's east quarter), the router's pin access crashed (signal 11) whenever all 13 trunk nets were held, and passed with any one of them left unheld; the cause was not found. Release run s14 does not meet it, but another floorplan may.
+- The top's reset distribution from `rst_n` routes round the trunk that is now routed first: flat timing's shift-mode worst path, `rst_n` into partition 3's calibration registers under its 20 ns `set_max_delay`, has +0.520 ns against +0.611 ns in release 1.3 and +0.865 ns in s12, because three of the top's reset buffers drive longer wires.
+- The top's worst setup path, `ro_ready` into the readout FIFO, lost 0.199 ns against release 1.3 (+0.200 ns against +0.399 ns): the port's input buffer is now a size 2 at 88.7 fF of port wire (release 1.3: size 8 at 20.8 fF), which adds about 0.16 ns.
 - Not simulated: a request held through `ctl_rst_n` and repeated after its release (the bench's master drops `reg_req` during the reset), and metastable samples of the register port's synchronizers. `r5_ctl` accepts the old or the new value for any write that `ctl_rst_n` cuts.
 - The top is far below its planned cell count and the partition above its own; nothing was added to reach a size.
 
 ## Release 1.4
 
-Release 1.4 is not closed. Its last build is release run s12 from commit c304dae (`runs/s11_release.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in 62 minutes, with SIGNOFF PASS at both levels and every own check passing but the top's trunk report. `make handoff` and `make handoff-check` pass all 20 checks on its databases. Release run s11 (commit a1a4d90) failed the same report on 52 um of Metal3, and passed everything else.
+Release 1.4 is commit fe4f639, built and signed off by release run s14 (`runs/s11_release.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in 68 minutes, with SIGNOFF PASS at both levels and every own check passing. `make handoff` and `make handoff-check` pass all 20 checks on its databases. Later commits change only documents and records. Release runs s11 (commit a1a4d90) and s12 (commit c304dae) failed the top's trunk report, and s13 (commit 84715de) failed the top's sign-off on minimum area at the trunk's via stacks; the record gives each cause and fix.
 
 ## Release 1.3
 
