@@ -53,7 +53,7 @@ Closed:
 Open: no issue is open.
 
 Nothing is in `signoff/pending`. Known weaknesses, which no check fails:
-- The ECO flow's router moved the wires of 27 nets that release 1.3's ECO did not touch, the `clk` trunk among them, although `flow/scripts/eco_top.tcl` sets the trunk nets do-not-touch (release run s10). It stays open until an ECO run shows it fixed ("Rognac-GSEL functional ECO flow").
+- The ECO flow's router moved the wires of 27 nets that release 1.3's ECO did not touch, the `clk` trunk among them, although `flow/scripts/eco_top.tcl` sets the trunk nets do-not-touch (release run s10). `eco_top.tcl` now holds the trunk's wires around its routing passes as the base flow does, which has not run in an ECO yet and does nothing for the other nets. It stays open until an ECO run shows it fixed ("Rognac-GSEL functional ECO flow").
 - The top's east registers (45 in the spine rows over partitions 2 and 3) still take their clock from the spine ahead of the H, behind 15 delay buffers in series, because fed from the H's east quarter the spine's last segment broke the trunk rule in trials c1 and c2, and with the trunk held the router's pin access crashed in trial c7 (where the tree stage needed 10). The partition's own insertion delay (1.281 ns from its `clk` pin to its registers at the slow corner) sets the delay that the top's registers must make up. A shallower partition tree would shorten both, and was not tried.
 - The partition's trunk rule is met by a Metal3 keep-out at its branch input columns found in trials, and its trunk is still routed with the other nets. The detailed router's result near the trunks changes with small changes elsewhere, as the trials, the stopped release attempts and release runs s11 and s12 showed (`runs/s11_release.rst`).
 - The top's trunk is held as special wires while other nets are routed. With one other placement of the trunk buffers (trial c7, the east groups fed from the H's east quarter), the router's pin access crashed (signal 11) whenever all 13 trunk nets were held, and passed with any one of them left unheld; the cause was not found. Release run s14 does not meet it, but another floorplan may.
