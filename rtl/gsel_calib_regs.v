@@ -26,19 +26,44 @@ module gsel_calib_regs #(
     localparam [15:0] LATENCY_MAX = DEPTH[15:0] - 16'd26;
 
     // port flops
+    // Write, address and data are clocked only with a request, and the decoded copies
+    // only after one, so the read-back multiplexer is still between accesses. The gates
+    // also open during reset, since a reset held low from power-up gives the clear no
+    // edge in simulation.
     reg        access_valid;
     reg        access_write;
     reg [7:0]  access_address;
     reg [15:0] access_data;
+    wire       request_clk;
+    wire       access_clk;
+
+    gsel_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (cfg_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    gsel_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             access_valid <= 1'b0;
+        else
+            access_valid <= cfg_valid;
+    end
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_write <= 1'b0;
             access_address <= 8'd0;
             access_data <= 16'd0;
         end else begin
-            access_valid <= cfg_valid;
             access_write <= cfg_write;
             access_address <= cfg_addr;
             access_data <= cfg_wdata;
@@ -64,13 +89,19 @@ module gsel_calib_regs #(
             latency_write <= 1'b0;
             test_write <= 1'b0;
             read_pending <= 1'b0;
-            register_address <= 8'd0;
-            write_data <= 16'd0;
         end else begin
             channel_write <= (write_access & channel_register) ? channel_decode : 8'd0;
             latency_write <= write_access & (access_address == 8'h00) & latency_legal;
             test_write <= write_access & (access_address == 8'h01);
             read_pending <= access_valid & ~access_write;
+        end
+    end
+
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            register_address <= 8'd0;
+            write_data <= 16'd0;
+        end else begin
             register_address <= access_address;
             write_data <= access_data;
         end

@@ -60,41 +60,67 @@ module gsel_code_array #(
         end
     endgenerate
 
-    // code storage, one clock gate per channel
-    // the gates also open during reset, since a reset held low from power-up gives the clear no edge in simulation
+    // Code storage. A write touches at most two rows of a channel, so every row of
+    // every channel has its own clock gate, and the history of each channel has one more.
+    // The gates also open during reset, since a reset held low from power-up gives the
+    // clear no edge in simulation.
     wire [3:0]         channel_select = write_enable ? (4'b0001 << write_channel) : {4{~rst_n}};
+    wire [ROWS-1:0]    row_select;
     wire [8*DEPTH-1:0] codes_all;
+
+    generate
+        for (row = 0; row < ROWS; row = row + 1) begin : select_row
+            assign row_select[row] = |row_write[8*row +: 8];
+        end
+    endgenerate
 
     genvar channel;
     generate
         for (channel = 0; channel < 4; channel = channel + 1) begin : store_channel
-            wire              channel_clk;
-            reg [7:0]         channel_history;
-            reg [2*DEPTH-1:0] channel_codes;
-            integer           slot;
+            wire      history_clk;
+            reg [7:0] channel_history;
 
             gsel_clock_gate u_gate (
                 .clk         (clk),
                 .enable      (channel_select[channel]),
                 .test_enable (scan_en),
-                .gated_clk   (channel_clk)
+                .gated_clk   (history_clk)
             );
 
-            always @(posedge channel_clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge history_clk or negedge rst_n) begin
+                if (!rst_n)
                     channel_history <= 8'd0;
-                    channel_codes <= {2*DEPTH{1'b0}};
-                end else begin
+                else
                     channel_history <= {channel_history[5:0], write_code};
-                    for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-                        if (row_write[slot])
-                            channel_codes[2*slot +: 2] <= bank_data[2*(slot % 8) +: 2];
-                    end
-                end
             end
 
             assign history_all[8*channel +: 8] = channel_history;
-            assign codes_all[2*DEPTH*channel +: 2*DEPTH] = channel_codes;
+
+            for (row = 0; row < ROWS; row = row + 1) begin : store_row
+                wire       row_clk;
+                reg [15:0] row_codes;
+                integer    slot;
+
+                gsel_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (channel_select[channel] & (row_select[row] | ~rst_n)),
+                    .test_enable (scan_en),
+                    .gated_clk   (row_clk)
+                );
+
+                always @(posedge row_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        row_codes <= 16'd0;
+                    end else begin
+                        for (slot = 0; slot < 8; slot = slot + 1) begin
+                            if (row_write[8*row + slot])
+                                row_codes[2*slot +: 2] <= bank_data[2*slot +: 2];
+                        end
+                    end
+                end
+
+                assign codes_all[2*DEPTH*channel + 16*row +: 16] = row_codes;
+            end
         end
     endgenerate
 

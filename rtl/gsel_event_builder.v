@@ -1,6 +1,7 @@
 module gsel_event_builder (
     input wire clk,
     input wire rst_n,
+    input wire scan_en,
     input wire [7:0] lane_valid,
     input wire [183:0] lane_sample,
     output reg write_enable,
@@ -32,11 +33,32 @@ module gsel_event_builder (
                            | ({23{step[2]}} & staging[137:115])
                            | ({23{step[3]}} & staging[183:161]);
 
+    // Staging is clocked only when a lane delivers, and the write registers only while a
+    // pair is written and on the edge after, which leaves them at their idle values. The
+    // gates also open during reset, since a reset held low from power-up gives the clear
+    // no edge in simulation.
+    wire staging_clk;
+    wire write_clk;
+
+    gsel_clock_gate u_staging_gate (
+        .clk(clk),
+        .enable((|lane_valid) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(staging_clk)
+    );
+
+    gsel_clock_gate u_write_gate (
+        .clk(clk),
+        .enable((|step) | write_enable | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
     // staging, one register per lane
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : staging_lane
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge staging_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     staging[23 * lane +: 23] <= 23'd0;
                 end else if (lane_valid[lane]) begin
@@ -74,13 +96,19 @@ module gsel_event_builder (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= 1'b0;
+        end else begin
+            write_enable <= |step;
+        end
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_address <= 8'd0;
             first_word <= 1'b0;
             last_pair <= 1'b0;
             even_word <= 23'd0;
             odd_word <= 23'd0;
         end else begin
-            write_enable <= |step;
             write_address <= {write_slot, pair_index, word_index};
             first_word <= step[0] & (word_index == 5'd0);
             last_pair <= event_end;

@@ -91,6 +91,7 @@ module gsel_lane #(
     ) u_window (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .latency          (latency),
         .write_slot       (write_slot),
         .sample_new_frame (sample_new_frame),
@@ -141,6 +142,7 @@ module gsel_lane #(
     gsel_correct u_correct (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .read_enable     (read_enable),
         .read_word       (read_word),
         .window_code     (window_code),

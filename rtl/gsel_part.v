@@ -130,18 +130,48 @@ module gsel_part #(
     );
 
     // output port flops
+    // A lane's result changes only on the edge that sets its ready flag, so each sample
+    // flop is clocked only with that flag. The gates also open during reset, since a
+    // reset held low from power-up gives the clear no edge in simulation.
+    wire lane0_clk;
+    wire lane1_clk;
+
+    gsel_clock_gate u_lane0_gate (
+        .clk         (clk),
+        .enable      (lane0_ready | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (lane0_clk)
+    );
+
+    gsel_clock_gate u_lane1_gate (
+        .clk         (clk),
+        .enable      (lane1_ready | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_clk)
+    );
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             lane0_valid <= 1'b0;
             lane1_valid <= 1'b0;
-            lane0_sample <= 23'd0;
-            lane1_sample <= 23'd0;
         end else begin
             lane0_valid <= lane0_ready;
             lane1_valid <= lane1_ready;
-            lane0_sample <= lane0_result;
-            lane1_sample <= lane1_result;
         end
+    end
+
+    always @(posedge lane0_clk or negedge reset_n) begin
+        if (!reset_n)
+            lane0_sample <= 23'd0;
+        else
+            lane0_sample <= lane0_result;
+    end
+
+    always @(posedge lane1_clk or negedge reset_n) begin
+        if (!reset_n)
+            lane1_sample <= 23'd0;
+        else
+            lane1_sample <= lane1_result;
     end
 
     // scan chains are stitched by the flow

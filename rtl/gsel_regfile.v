@@ -1,6 +1,7 @@
 module gsel_regfile (
     input wire clk,
     input wire rst_n,
+    input wire scan_en,
     input wire ctl_ready,
     input wire request,
     input wire hold_we,
@@ -105,8 +106,28 @@ module gsel_regfile (
         end
     end
 
+    // The held request is clocked only when an access starts, and the cfg address, the
+    // read capture and the read data only while one is open. The gates also open during
+    // reset, since a reset held low from power-up gives the clear no edge in simulation.
+    wire start_clk;
+    wire access_clk;
+
+    gsel_clock_gate u_start_gate (
+        .clk(clk),
+        .enable(start | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(start_clk)
+    );
+
+    gsel_clock_gate u_access_gate (
+        .clk(clk),
+        .enable(busy | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(access_clk)
+    );
+
     // held request data, qualified by the synchronized request
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge start_clk or negedge rst_n) begin
         if (!rst_n) begin
             access_addr <= 10'd0;
             cfg_write <= 1'b0;
@@ -122,16 +143,20 @@ module gsel_regfile (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_valid <= 4'd0;
-            cfg_addr <= 8'd0;
         end else begin
             cfg_valid <= {4{issue}} & partition_select;
-            if (issue) begin
-                cfg_addr <= {channel_register, access_addr[6:1] & {6{channel_register}}, access_addr[0]};
-            end
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_addr <= 8'd0;
+        end else if (issue) begin
+            cfg_addr <= {channel_register, access_addr[6:1] & {6{channel_register}}, access_addr[0]};
+        end
+    end
+
+    always @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_rdata_capture <= 64'd0;
         end else begin
@@ -167,7 +192,7 @@ module gsel_regfile (
     // Not reset on purpose. A clk reset may come while the ctl side is still capturing this
     // value for an acknowledge already under way, and a cleared value would be returned
     // as read data.
-    always @(posedge clk) begin
+    always @(posedge access_clk) begin
         if (done) begin
             read_data_hold <= cfg_write ? 16'd0 : read_value;
         end

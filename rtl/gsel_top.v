@@ -178,6 +178,7 @@ module gsel_top (
     ) u_trigger_seq (
         .clk(clk),
         .rst_n(clk_domain_rst_n),
+        .scan_en(scan_en),
         .trig(trig),
         .slot_release(slot_release),
         .partition_trig(partition_trig),
@@ -190,6 +191,7 @@ module gsel_top (
     gsel_event_builder u_event_builder (
         .clk(clk),
         .rst_n(clk_domain_rst_n),
+        .scan_en(scan_en),
         .lane_valid(lane_valid),
         .lane_sample(lane_sample),
         .write_enable(write_enable),
@@ -252,6 +254,7 @@ module gsel_top (
     gsel_regfile u_regfile (
         .clk(clk),
         .rst_n(clk_domain_rst_n),
+        .scan_en(scan_en),
         .ctl_ready(ctl_ready),
         .request(request),
         .hold_we(hold_we),

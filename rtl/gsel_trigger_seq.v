@@ -3,6 +3,7 @@ module gsel_trigger_seq #(
 ) (
     input wire clk,
     input wire rst_n,
+    input wire scan_en,
     input wire trig,
     input wire slot_release,
     output reg partition_trig,
@@ -36,8 +37,28 @@ module gsel_trigger_seq #(
         end
     end
 
+    // The fill counter is clocked only until it arms, and the trigger counters only with
+    // a trigger edge. The gates also open during reset, since a reset held low from
+    // power-up gives the clear no edge in simulation.
+    wire arm_clk;
+    wire count_clk;
+
+    gsel_clock_gate u_arm_gate (
+        .clk(clk),
+        .enable(~armed | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(arm_clk)
+    );
+
+    gsel_clock_gate u_count_gate (
+        .clk(clk),
+        .enable(request | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+    );
+
     // raw store fill after reset
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge arm_clk or negedge rst_n) begin
         if (!rst_n) begin
             arm_count <= 9'd0;
         end else if (!armed) begin
@@ -78,7 +99,7 @@ module gsel_trigger_seq #(
     end
 
     // trigger counters
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             accepted_count <= 16'd0;
             dropped_count <= 16'd0;

@@ -3,6 +3,7 @@ module gsel_window #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire [5:0]  latency,
     input  wire [5:0]  write_slot,
     input  wire        sample_new_frame,
@@ -58,8 +59,19 @@ module gsel_window #(
     reg [5:0]  candidate_advanced_slot;
     reg        advanced;
 
+    // candidates are clocked only when they load
+    // the gate also opens during reset, since a reset held low from power-up gives the clear no edge in simulation
+    wire candidate_clk;
+
+    gsel_clock_gate u_candidate_gate (
+        .clk         (clk),
+        .enable      (load_candidates | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (candidate_clk)
+    );
+
     // latency is taken from the cycle before the trigger edge, and the candidates then hold for the event
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge candidate_clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_same_rows <= 24'd0;
             candidate_advanced_rows <= 24'd0;
