@@ -33,19 +33,12 @@ module gsel_event_builder (
                            | ({23{step[2]}} & staging[137:115])
                            | ({23{step[3]}} & staging[183:161]);
 
-    // Staging is clocked only when a lane delivers, and the write registers only while a
-    // pair is written and on the edge after, which leaves them at their idle values. The
-    // gates also open during reset, since a reset held low from power-up gives the clear
-    // no edge in simulation.
-    wire staging_clk;
+    // Each lane's staging register is clocked only when its lane delivers, and the write
+    // registers only while a pair is written and on the edge after, which leaves them at
+    // their idle values. One gate for all 184 staging flops spread them over a tree 1.3 ns
+    // deep, later than the clock budget allows. The gates also open during reset, since a
+    // reset held low from power-up gives the clear no edge in simulation.
     wire write_clk;
-
-    gsel_clock_gate u_staging_gate (
-        .clk(clk),
-        .enable((|lane_valid) | ~rst_n),
-        .test_enable(scan_en),
-        .gated_clk(staging_clk)
-    );
 
     gsel_clock_gate u_write_gate (
         .clk(clk),
@@ -58,6 +51,15 @@ module gsel_event_builder (
     genvar lane;
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : staging_lane
+            wire staging_clk;
+
+            gsel_clock_gate u_gate (
+                .clk(clk),
+                .enable(lane_valid[lane] | ~rst_n),
+                .test_enable(scan_en),
+                .gated_clk(staging_clk)
+            );
+
             always @(posedge staging_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     staging[23 * lane +: 23] <= 23'd0;

@@ -107,7 +107,7 @@ module gsel_regfile (
     end
 
     // The held request is clocked only when an access starts, and the cfg address, the
-    // read capture and the read data only while one is open. The gates also open during
+    // read captures and the read data only while one is open. The gates also open during
     // reset, since a reset held low from power-up gives the clear no edge in simulation.
     wire start_clk;
     wire access_clk;
@@ -156,13 +156,28 @@ module gsel_regfile (
         end
     end
 
-    always @(posedge access_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cfg_rdata_capture <= 64'd0;
-        end else begin
-            cfg_rdata_capture <= cfg_rdata;
+    // one capture gate for each partition, whose flops are placed by its pins
+    genvar partition;
+    generate
+        for (partition = 0; partition < 4; partition = partition + 1) begin : capture_partition
+            wire capture_clk;
+
+            gsel_clock_gate u_gate (
+                .clk(clk),
+                .enable(busy | ~rst_n),
+                .test_enable(scan_en),
+                .gated_clk(capture_clk)
+            );
+
+            always @(posedge capture_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    cfg_rdata_capture[16 * partition +: 16] <= 16'd0;
+                end else begin
+                    cfg_rdata_capture[16 * partition +: 16] <= cfg_rdata[16 * partition +: 16];
+                end
+            end
         end
-    end
+    endgenerate
 
     // acknowledge flag, cleared once the request is gone
     always @(posedge clk or negedge rst_n) begin
