@@ -40,7 +40,7 @@ proc ::clock_targets {} {
     puts [format "clock: partition registers at %.3f ns" $registers]
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[regexp {^clk_branch_top_(west|centre|east_inner|east_outer)$} $name]} { dict set targets $name $registers }
+      if {[regexp {^clk_branch_top_(west|centre|east_inner|east_outer|gates)$} $name]} { dict set targets $name $registers }
     }
     dict set targets clk_branch_top_sram [expr {$registers - $::clock_sram_offset}]
   } else {
@@ -76,6 +76,70 @@ proc ::balance_clock {} {
   dict for {name goal} $targets {
     balance_branch [$block findInst $name] $goal sg13g2_buf_8
   }
+}
+
+# The trees below the clock gates differ in depth. A code array row's 16 registers sit
+# one or two buffers below their gate and a calibration channel's 132 up to five, so the
+# registers of one branch spread over 0.34 ns in a partition and 0.73 ns at the top
+# (trial g2 of release 1.5). Each gate whose registers lead the latest gate of its
+# branch by more than half a buffer gets buffers at its output, one a round, until it
+# is within half a buffer. Below the gate they run only while it is open. Put ahead of
+# the gates' clock pins instead (trial g3), the 308 buffers that this took ran in every
+# cycle.
+proc ::gate_branch {gate} {
+  set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  while {![string match clk_branch_* [$driver getName]] || [regexp {_(delay|trim)\d+$} [$driver getName]]} {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set driver [[[$input getNet] getFirstOutput] getInst]
+  }
+  return [$driver getName]
+}
+
+# The target of a branch's gates is the latest of them as CTS left it, and stays fixed,
+# since a buffer can overshoot. With the latest taken again after every round (trial g4),
+# the overshoots raised it round by round and the partition's registers ended 0.4 ns later.
+proc ::balance_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    dict lappend branches [gate_branch $inst] $inst
+  }
+  set latency {}
+  set targets {}
+  dict for {branch gates} $branches {
+    foreach gate $gates { dict set latency $gate [mean_sink_latency [branch_sinks $gate] slow] }
+    set latest [tcl::mathfunc::max {*}[lmap gate $gates { dict get $latency $gate }]]
+    foreach gate $gates { dict set targets $gate $latest }
+  }
+  set added 0
+  for {set round 0} {$round < 6} {incr round} {
+    set short [lmap {gate time} $latency {
+      expr {[dict get $targets $gate] - $time > $::clock_step / 2 ? $gate : [continue]}
+    }]
+    if {![llength $short]} break
+    foreach gate $short {
+      lassign [$gate getLocation] x y
+      set name clk_gate_delay[incr ::clock_group_index]
+      set output [[$gate findITerm GCLK] getNet]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$output getName] -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $gate} { lump_wires [$iterm getInst] }
+      }
+      incr added
+    }
+    estimate_parasitics -placement
+    foreach gate $short { dict set latency $gate [mean_sink_latency [branch_sinks $gate] slow] }
+  }
+  dict for {branch gates} $branches {
+    set times [lmap gate $gates { dict get $latency $gate }]
+    puts [format "clock: %s %d gates, registers from %.3f to %.3f ns, target %.3f ns" $branch [llength $gates] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $targets [lindex $gates 0]]]
+  }
+  puts "clock: $added delay buffers at clock gate outputs"
 }
 
 # Final stage, from the extraction before every net is routed again, in three steps.
@@ -196,6 +260,32 @@ proc ::trim_groups {branch} {
   puts [format "clock: %s groups, %d delayed, %d with a stronger leaf buffer" [$branch getName] $delayed $upsized]
 }
 set ::clock_group_index 0
+
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner, which the
+# long-life limit of 0.4 ns does not bound. A leaf that reached the capture flops of the
+# register file across the spine read 162 ps there (trial g5 of release 1.5). Every
+# clock buffer that leaves a pin of its net over LIMIT at the slow corner of this
+# extraction takes the next size up.
+proc ::sharpen_clock_leaves {limit} {
+  set_max_transition -clock_path $limit [all_clocks]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set_max_transition -clock_path 0.4 [all_clocks]
+  set upsized {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[dict exists $upsized [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 16} continue
+    set master sg13g2_buf_[expr {$size * 2}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict set upsized [$inst getName] $master
+  }
+  puts "clock: [dict size $upsized] clock buffers upsized for slew: $upsized"
+}
 
 # The buffer that drives a branch buffer, past the delay buffers of the root's chain
 proc ::clock_parent {inst root} {

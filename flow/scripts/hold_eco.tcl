@@ -44,11 +44,14 @@ proc ::wire_sizes {} {
 }
 set kept [wire_sizes]
 
-# The final stage upsized every driver near the slew limit, so only hold is repaired
-# here, from the extraction. Sign-off times the fast corner with the minimum RC, about 11%
-# below this extraction, hence the margin.
+# Every net was routed again after the final stage upsized the drivers near the slew
+# limit, and some came out longer, so the drivers are checked once more on this
+# extraction. Hold is repaired from the same extraction. Sign-off times the fast corner
+# with the minimum RC, about 11% below it, hence the margin.
 remove_fillers
 global_route -start_incremental
+set upsized [upsize_slow_drivers 0.6]
+puts "hold_eco: [dict size $upsized] drivers upsized: $upsized"
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 

@@ -36,8 +36,9 @@ foreach {name dx dy} {lane0 -14.4 0 lane1 9.6 0 gates_lane0 -14.4 1 gates_lane1 
     sram_east 9.6 -1} {
   set net [clock_net clk_$name]
   dict set branches $name $net
-  # A net driven by a buffer from CTS's own list is taken as built and skipped (CTS-0105).
-  set master [expr {[string match gates_* $name] ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  # A net driven by a buffer from CTS's own list is taken as built and skipped (CTS-0105),
+  # so every branch buffer is a size 16, and the gate branches get a tree like the others.
+  set master sg13g2_buf_16
   set x [expr {$centre_x + $dx - [pin_offset $master A]}]
   set y [expr {$centre_y + $dy * $row}]
   set inst [trunk_buffer clk_branch_$name $master $x $y $trunk $net]
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
 }
 set net [clock_net clk_gates_calib]
 dict set branches gates_calib $net
-lappend buffers [trunk_buffer clk_branch_gates_calib sg13g2_buf_8 [expr {$centre_x - 2.4}] \
+lappend buffers [trunk_buffer clk_branch_gates_calib sg13g2_buf_16 [expr {$centre_x - 2.4}] \
   [expr {[tcl::mathop::+ {*}$calib_y] / [llength $calib_y]}] $trunk $net]
 
 # Sinks move from the port net to their branch. Lane flops go by hierarchy, and the
@@ -89,7 +90,15 @@ foreach iterm [$port_net getITerms] {
   if {[$master isBlock]} {
     set branch [expr {$west ? "sram_west" : "sram_east"}]
   } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
-    set branch [expr {[string match u_calib_regs/* $name] ? "gates_calib" : [string match u_lane0/* $name] ? "gates_lane0" : "gates_lane1"}]
+    if {[string match u_calib_regs/* $name]} {
+      set branch gates_calib
+    } elseif {[string match u_lane0/* $name]} {
+      set branch gates_lane0
+    } elseif {[string match u_lane1/* $name]} {
+      set branch gates_lane1
+    } else {
+      set branch [expr {$west ? "gates_lane0" : "gates_lane1"}]
+    }
   } elseif {[string match u_lane0/* $name]} {
     set branch lane0
   } elseif {[string match u_lane1/* $name]} {
@@ -107,10 +116,12 @@ fix_trunk [concat $root $buffers] [list $port_net $trunk]
 
 # Trees below the branches and below every clock gate. The flow's settings are repeated
 # as flags, because CTS_ARGS replaces them.
-# The gate feeds are left as placed, since a tree would only add depth ahead of the gates.
+# The gate branches carry 39 gates in each lane and 10 in the calibration block, more
+# than the fanout limit, so they get a tree ahead of their gates like the register
+# branches.
 set tree_nets {}
 dict for {name net} $branches {
-  if {![string match gates_* $name]} { lappend tree_nets [$net getName] }
+  lappend tree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {

@@ -8,6 +8,7 @@ estimate_parasitics -placement
 # Branches are balanced to the clock budget before any port budget is taken from the tree.
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 split_clock_fanout
+balance_gates
 balance_clock
 
 # Port budgets follow the built tree, so the constraints are read again with the clock

@@ -46,6 +46,27 @@ foreach macro [$block getInsts] {
 }
 puts "place: $captured SRAM capture flops moved to the output pins"
 
+# Every port's own buffer goes to its pin, so that the port's wire is short and the
+# buffer drives the run into the block. Placed by timing alone, the top's ro_ready buffer
+# stood 88.7 fF of wire from its pin (release run s14). The core's edge bounds the move
+# and legalization settles the buffer.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf* [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+  $buffer setLocation $x $y
+  incr port_buffers
+}
+puts "place: $port_buffers port buffers moved to their pins"
+
 # The placer's timing repair adds buffers with floating supply pins.
 global_connect
 

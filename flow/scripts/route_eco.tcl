@@ -28,34 +28,13 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 trim_clock
+sharpen_clock_leaves 0.18
 
-# Sign-off times the slow corner with the maximum RC, about 11% above this extraction.
-# Every driver that the extraction puts within 12% of the data slew limit is upsized one
-# step.
-set_max_transition 0.7 [current_design]
-with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set upsized {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  if {[dict exists $upsized [$inst getName]] || [$inst isDoNotTouch]} continue
-  if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
-  foreach step {2 4 8 16} {
-    set master [[ord::get_db] findMaster ${family}_$step]
-    if {$step > $size && $master ne "NULL"} {
-      $inst swapMaster $master
-      dict set upsized [$inst getName] ${family}_$step
-      break
-    }
-  }
-}
+# Drivers near the slew limit are upsized from the extraction (routed_session.tcl). A
+# margin of 12% left a sg13g2_nor2_1 that drives a code array row gate's enable over
+# 170 um of wire at 0.808 ns in sign-off (trial g2 of release 1.5).
+set upsized [upsize_slow_drivers 0.6]
 puts "route_eco: [dict size $upsized] drivers upsized: $upsized"
-set_max_transition 0.8 [current_design]
-
 # Design rules once more from placement estimates, since every net is routed again
 # below. The SRAM capture flops stand at the macros' pins, and their outputs reach the
 # lane logic over 150 um or more, which sign-off's maximum RC put 3% over the limit where

@@ -25,3 +25,33 @@ proc ::route_and_repair_antennas {name} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${name}_antennas.log
 }
+
+# Every driver whose slew on the extraction exceeds LIMIT is upsized one step. Sign-off
+# times the slow corner with the maximum RC, about 11% above this extraction, and a weak
+# driver's slew grows faster than its load: a sg13g2_inv_1 at 0.73 ns here read 0.91 ns
+# in sign-off (trial g5 of release 1.5).
+proc ::upsize_slow_drivers {limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set upsized {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[dict exists $upsized [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {![regexp {^(sg13g2_\w+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+    foreach step {2 4 8 16} {
+      set master [[ord::get_db] findMaster ${family}_$step]
+      if {$step > $size && $master ne "NULL"} {
+        $inst swapMaster $master
+        dict set upsized [$inst getName] ${family}_$step
+        break
+      }
+    }
+  }
+  set_max_transition 0.8 [current_design]
+  return $upsized
+}

@@ -71,3 +71,11 @@ puts "antennas: $ports diodes at input buffers 50 um or more from their ports"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# The trunk's own routing session stores its pin access in the database. Once the diodes
+# are placed and the cells legalized, the stage's pin access crashed on those stored
+# points (signal 11 in updateDbAccessPoints, trial g2 of release 1.5), so every
+# instance's points are cleared and found again.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}

@@ -129,6 +129,8 @@ foreach iterm [$port_net getITerms] {
   set x [iterm_x $iterm]
   if {[[$inst getMaster] isBlock]} {
     dict lappend sinks top_sram $iterm
+  } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    dict lappend sinks top_gates $iterm
   } elseif {$x < $width / 4} {
     dict lappend sinks top_west $iterm
   } elseif {$x < $width / 2} {
@@ -165,8 +167,16 @@ dict for {name iterms} $sinks {
 
 fix_trunk $trunk_insts $trunk_nets
 
+# Every gated net gets a tree of its own below its gate.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
 set ctl_net [[$block findBTerm ctl_clk] getNet]
 set ::env(CTS_ARGS) [list -clk_nets [concat [lmap name [dict keys $sinks] { expr {$name eq "top_sram" ? [continue] : "clk_$name"} }] \
-  [$ctl_net getName]] -sink_clustering_enable \
+  $gated_nets [$ctl_net getName]] -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
