@@ -14,8 +14,10 @@ S8 were found in the reports of release run s6, and S9 to S11 in a review of rel
 was reviewed against the requirements, the interface text, the RTL patch and the ECO's
 sign-off configuration, in the same way and before the ECO's first layout. S15 to S20
 were found when the clock plan of release 1.4 was reviewed in the same way, from the
-requirements and the specification alone, before the first full run that used it. The
-plan in "Rognac-GSEL specification" includes the fixes.
+requirements and the specification alone, before the first full run that used it. S21
+to S29 were found when the clock gating and power plan of release 1.5 was reviewed in
+the same way, from the requirements and the specification alone, while the first
+trial layout was built. The plan in "Rognac-GSEL specification" includes the fixes.
 
 A test marked passes has passed in the run that it names, or, where it names
 none, in the sign-off runs from commit d7672ca on.
@@ -385,3 +387,84 @@ none, in the sign-off runs from commit d7672ca on.
        against its own target. Every other difference is trimmed on the
        branches.
      - clock budget script in release runs s11 to s14 (passes)
+   * - S21
+     - The calibration port gate takes its enable from the ``cfg_valid`` port.
+       With the gate's clock 0.26 to 0.39 ns ahead of the port flops' and
+       the OR with the reset in the path, the enable was estimated to need
+       0.35 to 0.50 ns more than the port flop's setup, which the review
+       took to be all that the partition's budget holds.
+     - serious
+     - None needed. The partition's ``cfg_`` inputs arrive 4.4 ns after
+       the clk pin's edge (doc/constraints.rst), so the enable has about
+       3 ns to spare at the slow corner.
+     - setup in the partition's sign-off, trials g2 and g4 and release
+       run s15 (passes)
+   * - S22
+     - A pedestal or ratio write to the channel under readout: with the
+       operand gate on ``window_ready``, samples 3 to 7 of the channel use
+       the old value, and without the gate the new one, so a gate held open
+       would change an output.
+     - serious
+     - None needed. The operand registers loaded only on ``window_ready``
+       in release 1.4 too, so the outputs do not change. The specification
+       now states that a calibration write to a channel under readout
+       takes effect from the channel's next window.
+     - partition ``regs`` and ``random`` runs (pass), mutants of the gate's
+       enable
+   * - S23
+     - The saving put on the calibration port flops and the read-back
+       multiplexer (1.4 mW) assumed a select that moves in every cycle.
+       At the top ``cfg_addr`` changes only with an access.
+     - minor
+     - The estimate is 0.3 to 1.4 mW, the upper figure on the partition's
+       power run, which drives ``cfg_addr`` while ``cfg_valid`` is low.
+     - partition power in release run s15
+   * - S24
+     - Other estimates were off: the code array adds 28 gates a lane, not
+       24, the other 26 new gates were not subtracted, and the leaf buffer
+       saving was counted on release 1.4's free leaves.
+     - minor
+     - The table is corrected (3.8 to 4.9 mW a partition), and the size 4
+       leaves were not kept, since they broke the clock pin slew limit at
+       the top in trial g2.
+     - partition power in release run s15
+   * - S25
+     - The block's total adds partitions measured on their own run, a
+       readout about 71% of the time, to a top measured on its workload,
+       47% of the time.
+     - minor
+     - The specification says so. Sign-off counts each partition at its own
+       run's power.
+     - none needed
+   * - S26
+     - The SRAM capture flops were said to change in almost every cycle.
+       They change only with a read, in every fourth cycle of a readout.
+     - minor
+     - The reason is corrected. They stay on the lane's clock because they
+       end the longest path and keep the SRAM's planned clock lead.
+     - none needed
+   * - S27
+     - The top's gate branch was said to hang on the H's west quarter,
+       where it would need a delay chain of its own and load the quarter.
+     - minor
+     - The branch hangs below the top's root buffer, beside the west,
+       centre and derandomizer branches, and shares the root's chain.
+     - clock budget script in release run s15
+   * - S28
+     - The east groups' delay chains of 15 buffers were given no power
+       figure, and a gated top register in the spine rows over partitions
+       2 and 3 had no stated clock.
+     - minor
+     - Every top register in those rows is now behind a gate on the gate
+       branch, whose trees reach along the spine, and the east groups with
+       their chains are gone. The chains that remain are counted by the
+       clock budget script.
+     - clock budget script in release run s15
+   * - S29
+     - The partition's gate table added to 88 gates and 2,611 registers,
+       not 90 and 2,622, and a channel's calibration registers hold 132
+       bits, not 130.
+     - minor
+     - The table is corrected.
+     - none needed
+

@@ -760,10 +760,125 @@ final layout are listed in "Rognac-GSEL integration notes".
 Clock gates
 -----------
 
-``gsel_clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) gates
-each channel's calibration registers, enabled by a write to the channel, and
-each channel's code array entries, enabled in the channel's cycle. A partition
-thus has 16 clock gates.
+Every clock gate is a ``gsel_clock_gate`` (``sg13g2_slgcp_1``) with its test
+enable on ``scan_en``, so that in ``shift`` every gated register is clocked and
+stays on its scan chain. A gate's enable is ORed with the inverted reset of its
+domain, because a reset held low from power-up gives an asynchronous clear no
+edge in simulation. Each gate's enable covers every load of the registers
+behind it. A register that had a load enable keeps it behind the gate, and a
+register without one is gated only where its next value equals its present
+value whenever the gate is closed. The outputs of both levels are therefore
+the same in every cycle as without the gates. The correction unit's pedestal
+and ratio, for example, are loaded only at the window decision, with or without
+their gate, so a calibration write to a channel under readout takes effect from
+the channel's next window.
+
+Where a gate only saves power, holding it open changes no output. The code
+array's and the calibration registers' gates also select what is written, as
+in release 1.4. A write selects its channel only through the gates, and a
+calibration write its channel, so each of those gates carries the channel's
+write enable, and the row term of a row gate only narrows it.
+
+.. list-table:: Clock gates of a partition
+   :header-rows: 1
+   :widths: 26 10 12 52
+
+   * - unit, gate
+     - gates
+     - registers each
+     - enable
+   * - code array, row of a channel
+     - 28 a lane
+     - 16
+     - a write to the channel that touches the row (``DEPTH`` 56 gives 7 rows)
+   * - code array, history of a channel
+     - 4 a lane
+     - 8
+     - a write to the channel
+   * - window decision, candidates
+     - 1 a lane
+     - 60
+     - ``load_candidates``, once for each trigger
+   * - correction, calibration operands
+     - 1 a lane
+     - 30
+     - ``window_ready``, once for each channel of a readout
+   * - correction, stages 3, 4 and 5
+     - 3 a lane
+     - 18, 79, 49
+     - the valid flag of the stage before
+   * - correction, output sample
+     - 1 a lane
+     - 23
+     - the valid flag of stage 5
+   * - partition output sample flops
+     - 2
+     - 23
+     - the lane's ready flag
+   * - calibration registers of a channel
+     - 8
+     - 132
+     - a write to the channel
+   * - calibration port flops: write, address and data
+     - 1
+     - 25
+     - ``cfg_valid``
+   * - calibration decoded address and data
+     - 1
+     - 24
+     - the registered ``cfg_valid``
+
+A partition has 88 gates, and about 2,600 of its 2,979 registers are behind them. The
+registers that stay on the free clock are those that change in almost every
+cycle (the ADC input flops, the raw store's write registers, the lane control
+counters), the valid flags that open the gates, the two lane registers
+(``LAT`` and the parity test bit), and the raw store's SRAM capture flops. The
+capture flops change only with a read, in every fourth cycle of a readout, but
+they end the longest path of the design and are clocked with the lane's
+registers so that the path keeps the SRAM's planned clock lead.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+   :widths: 26 10 12 52
+
+   * - unit, gate
+     - gates
+     - registers each
+     - enable
+   * - event builder, staging of a lane
+     - 8
+     - 23
+     - the lane's valid flag
+   * - event builder, write registers
+     - 1
+     - 56
+     - a pair being written, and the edge after it
+   * - register file, held request
+     - 1
+     - 27
+     - the start of an access
+   * - register file, read capture of a partition
+     - 4
+     - 16
+     - an access open
+   * - register file, cfg address and read data
+     - 1
+     - 24
+     - an access open
+   * - trigger sequencer, fill counter
+     - 1
+     - 9
+     - the counter not yet at its end
+   * - trigger sequencer, trigger counters
+     - 1
+     - 32
+     - a trigger edge
+
+The top has 17 gates with 396 of its 653 ``clk`` registers behind them. With
+one gate for all 184 staging flops, the tree below it was 1.3 ns deep (trial
+g5), too late for the top's share of the clock budget, so each lane's staging
+has its own gate, and the read capture of each partition has one, whose flops
+stand by that partition's pins.
 
 Shift mode
 ----------
@@ -797,6 +912,145 @@ applies in every mode.
      - Metal4 and Metal5 at double width, from the block's clock port to each
        partition's first branch buffers
 
+
+Power
+=====
+
+Power is measured by sign-off at the typical corner (1.20 V, 25 C) on the
+activity of the partition's ``test=random,seed=1`` run and of the top's
+``workload`` run, with the period of the SDC. The first keeps ADC data and
+triggers flowing in both lanes, with a lane's readout running about 71% of the
+time. The second offers a trigger every 272 cycles with ``ro_ready`` high.
+
+.. list-table:: Power of release 1.4 (release run s14), mW
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - level
+     - clock
+     - registers
+     - logic
+     - SRAMs
+     - total
+   * - partition
+     - 5.81
+     - 8.10
+     - 4.48
+     - 14.16
+     - 32.54
+   * - top, own
+     - 3.42
+     - 3.71
+     - 0.61
+     - 1.18
+     - 8.92
+   * - top, with the partitions
+     -
+     -
+     -
+     -
+     - 139.08
+
+The SRAMs set a floor. Each lane writes one word to both of its SRAMs in every
+cycle, since a lane takes one channel-sample a cycle, and reads one word in
+every fourth cycle of a readout. At the kit's access energies this is 14.16 mW
+of each partition, 57 mW of the block, and no measure below changes it. The
+derandomizer SRAMs add 1.18 mW.
+
+In release 1.4 the partition's registers were clocked in every cycle except
+the calibration registers and the code array (16 gates over 1,920 registers).
+Behind the free clock were 1,059 registers at about 5.8 uW each from their
+clock pins alone. The clock tree was 854 ``sg13g2_buf_8`` and 12
+``sg13g2_buf_16`` (5.75 mW), one ``sg13g2_buf_8`` for every 3.5 registers,
+most of them leaf buffers. The calibration block's logic (1.84 mW) was mostly
+its read-back multiplexer, whose select, the decoded address, was loaded in
+every cycle from ``cfg_addr`` whether or not a request was made.
+
+.. list-table:: Measures and their estimated savings, from release run s14
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - measure
+     - estimate, mW
+     - basis
+   * - correction stages clocked once a sample, operands held between samples
+     - 1.8 a partition
+     - 187 registers a lane from 100% to about 18% of cycles
+   * - code array gated by row
+     - 0.8 a partition
+     - 448 registers a lane from 27% to about 5% of cycles, less 28 more gates
+       a lane
+   * - window candidates gated
+     - 0.7 a partition
+     - 60 registers a lane clocked once a trigger
+   * - calibration port flops gated, read-back multiplexer held
+     - 0.3 to 1.4 a partition
+     - 49 registers, and on the partition's power run most of the 1.84 mW of
+       the block's logic, since that run drives ``cfg_addr`` and ``cfg_wdata``
+       while ``cfg_valid`` is low. At the top, ``cfg_addr`` changes only with an
+       access, and the multiplexer was already still.
+   * - output sample flops gated
+     - 0.2 a partition
+     - 46 registers at about 18% of cycles
+   * - leaf clock buffers of size 4 (not taken, see below)
+     - 0.35 a partition
+     - half the internal power of a size 8 on the 64 free leaves
+   * - event builder gated
+     - 1.1 at the top
+     - 184 staging registers at 12% of cycles, 56 write registers at about 50%
+   * - register file and trigger counters gated
+     - 0.9 at the top
+     - 156 registers clocked only during accesses and triggers
+
+The estimates add to 3.8 to 4.9 mW a partition, less about 0.15 mW for the
+other 26 new gates, against a target of 2.8 mW, and to 2.0 mW at the top's
+own, against 1.5 mW. They leave out the clock buffers below the new gates,
+which are clocked only when their gate opens. The partitions' figures are
+taken on the partition's own power run, whose readouts run about 71% of the
+time (a trigger every 180 cycles or so), while the top's workload triggers
+every 272 cycles (47%). The total of the block adds the two as sign-off does,
+each partition at its own run's power.
+
+The gates sit on their own branches of the clock tree. In a partition the
+gates of each lane and those of the calibration block hang on the gate branch
+buffers at the partition's centre (``clk_branch_gates_lane0``,
+``clk_branch_gates_lane1``, ``clk_branch_gates_calib``). Each gate branch has
+more than eight gates, so it gets a tree of its own ahead of them, and its
+branch buffer is a ``sg13g2_buf_16`` like the register branches'. At the top
+the gates hang on one more branch below the top's root buffer
+(``clk_branch_top_gates``), beside the branches of the west, the centre and the
+derandomizer SRAMs, so that it shares the root's delay chain and puts no load
+on the H. Every branch is balanced to the same clock budget shares as before.
+A register behind a gate is thus reached through its branch, its feed tree,
+the gate and the gate's own tree, and the balancing steps delay the other
+branches to match. The register file's read capture for partitions 2 and 3
+and part of the event builder's staging were placed in the spine rows over
+partitions 2 and 3 in release 1.4, so the top's gated trees reach east along
+the spine.
+
+The trees below the gates differ in depth, from one buffer level under a code
+array row's gate to five under a calibration channel's. Before the branches are
+balanced, every gate whose registers lead the latest gate of the same branch by
+more than half a buffer delay gets ``sg13g2_buf_2`` buffers ahead of its clock
+pin until it is within half a buffer, so that a branch's registers arrive
+together. Without that step the gated registers of one branch spread over
+0.34 ns in a partition and 0.73 ns at the top (trial g2). The buffers stand
+at the gate's output, where they run only while the gate is open. Ahead of the
+gates' clock pins they would run in every cycle (trial g3 needed 308 there).
+
+Leaf buffers stay ``sg13g2_buf_8``. Built as ``sg13g2_buf_4`` through CTS's
+sink buffer (trial g2), they left seven clock pins of the top's event builder at
+176 ps at the typical corner, against sign-off's limit of 150 ps, and CTS left
+the partition's leaves at size 8 regardless. Once most registers are behind
+gates, the leaves that run in every cycle are few (64 in a partition, 1.25 mW
+in trial g2), and a size 4 would save about 0.35 mW a partition.
+
+The top's delay buffers in series ahead of its branches (4 to 5 on the west
+and centre branches, 7 on the derandomizer SRAMs' and 15 on each east group's
+in release 1.4) are clocked in every cycle, about 10 uW each. With the top's
+registers in the spine rows over partitions 2 and 3 now all behind gates, the
+east groups and their two chains of 15 are gone. The chains follow the
+partitions' insertion delay, and are reported again for every release.
 
 Resets
 ======

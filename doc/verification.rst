@@ -634,3 +634,87 @@ Each faulty copy was made in a build folder and run with the patched bench.
 Release 1.3 left a clearing write cut by ``ctl_rst_n`` and a parity word
 transferred while ``ctl_rst_n`` is asserted unsimulated. Both are checked in
 ``reset_ctl`` from release 1.4 on.
+
+Release 1.5
+-----------
+
+Release 1.5 adds clock gates ("Rognac-GSEL specification, Clock gates") and
+leaves the testbench and its cases as release 1.4 left them, so every figure
+below comes from the same benches and cases. Each gate's enable covers every
+load of the registers behind it, so no port changes in any cycle, and the
+benches need no new expected values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - ``gsel_part``
+     - ``gsel_top``
+   * - bench
+     - 12 runs pass
+     - 12 runs pass
+   * - coverage, lines
+     - 100%
+     - 100%
+   * - mutants, all modules / control logic
+     - 26 of 30 / 18 of 20
+     - 28 of 30 / 19 of 20
+   * - four-state run after reset
+     - ``latency`` and ``reset`` pass
+     - passes, 2,930 ``clk`` edges and 512 readout words checked
+
+The new RTL changes the sign-off draw, which is taken from each expression's
+text. At the top it holds the same survivors as release 1.4 (top 15, 27 and
+112 are release 1.4's 14, 29 and 106), and two mutants of the reset term in a
+gate's enable are proved equivalent (top 95 and 99). In the partition the two survivors of release 1.4 that are
+still drawn remain (partition 6 and 27 are release 1.4's 5 and 25, with the
+reasons in `Known weaknesses`_), release 1.4's survivor 30 is no longer drawn,
+and four mutants of the new code survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - mutant (partition)
+     - reason
+     - status
+   * - ``gsel_code_array``, the channel select of channel 3 stuck at 1 in the
+       enable of its row 1 gate in lane 1 (18)
+     - A write selects its channel only through the gates, as in release 1.4,
+       where the channel's single gate did so. Row 1 of channel 3 then also
+       loads the codes of writes to the other channels that touch row 1. No
+       partition run decides a window of channel 3 in lane 1 on such a row.
+       The top bench catches the same mutant on channel 2 of lane 1 in
+       partition 1 (top 28).
+     - locked testbench, listed in ``signoff/pending``
+   * - ``gsel_calib_regs``, ``access_valid`` stuck at 1 in
+       ``access_valid & access_write`` (109)
+     - The held write flag, address and data then repeat the last write in
+       every cycle until the next request. A repeated write puts the same
+       value into the same register, and a read request clears the write
+       flag, so no output changes. With the port flops loaded in every cycle,
+       as in release 1.4, the same mutant wrote whatever the bench left on
+       ``cfg_wdata``.
+     - equivalent in function, listed in ``signoff/pending``
+   * - ``gsel_code_array``, bit 0 of channel 3's row 0 in lane 0 stuck at 0
+       (19)
+     - A saturation mark stored for slot 0 of channel 3 in lane 0 is lost. No
+       run decides a window on that slot and channel with a code whose low
+       bit is set.
+     - locked testbench, listed in ``signoff/pending``
+   * - ``gsel_code_array``, ``row_write[23]`` stuck at 1 as the load
+       condition of bank 7 in channel 3's row 2 in lane 0 (98)
+     - Slot 23 of channel 3 is then rewritten whenever a write touches row
+       2, that is for samples 16 to 22 of each pass. Slot 23 still holds the
+       sample of 49 samples before, which only a window at a ``LAT`` near its
+       largest value (30) reads. No run decides such a window on that slot.
+     - locked testbench, listed in ``signoff/pending``
+
+These rows stay in ``signoff/pending`` for the next job that may change the
+bench. Of the drawn mutants in the gates' own logic, an enable stuck at 0 is
+caught at every gate drawn (partition 5, 14 and 93), and so are an inverted
+channel write at a calibration gate (partition 91, top 25) and the row term of
+a row gate inverted or stuck at 0 (top 92 and 102). A mutant of the reset term
+is proved equivalent (partition 29 and 106, top 95 and 99).
+
