@@ -683,7 +683,7 @@ the steps use 0.12 ns.
    or more. The buffer that the branch buffer drives, a delay buffer or the
    tree's root, then takes the drive strength of ``sg13g2_buf_2`` to
    ``sg13g2_buf_16`` that comes nearest. A branch is moved no later than lets
-   its latest group stay within 0.11 ns after the goal. At the top, the chain ahead of the split is trimmed first, and only
+   its latest group stay within 0.09 ns after the goal. At the top, the chain ahead of the split is trimmed first, and only
    by whole buffers that every branch below the split can take or lose, the
    derandomizer's against its own target. This corrects a tree stage that
    balanced to a late estimate of the trunk.
@@ -735,9 +735,11 @@ R + 0.12 ns, and a partition's sinks move with its ``clk`` pin by up to
 0.05 ns against the other partitions', so the targets span 0.53 ns of the
 0.7 ns. The balancing steps land a branch's mean within about 0.02 ns of its
 target once the last delay buffer is sized, and leave each register group
-from 0.06 ns before its branch's mean to 0.11 ns after the goal. The 0.17 ns
+from 0.06 ns before its branch's mean to 0.09 ns after the goal. The 0.19 ns
 left covers the change from the extraction that the steps read to the
-extraction of the routed layout, and the fast corner, which is reported.
+extraction of the routed layout, and the fast corner, which is reported. With
+the gated trees of release 1.5 that change moved the latest groups 0.02 ns
+later (trial g5), which a limit of 0.11 ns did not cover.
 
 The SRAM clock pins are the only sinks with a planned offset. The SRAM's own
 timing data place its internal clock well after its clock pin. At the slow

@@ -152,8 +152,11 @@ proc ::balance_gates {} {
 # by whole buffers that every branch below it can lose or take. Last, the SRAM branches
 # are moved onto the registers' goal less the SRAM offset. A buffer adds 0.11 to 0.14 ns
 # at the slow corner. The new buffers' nets are timed without wires until routing.
+# The late limit leaves 0.03 ns of the share to the routing that follows. With the gated
+# trees, the latest groups moved 0.02 ns later between this extraction and the routed
+# layout's, and at a limit of 0.11 ns reached R + 0.131 ns (trial g5 of release 1.5).
 set ::clock_step 0.12
-set ::clock_late_limit 0.11
+set ::clock_late_limit 0.09
 
 proc ::trim_clock {} {
   set block [ord::get_db_block]
