@@ -375,6 +375,22 @@ writes a one-gate GDS with a 400 um2 Metal1 plate, on which the script was
 seen to fail.
 
 
+Power breakdown
+===============
+
+``scripts/power_breakdown.py`` is a report, not a check. It reads what
+sign-off's power check leaves in ``build/signoff/NAME`` (``power/instances.tsv``,
+``power/clocks.log``, ``activity/activity.tcl`` and ``layout/final.v``) and
+prints the level's power by group (clock, registers, logic, macros) and by
+unit, the registers clocked in every ``clk`` cycle, behind a ``clk`` gate or on
+another clock for each unit, each clock gate's registers and the share of
+``clk`` edges that it passes, and the clock tree's cells by type. A unit is the
+instance path to the depth given by ``--depth``, with a gate's wrapper counted
+in the unit around it. It exits with status 1 when a file is missing, a line
+of the activity file cannot be read, a gate or register has no activity, or a
+gate is missing from the netlist. It was seen to fail on a sign-off folder
+whose activity file had been removed.
+
 ECO database
 ============
 

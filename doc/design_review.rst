@@ -447,8 +447,12 @@ none, in the sign-off runs from commit d7672ca on.
      - The top's gate branch was said to hang on the H's west quarter,
        where it would need a delay chain of its own and load the quarter.
      - minor
-     - The branch hangs below the top's root buffer, beside the west,
-       centre and derandomizer branches, and shares the root's chain.
+     - The branch was first hung below the top's root buffer, where it
+       shares the root's chain. Its registers then came 0.06 ns late with no
+       delay left to remove (trial g7), so it taps the west quarter beside
+       the root after all, with its own chain, and the quarter's extra load
+       of about 0.008 ns on the pins of partitions 0 and 1 is counted
+       against their 0.05 ns share.
      - clock budget script in release run s15
    * - S28
      - The east groups' delay chains of 15 buffers were given no power

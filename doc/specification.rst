@@ -1019,10 +1019,14 @@ buffers at the partition's centre (``clk_branch_gates_lane0``,
 ``clk_branch_gates_lane1``, ``clk_branch_gates_calib``). Each gate branch has
 more than eight gates, so it gets a tree of its own ahead of them, and its
 branch buffer is a ``sg13g2_buf_16`` like the register branches'. At the top
-the gates hang on one more branch below the top's root buffer
-(``clk_branch_top_gates``), beside the branches of the west, the centre and the
-derandomizer SRAMs, so that it shares the root's delay chain and puts no load
-on the H. Every branch is balanced to the same clock budget shares as before.
+the gates hang on a branch of their own (``clk_branch_top_gates``), which taps
+the H's west quarter in the H's row beside the top's root buffer. The gates'
+feed tree spans the top region and the spine as far as partition 3, 0.83 ns
+deep at the slow corner, and below the root the gated registers came 0.06 ns
+later than the partitions' with no delay buffer left to remove (trial g7).
+The second tap loads the west quarter with one more ``sg13g2_buf_16`` input,
+about 0.008 ns on the ``clk`` pins of partitions 0 and 1. Every branch is
+balanced to the same clock budget shares as before.
 A register behind a gate is thus reached through its branch, its feed tree,
 the gate and the gate's own tree, and the balancing steps delay the other
 branches to match. The register file's read capture for partitions 2 and 3

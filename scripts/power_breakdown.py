@@ -91,6 +91,9 @@ def main():
     parser.add_argument("signoff_dir", type=Path)
     parser.add_argument("--depth", type=int, default=2)
     args = parser.parse_args()
+    for name in ("power/instances.tsv", "power/clocks.log", "activity/activity.tcl", "layout/final.v"):
+        if not (args.signoff_dir / name).is_file():
+            sys.exit(f"power_breakdown: no {args.signoff_dir / name}")
 
     groups, rates = read_groups(args.signoff_dir / "power" / "clocks.log")
     clock_rate = rates["clk"]

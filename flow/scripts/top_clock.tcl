@@ -152,6 +152,14 @@ dict for {name iterms} $sinks {
     set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { iterm_x $iterm }]] / [llength $iterms]}]
     set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x $spine_y $middle $net]
     fix_at_site $inst $x $spine_y 1
+  } elseif {$name eq "top_gates"} {
+    # The gates' feed tree spans the top region and the spine to partition 3, 0.83 ns
+    # deep, and below the root the gated registers came 0.06 ns later than the
+    # partitions' registers with no delay left to remove (trial g7). The gate branch
+    # therefore taps the west quarter beside the root, in the H's row, one stage earlier.
+    set x [expr {$root_x + 14.4}]
+    set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x $h_y [dict get $quarters west] $net]
+    fix_at_site $inst $x $h_y
   } else {
     set x [expr {$root_x + 14.4 * $index}]
     set inst [trunk_buffer clk_branch_$name sg13g2_buf_16 $x [expr {$spine_y + 2 * $row}] \
@@ -176,7 +184,7 @@ foreach inst [$block getInsts] {
 }
 
 set ctl_net [[$block findBTerm ctl_clk] getNet]
-set ::env(CTS_ARGS) [list -clk_nets [concat [lmap name [dict keys $sinks] { expr {$name eq "top_sram" ? [continue] : "clk_$name"} }] \
-  $gated_nets [$ctl_net getName]] -sink_clustering_enable \
+set ::env(CTS_ARGS) [list -clk_nets [join [concat [lmap name [dict keys $sinks] { expr {$name eq "top_sram" ? [continue] : "clk_$name"} }] \
+  $gated_nets [$ctl_net getName]]] -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]
