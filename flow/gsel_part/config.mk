@@ -39,6 +39,8 @@ export MAX_ROUTING_LAYER = Metal5
 # hold buffers still to come.
 export PART_UTILIZATION = 52
 export PART_GROWTH = 15
+# core width of the outline frozen at RTL freeze, 1,031.04 um with the margins
+export PART_CORE_WIDTH = 1021.44
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/part_macros.tcl
 # The SRAMs are placed by script and the macro placer only finds them fixed. With a
 # halo it would reject the east pair, whose halo reaches past the core.

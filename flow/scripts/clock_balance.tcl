@@ -266,18 +266,23 @@ set ::clock_group_index 0
 
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner, which the
 # long-life limit of 0.4 ns does not bound. A leaf that reached the capture flops of the
-# register file across the spine read 162 ps there (trial g5 of release 1.5). Every
-# clock buffer that leaves a pin of its net over LIMIT at the slow corner of this
-# extraction takes the next size up.
+# register file across the spine read 162 ps there and 249 ps at the slow corner (trial
+# g5 of release 1.5). Every clock buffer that leaves a pin of its net over LIMIT at the
+# slow corner of this extraction takes the next size up. The limit is set on the whole
+# design for the report, since the timer does not report the clock path's own limit,
+# and only the pins of the clock network are taken from it.
 proc ::sharpen_clock_leaves {limit} {
-  set_max_transition -clock_path $limit [all_clocks]
+  set_max_transition $limit [current_design]
   with_output_to_variable report { report_check_types -max_slew -violators }
-  set_max_transition -clock_path 0.4 [all_clocks]
+  set_max_transition 0.8 [current_design]
   set upsized {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
+    if {$pin eq "" || ![llength [get_property $pin clocks]]} continue
+    # SRAM clock pins are left alone: sign-off's limit is on register pins, and the SRAM
+    # branches are trimmed to their own band
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
     if {$driver eq ""} continue
     set inst [[sta::sta_to_db_pin $driver] getInst]

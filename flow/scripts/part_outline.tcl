@@ -54,6 +54,16 @@ set core_area [expr {($std_area * $growth + $macro_area) / $utilization}]
 set core_height [expr {ceil(($stack + $sram_gap + 2 * $end_band) / $row) * $row}]
 set core_width [expr {ceil($core_area / $core_height / $site) * $site}]
 
+# The outline joined the specification's limits at RTL freeze. Release 1.5's clock gates
+# and their buffers widen the computed core by about 9 um, which the die area goal does
+# not allow, so a frozen width takes the place of the computed one.
+if {[info exists ::env(PART_CORE_WIDTH)]} {
+  puts [format "outline: computed core width %.2f um, frozen width %.2f um, planned utilization %.1f%%" \
+    $core_width $::env(PART_CORE_WIDTH) [expr {100.0 * ($std_area * $growth + $macro_area) / \
+    ($::env(PART_CORE_WIDTH) * $core_height)}]]
+  set core_width $::env(PART_CORE_WIDTH)
+}
+
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 trim_clock
-sharpen_clock_leaves 0.18
+sharpen_clock_leaves 0.2
 
 # Drivers near the slew limit are upsized from the extraction (routed_session.tcl). A
 # margin of 12% left a sg13g2_nor2_1 that drives a code array row gate's enable over
