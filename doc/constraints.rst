@@ -25,6 +25,12 @@ repairs hold on the shift paths, which it times at the functional period. ``test
 stays at 0 there, because the reset bypass behind it would otherwise be held to the
 functional reset bound. Sign-off reads the mode SDCs alone.
 
+The partition's flow SDC also holds the tree below the reset synchronizer to 3.3 ns
+from the synchronizer's output flop. In ``shift`` that tree carries ``rst_n`` through the
+bypass, and the top's flat timing leaves it about that much of the 20 ns bound from the
+die's pin. The functional recovery check alone left a chain of weak buffers 3.9 ns deep
+(trial g6 of release 1.5).
+
 Long-life grade
 ---------------
 

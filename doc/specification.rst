@@ -1209,6 +1209,10 @@ repair, plus the SRAMs, at 52%: (329,542 x 1.15 + 307,574) / 0.52 = 1,320,283
 um2. On the 0.48 um site this gives a core width of 1,021.44 um, and margins of
 4.8 um at the sides and 3.78 um at the ends make the partition 1,031.04 x
 1,300.32 um. The RTL was frozen at this outline, and the die follows from it.
+From release 1.5 the core width is held at 1,021.44 um (``PART_CORE_WIDTH``),
+since the clock gates and their buffers would widen the computed core by about
+9 um past the die area goal. The script still reports the computed width and
+the utilization that the frozen width gives.
 
 .. list-table:: Outline as built
    :header-rows: 1

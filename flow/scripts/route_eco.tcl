@@ -45,6 +45,10 @@ repair_design -slew_margin 40 -cap_margin 40
 read_spef $::env(RESULTS_DIR)/5_route_eco.spef
 
 remove_fillers
+# Setup is repaired with a margin for sign-off's maximum RC and for the routing below.
+# Sign-off read the window decision 0.32 ns slower than this extraction, -0.172 against
+# +0.152 ns (trial g5 of release 1.5).
+repair_timing -setup -setup_margin 0.3 -verbose
 # The margin covers the change of the parasitics when every net is routed again below,
 # and sign-off's fast corner, which takes the minimum RC about 11% under this extraction.
 repair_timing -hold -hold_margin 0.08 -verbose
