@@ -165,6 +165,7 @@ proc ::trim_clock {} {
   dict for {name goal} [clock_targets] {
     if {![string match *_sram* $name]} { lappend registers [$block findInst $name] }
   }
+  trim_gates
   foreach inst $registers { trim_groups $inst }
 
   set targets [clock_targets]
@@ -196,6 +197,42 @@ proc ::trim_clock {} {
       trim_branch [$block findInst $name] [expr {$goal - $::clock_sram_offset}]
     }
   }
+}
+
+# The gates were balanced at the tree stage on placement estimates, which the gates'
+# long feed wires at the top beat by up to 0.15 ns: the read captures of partitions 2
+# and 3 ended 0.145 ns after R and the fill counter 0.124 ns before it (trial g8 of
+# release 1.5), and set against the mean of their branch's gates, the captures stayed
+# 0.155 ns late (trial g9). On the extraction every gate that leads the latest gate of
+# its branch by more than half a buffer gets buffers at its output, up to three, and the
+# branch is then moved onto its goal as a whole below.
+proc ::trim_gates {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { dict lappend branches [gate_branch $inst] $inst }
+  }
+  set added 0
+  dict for {branch gates} $branches {
+    set times [lmap gate $gates { mean_sink_latency [branch_sinks $gate] slow }]
+    set latest [tcl::mathfunc::max {*}$times]
+    foreach gate $gates time $times {
+      for {set count 0} {$latest - $time > $::clock_step / 2 && $count < 3} {incr count} {
+        lassign [$gate getLocation] x y
+        set name clk_gate_delay[incr ::clock_group_index]
+        set output [[$gate findITerm GCLK] getNet]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$output getName] -buffer_name $name -net_name ${name}_net \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $gate} { lump_wires [$iterm getInst] }
+        }
+        incr added
+        set time [mean_sink_latency [branch_sinks $gate] slow]
+      }
+    }
+  }
+  puts "clock: $added delay buffers added at clock gate outputs"
 }
 
 # Register sinks below a branch, grouped by the net that drives them
