@@ -395,9 +395,9 @@ none, in the sign-off runs from commit d7672ca on.
        took to be all that the partition's budget holds.
      - serious
      - None needed. The partition's ``cfg_`` inputs arrive 4.4 ns after
-       the clk pin's edge (doc/constraints.rst), so the enable has about
-       3 ns to spare at the slow corner.
-     - setup in the partition's sign-off, trials g2 and g4 and release
+       the clk pin's edge, and the gate's enable has +0.908 ns of setup
+       slack at the slow corner in release run s15.
+     - setup in the partition's sign-off in the trials and release
        run s15 (passes)
    * - S22
      - A pedestal or ratio write to the channel under readout: with the
@@ -455,14 +455,15 @@ none, in the sign-off runs from commit d7672ca on.
        against their 0.05 ns share.
      - clock budget script in release run s15
    * - S28
-     - The east groups' delay chains of 15 buffers were given no power
+     - The east branch's delay chain of 15 buffers was given no power
        figure, and a gated top register in the spine rows over partitions
        2 and 3 had no stated clock.
      - minor
-     - Every top register in those rows is now behind a gate on the gate
-       branch, whose trees reach along the spine, and the east groups with
-       their chains are gone. The chains that remain are counted by the
-       clock budget script.
+     - Every top register of release 1.4 in those rows is now behind a gate
+       on the gate branch, whose trees reach along the spine. The east branch
+       serves only the free registers that the placer puts there (4 in
+       release run s15, behind 20 buffers). The clock budget script counts
+       the chains.
      - clock budget script in release run s15
    * - S29
      - The partition's gate table added to 88 gates and 2,611 registers,

@@ -849,10 +849,14 @@ The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing ("Rognac-GSEL
-layout checks, Flat timing") measures a skew of 0.442 ns at the slow corner
-and 0.190 ns at the fast one in release run s14, against the limit of
-0.7 ns, and ``scripts/clock_budget.py`` finds every share of the clock budget
-met ("Rognac-GSEL layout checks, Clock budget").
+layout checks, Flat timing") measures a skew of 0.473 ns at the slow corner
+and 0.202 ns at the fast one in release run s15, against the limit of
+0.7 ns. ``scripts/clock_budget.py`` finds every share of the clock budget met
+but the partitions' SRAM clock pins, which reach R - 0.366 ns against the
+band's edge at R - 0.36 ns ("Rognac-GSEL layout checks, Clock budget"). In
+release 1.5 the partitions' registers are clocked 1.695 ns after their ``clk``
+pins at the slow corner (1.281 ns in release 1.4), since most of them sit below
+a clock gate.
 
 
 Resets
@@ -1023,14 +1027,17 @@ keep the same spacing.
 Static IR drop inside the block is held to 2% per rail, measured from its
 TopMetal2 pins, and shared as 1% at the top and 1% in each partition. The drop
 of the chip's grid up to those pins adds to it and belongs to the chip's own
-budget. Sign-off gives the block's power as 139.2 mW at the typical corner
-(release run s8), from the top's netlist and parasitics on the top bench's
-``workload`` run, 500 kHz of triggers at 136 MHz. Of that, 8.2 mW are the top's
-own cells and 131.1 mW its macros, among which each partition counts 32.5 mW,
-its own power on the partition bench's random run, and the two derandomizer
-SRAMs the rest. The partition's figure is therefore not taken at the top's
-workload, and the SRAMs' power is the kit's typical figure at every corner, so
-both are estimates.
+budget. Sign-off gives the block's power as 112.6 mW at the typical corner
+(release run s15), from the top's netlist and parasitics on the top bench's
+``workload`` run, 500 kHz of triggers at 136 MHz. Of that, 6.3 mW are the
+top's own cells and its two derandomizer SRAMs, and each partition counts
+26.6 mW, its own power on the partition bench's random run, whose
+readouts run about 71% of the time against the workload's 47%. The partition's
+figure is therefore not taken at the top's workload, and the SRAMs' power is
+the kit's typical figure at every corner, so both are estimates. Most registers
+of release 1.5 sit behind clock gates ("Rognac-GSEL specification, Clock
+gates"), so the block's power follows its trigger rate and register traffic
+more than release 1.4's did.
 
 
 Models behind the figures

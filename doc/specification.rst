@@ -830,7 +830,8 @@ write enable, and the row term of a row gate only narrows it.
      - 24
      - the registered ``cfg_valid``
 
-A partition has 88 gates, and about 2,600 of its 2,979 registers are behind them. The
+A partition has 88 gates, and 2,593 of its 2,979 registers are behind them (release
+run s15). The
 registers that stay on the free clock are those that change in almost every
 cycle (the ADC input flops, the raw store's write registers, the lane control
 counters), the valid flags that open the gates, the two lane registers
@@ -960,8 +961,8 @@ of each partition, 57 mW of the block, and no measure below changes it. The
 derandomizer SRAMs add 1.18 mW.
 
 In release 1.4 the partition's registers were clocked in every cycle except
-the calibration registers and the code array (16 gates over 1,920 registers).
-Behind the free clock were 1,059 registers at about 5.8 uW each from their
+the calibration registers and the code array (16 gates over 2,016 registers).
+Behind the free clock were 963 registers at about 5.8 uW each from their
 clock pins alone. The clock tree was 854 ``sg13g2_buf_8`` and 12
 ``sg13g2_buf_16`` (5.75 mW), one ``sg13g2_buf_8`` for every 3.5 registers,
 most of them leaf buffers. The calibration block's logic (1.84 mW) was mostly
@@ -1013,6 +1014,11 @@ time (a trigger every 180 cycles or so), while the top's workload triggers
 every 272 cycles (47%). The total of the block adds the two as sign-off does,
 each partition at its own run's power.
 
+Release run s15 measured the partition at 26.58 mW (clock 4.99, registers
+4.55, logic 2.88, SRAMs 14.16) and the top at 112.60 mW with the partitions,
+of which the top's own cells take 5.12 mW (clock 2.77, registers 1.75, logic
+0.60). The saving of each measure is given in the run's record.
+
 The gates sit on their own branches of the clock tree. In a partition the
 gates of each lane and those of the calibration block hang on the gate branch
 buffers at the partition's centre (``clk_branch_gates_lane0``,
@@ -1052,10 +1058,11 @@ gates, the leaves that run in every cycle are few (64 in a partition, 1.25 mW
 in trial g2), and a size 4 would save about 0.35 mW a partition.
 
 The top's delay buffers in series ahead of its branches (4 to 5 on the west
-and centre branches, 7 on the derandomizer SRAMs' and 15 on each east group's
-in release 1.4) are clocked in every cycle, about 10 uW each. With the top's
-registers in the spine rows over partitions 2 and 3 now all behind gates, the
-east groups and their two chains of 15 are gone. The chains follow the
+and centre branches, 7 on the derandomizer SRAMs' and 15 on the east branch
+in release 1.4) are clocked in every cycle, about 10 uW each. The 45 top
+registers of release 1.4 in the spine rows over partitions 2 and 3 are now
+behind gates, and the east branch serves only the few free registers that
+the placer puts there. The chains follow the
 partitions' insertion delay, and are reported again for every release.
 
 Resets

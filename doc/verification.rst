@@ -660,6 +660,11 @@ benches need no new expected values.
    * - mutants, all modules / control logic
      - 26 of 30 / 18 of 20
      - 28 of 30 / 19 of 20
+   * - gate-level simulation
+     - all 12 runs pass on the synthesized and the final netlist (release
+       run s15)
+     - all 12 runs pass on the synthesized and the final netlist (release
+       run s15)
    * - four-state run after reset
      - ``latency`` and ``reset`` pass
      - passes, 2,930 ``clk`` edges and 512 readout words checked

@@ -598,6 +598,60 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.393 / 0.109
+   * - g1
+     - gsel_part
+     - 56
+     - trial, partition sign-off (fanout fails)
+     - +0.262
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0
+     - 0.398
+   * - g2
+     - gsel_part / gsel_top
+     - 56
+     - trial, sign-off and own checks (slew, clock pin slew, clock budget
+       fail)
+     - +0.220 / +0.354
+     - 0
+     - +0.044 / +0.044 (fast)
+     - 0
+     - 0
+     - 0.401 / 0.114
+   * - g5
+     - gsel_part / gsel_top
+     - 56
+     - trial, sign-off and own checks (setup, slew, clock pin slew, clock
+       budget fail)
+     - -0.172 / +0.178
+     - -0.172 / 0
+     - +0.026 / +0.060 (fast)
+     - 0
+     - 0
+     - 0.404 / 0.114
+   * - g6, g8
+     - gsel_part / gsel_top
+     - 56
+     - trial, sign-off and own checks (flat shift timing and clock budget
+       fail)
+     - +0.041 / +0.202
+     - 0
+     - +0.026 / +0.049 (fast)
+     - 0
+     - 0
+     - 0.404 / 0.113
+   * - s15
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks (the clock budget's SRAM band
+       missed by 0.006 ns)
+     - +0.126 / +0.273
+     - 0
+     - +0.058 / +0.029 (fast)
+     - 0
+     - 0
+     - 0.406 / 0.117
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -644,6 +698,15 @@ ran the top's final stages again in a copy of s13's build folder and was
 judged by sign-off's routing check alone. The release runs s11 to s14 were
 made like s2 to s10.
 
+Release 1.5's trials g1 to g10 ran the flow's stages in scratch copies of the
+build folder, from the first stage whose inputs changed, with ``make
+part-route``, ``make part-views`` and ``make top-route`` or with the flow's own
+stage targets, on eight or six threads. Their figures are sign-off's, each
+level's from its own run. g3 and g4 stopped at the partition's tree stage, g7
+at the top's, and g9 and g10 ran the top's final stages again on g8's route and
+were judged by the clock budget script alone; they have no row. The release run
+s15 was made like s2 to s14.
+
 Records:
 
 * "Trial netlist and first placement" (runs p1 and p2)
@@ -659,3 +722,4 @@ Records:
 * "Release 1.2: the partition's views at their corner" (trial t3, release run s8)
 * "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)
 * "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c8, release runs s11 to s14)
+* "Release 1.5: power recovery on the locked testbench" (trials g1 to g10, release run s15)

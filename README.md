@@ -4,63 +4,75 @@ Rognac-GSEL is the multi-gain sample selector of a 32-channel calorimeter readou
 
 ![Routed top level: four partitions along the south edge, the notch in the north-east, the derandomizer SRAMs in the top region](runs/gsel_top_routed.png)
 
-Routed top level of release run s14 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file; black: the flop of `PARITY_SEEN`). The routed partition of s14 is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
+Routed top level of release run s15 (grey: partitions and SRAMs; purple: event builder and derandomizer logic; red: readout and trigger; orange: register file; black: the flop of `PARITY_SEEN`). The routed partition of s15 is in `runs/gsel_part_routed.png` (blue and green: the two lanes; orange: calibration registers).
 
-**Status: release 1.4 is closed.** Release 1.4 carries release 1.3's function (`STATUS.PARITY_SEEN`, `ID` 0x65E2) in its RTL and is built from it, with the clock tree brought within every share of the specification's clock budget. Release run s14, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit fe4f639 with an empty build folder, gives SIGNOFF PASS for the partition (29 checks) and the top (30 checks) in the run itself, and every one of the project's own checks passes: scan shift through all 20 chains, both trunk reports, clock slew, flat timing in both modes at both corners, the clock budget, the kit's antenna deck, TopMetal2 spacing and the floorplan checks. `signoff/pending` is empty. Weaknesses that no check fails are listed below.
+**Status: release 1.5 is built but not closed.** Release 1.5 adds clock gates to both levels and brings the block's power from 139.08 to 112.60 mW on the locked testbench's workloads, every power target met. Release run s15, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 53cd4a0 with an empty build folder, gives SIGNOFF PASS for the partition (29 checks) and the top (30 checks) in the run itself, and every own check passes but one share of the clock budget: the partitions' SRAM clock pins reach R - 0.366 ns against the band's edge at R - 0.36 ns, so `make signoff` ends with an error. The miss stands in `signoff/pending` beside four mutants that the locked partition bench leaves. Release 1.4 (commit fe4f639, run s14) remains the last closed release.
 
 ## Targets and results
 
-Every figure comes from release run s14 (record "Release 1.4" in `runs/s11_release.rst`, which compares it with release 1.3 item by item), built from commit fe4f639. Later commits change only documents and records. Runs before it are in `runs/README.rst`.
+Every figure comes from release run s15 (`runs/s15_release.rst`, which compares it with release 1.4 item by item), built from commit 53cd4a0, unless the row names another run. Runs before it are in `runs/README.rst`.
 
-| target | specification | measured in s14 | source |
+| target | specification or job | measured in s15 | source |
 |---|---|---|---|
-| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.452 ns; top +0.200 ns; flat +0.207 ns | sign-off; flat timing script |
-| hold at slow and fast corners | WNS >= 0 | partition +0.046 ns, top +0.070 ns (fast); flat +0.046 ns in both modes (fast) | sign-off; flat timing script |
+| partition power: clock + registers + logic | at most 15.6 mW (-15% on s14's 18.39) | 12.42 mW (4.99 + 4.55 + 2.88), -32% | sign-off power check |
+| partition power, total | at most 29.8 mW | 26.58 mW (SRAMs 14.16 mW, unchanged) | sign-off power check |
+| top's own power: clock + registers + logic | at most 6.2 mW (-20% on s14's 7.74) | 5.12 mW (2.77 + 1.75 + 0.60), -34% | sign-off power check, `scripts/power_breakdown.py` |
+| top power with the partitions | at most 126.5 mW | 112.60 mW | sign-off power check |
+| setup at slow corner, derated | 7.352 ns (136 MHz), WNS >= 0 | partition +0.126 ns, top +0.273 ns, flat +0.279 ns | sign-off; flat timing script |
+| hold at slow and fast corners | WNS >= 0 | partition +0.058 ns, top +0.029 ns (fast); flat +0.029 ns (fast), both modes | sign-off; flat timing script |
 | trigger to first corrected sample | <= 9 cycles | 7 cycles | partition bench, run `latency` |
 | sustained trigger rate | >= 500 kHz | 500.06 kHz | top bench, run `workload` |
 | window decision | one cycle | one cycle | partition bench (`r1`, `slots`, `deep_slots`) |
-| partition size | about 17,500 cells | 19,395 logic cells after synthesis (20,867 with buffers and ties) | sign-off size check |
-| top size (partitions aside) | about 11,500 cells | 2,611 logic cells after synthesis; 80,191 over all levels | sign-off size and levels checks |
-| partition utilization | 52% | 53.1% routed (standard cells and SRAMs over the core) | sign-off placement check |
+| partition size | about 17,500 cells | 19,622 logic cells after synthesis (21,006 with buffers and ties) | sign-off size check |
+| top size (partitions aside) | about 11,500 cells | 2,626 logic cells after synthesis; 81,114 over all levels | sign-off size and levels checks |
+| partition utilization | 52% | 54.1% routed (standard cells and SRAMs over the core, on the outline of RTL freeze) | sign-off placement check |
 | partition spacing | <= 60 um | 40 um | floorplan check |
 | outline | L, 2:1 bounding box, north-east sixth notched | 4,284.16 x 2,142.08 um bounding box, L of 7.648 mm2; partition 1,031.04 x 1,300.32 um | sign-off goals |
 | routing layers | signals on Metal1 to Metal5 | Metal1 to Metal5 | sign-off routing check |
-| static IR drop | 1% per level (2% per rail) | partition 0.053%, top 0.69% | sign-off ir check |
-| clock skew over both levels | 0.7 ns | 0.442 ns slow, 0.190 ns fast | flat timing script |
-| clock budget shares (against R, slow) | partition registers -0.12 to +0.12; SRAM pins -0.30 +- 0.06; clk pins within 0.05; top registers mean +-0.06, each +-0.12 | partition registers -0.067 to +0.107; SRAM pins -0.335 to -0.275 (partitions), -0.270 to -0.262 (derandomizer); clk pins within 0.008; top registers -0.041 to +0.089, mean +0.004 ns | clock budget script |
-| clock slew | 0.4 ns | partition 0.159 ns, top 0.276 ns (slow) | clock slew script, every corner and mode |
-| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | both levels pass (the top's trunk routed alone and held, see the specification's main clock trunk) | trunk report script |
+| static IR drop | 1% per level (2% per rail) | partition 0.064%, top 0.56% | sign-off ir check |
+| clock skew over both levels | 0.7 ns | 0.473 ns slow, 0.202 ns fast | flat timing script |
+| clock budget shares (against R, slow) | partition registers -0.12 to +0.12; SRAM pins -0.30 +- 0.06; clk pins within 0.05; top registers mean +-0.06, each +-0.12 | partition registers -0.086 to +0.107; **SRAM pins -0.366 to -0.299 (missed by 0.006 ns)**; clk pins within 0.004; top registers -0.077 to +0.079, mean +0.004; derandomizer SRAM pins -0.301 to -0.291 | clock budget script |
+| clock slew | 0.4 ns | partition 0.174 ns, top 0.265 ns (slow) | clock slew script, every corner and mode |
+| clock trunks on Metal4/Metal5 at double width | every segment, pin access aside | both levels pass | trunk report script |
 | data transition | 0.8 ns | every level passes | sign-off electrical check |
 | antennas | kit's rule deck, no marker | 0 markers at both levels, the top with the partitions merged; sign-off antenna passes at both levels | sign-off antenna check; kit's deck |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines wider than 5 um over 50 um | passes (no line wider than 5 um; nearest parallel pair 2.0 um) | TopMetal2 spacing script |
-| DRC and LVS | clean | clean at both levels (0 DRC violations at the top with the partitions merged) | sign-off drc and lvs |
-| power (typical corner, `workload`) | reported | partition 32.54 mW, top 139.08 mW with the partitions (clock 3.42, registers 3.71, logic 0.61, macros 131.34 mW) | sign-off power check |
-| last ECO of the base flow | touches only what violates | 0 nets routed again at either level | flow log |
+| DRC and LVS | clean | clean at both levels, the top with the partitions merged | sign-off drc and lvs |
+| `ro_ready` into the readout FIFO | the worst top path of s14 (+0.200 ns) | +0.273 ns (release 1.3 +0.399 ns), its buffer now a size 8 at the pin with 10.6 fF on the port's net (s14: size 2 at 88.7 fF) | sign-off setup report |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface (with the outcome of every request that meets another and the bench run that checks it, the parity flag included), plan review table with the clock plan reviews of releases 1.1 (S3 to S6) and 1.4 (S15 to S20), the release runs' findings (S7, S8), the review of release 1.2's scripts (S9 to S11) and of the parity flag (S12 to S14), constraints with the long-life grade item by item, integration notes, the checks and the ECO flow, in `doc/`.
-- Reference model (`model/`) and the cases it generates (`tests/cases/`).
-- RTL of every unit and wrapper at full size, `DEPTH` 56, with release 1.3's parity flag merged, frozen (see below).
-- Partition and top testbenches: bench, coverage (100% of lines at both levels) and mutants pass at both levels. The top's `reset_ctl` run now also checks a clearing write of `STATUS` cut by `ctl_rst_n` (in every `clk` cycle of its handshake) and parity words transferred while `ctl_rst_n` is asserted, within the limit of 12 runs. Every surviving mutant has a tested reason in `doc/verification.rst`, and the four register-file draws of release 1.3 catch 16 of their 17 mutants of the new logic again, the last proved equivalent.
-- Release 1.4: sign-off of both levels and every own check in release run s14 from commit fe4f639 (see the status above).
-- Clock budget: every share of the specification's clock budget is met on the final databases, and `scripts/clock_budget.py` fails `make signoff` where one is missed (it fails on release 1.3's databases). The top's west and centre registers and the derandomizer SRAMs share the H with the partitions' pins, which took their delay buffers in series from 9 to 4 or 5 and their unshared clock delay from about 2.1 ns to about 1.5 ns.
-- Flat timing in both modes at both corners, on netlists that match the extracted databases, with every loaded driver annotated; an unclocked register or SRAM clock pin fails it.
-- Both levels' trunks on Metal4 and Metal5 at double width (the top's routed alone before every other net and held through every later routing pass), clock slew at every pin, antennas with the kit's deck, TopMetal2 spacing, IR drop, DRC and LVS with the partitions merged.
-- Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s14.
+- Specification, interface (with the outcome of every request that meets another and the bench run that checks it), plan review table with the clock plan reviews of releases 1.1 (S3 to S6) and 1.4 (S15 to S20) and the clock gating and power plan of release 1.5 (S21 to S29), the release runs' findings (S7, S8), the review of release 1.2's scripts (S9 to S11) and of the parity flag (S12 to S14), constraints with the long-life grade item by item, integration notes, the checks and the ECO flow, in `doc/`.
+- Reference model (`model/`) and the cases it generates (`tests/cases/`), unchanged since release 1.4.
+- RTL of every unit and wrapper at full size, `DEPTH` 56, with the clock gates of release 1.5, frozen (see below).
+- Partition and top testbenches, locked as release 1.4 left them: bench, coverage (100% of lines at both levels) and mutants pass at both levels.
+- Power breakdown of releases 1.4 and 1.5 by group, unit, gate and clock tree cell (`scripts/power_breakdown.py`, `runs/excerpts/`).
+- Release 1.5's plan (clock gates by unit, power section with each measure's estimate) and its independent review (S21 to S29), in `doc/`.
+- Sign-off of both levels in release run s15 from commit 53cd4a0, and every own check but the partitions' SRAM clock band: scan shift through all 20 chains, both trunk reports, clock slew, flat timing in both modes at both corners, the kit's antenna deck, TopMetal2 spacing and the floorplan checks.
+- Power targets of both levels, measured by sign-off in s15 (table above), with the breakdown of s14 and s15 in `runs/s15_release.rst`.
+- Port buffers at their pins at both levels (`flow/scripts/post_place.tcl`): the `ro_ready` path is +0.273 ns (s14 +0.200, release 1.3 +0.399).
+- The top's east registers behind 15 delay buffers in series: release 1.4's 45 registers in the spine rows over partitions 2 and 3 were register file and event builder flops, now behind gates on the gate branch. The spine rows of s15 hold 4 registers that are not behind a gate, on one east branch behind 20 delay buffers (see below).
+- CI (`.ci/run` with an empty HOME) on a clean clone of commit 53cd4a0: 10 passed, 0 failed.
 
-Open: no issue is open.
+Open:
+- Issue 20 (release 1.5) is not closed: one share of the clock budget misses by 0.006 ns in s15 (`signoff/pending`, row `part_sram_clock_band`). Each partition's east SRAM branch came 0.06 ns earlier after routing than the final stage's extraction placed it. A fix is a trim of that branch's last delay buffer on the routed partition, followed by the top, its views and every check again, which did not fit in this session.
+- Four mutants of the partition's new code survive the locked partition bench (`signoff/pending`, rows `gsel_part_mutant_*`), for the next functional job's bench.
 
-Nothing is in `signoff/pending`. Known weaknesses, which no check fails:
-- The ECO flow's router moved the wires of 27 nets that release 1.3's ECO did not touch, the `clk` trunk among them, although `flow/scripts/eco_top.tcl` sets the trunk nets do-not-touch (release run s10). `eco_top.tcl` now holds the trunk's wires around its routing passes as the base flow does, which has not run in an ECO yet and does nothing for the other nets. It stays open until an ECO run shows it fixed ("Rognac-GSEL functional ECO flow").
-- The top's east registers (45 in the spine rows over partitions 2 and 3) still take their clock from the spine ahead of the H, behind 15 delay buffers in series, because fed from the H's east quarter the spine's last segment broke the trunk rule in trials c1 and c2, and with the trunk held the router's pin access crashed in trial c7 (where the tree stage needed 10). The partition's own insertion delay (1.281 ns from its `clk` pin to its registers at the slow corner) sets the delay that the top's registers must make up. A shallower partition tree would shorten both, and was not tried.
-- The partition's trunk rule is met by a Metal3 keep-out at its branch input columns found in trials, and its trunk is still routed with the other nets. The detailed router's result near the trunks changes with small changes elsewhere, as the trials, the stopped release attempts and release runs s11 and s12 showed (`runs/s11_release.rst`).
-- The top's trunk is held as special wires while other nets are routed. With one other placement of the trunk buffers (trial c7, the east groups fed from the H's east quarter), the router's pin access crashed (signal 11) whenever all 13 trunk nets were held, and passed with any one of them left unheld; the cause was not found. Release run s14 does not meet it, but another floorplan may.
-- The top's reset distribution from `rst_n` routes round the trunk that is now routed first: flat timing's shift-mode worst path, `rst_n` into partition 3's calibration registers under its 20 ns `set_max_delay`, has +0.520 ns against +0.611 ns in release 1.3 and +0.865 ns in s12, because three of the top's reset buffers drive longer wires.
-- The top's worst setup path, `ro_ready` into the readout FIFO, lost 0.199 ns against release 1.3 (+0.200 ns against +0.399 ns): the port's input buffer is now a size 2 at 88.7 fF of port wire (release 1.3: size 8 at 20.8 fF), which adds about 0.16 ns.
-- Not simulated: a request held through `ctl_rst_n` and repeated after its release (the bench's master drops `reg_req` during the reset), and metastable samples of the register port's synchronizers. `r5_ctl` accepts the old or the new value for any write that `ctl_rst_n` cuts.
+Known weaknesses, which no check fails:
+- Four mutants of the partition's new code survive the locked partition bench; they stand in `signoff/pending` with their reasons (`doc/verification.rst`, Release 1.5). Three need a window that the bench never decides (the top bench catches the first), and one is equivalent in function but the command's proof did not finish.
+- Four top registers in the spine rows over partition 2, which are not behind a gate, sit on an east branch behind 20 delay buffers in series (2.47 ns of clock delay not shared with the partitions), like release 1.4's east branch of 45 registers behind 15.
+- The partition's clock tree grew deeper: the gated registers sit below a feed tree, their gate and the gate's own tree, and the other branches are delayed to match, so the partition's insertion delay rose from 1.281 ns (s14) to 1.695 ns. A shallower partition tree, which the job asked to try, was not reached. The top's branches make up the difference with delay buffers in series (9 to 10 on the west branch, 10 on the centre's, 11 on the derandomizer SRAMs' and 2 to 4 on the gates'), while release 1.4's east branch of 45 registers behind 15 buffers now serves only 4 free registers, since the others are behind gates.
+- The window decision is the partition's worst setup path at +0.370 ns, against 0.585 ns in s14: the code array's row registers, each row behind its own gate, were placed in other clusters, and the read from the array to the window logic runs through two more repeaters.
+- The ECO flow's router moved the wires of 27 nets that release 1.3's ECO did not touch, the `clk` trunk among them (release run s10). `eco_top.tcl` holds the trunk's wires around its routing passes as the base flow does, which has not run in an ECO yet and does nothing for the other nets. It stays open until an ECO run shows it fixed ("Rognac-GSEL functional ECO flow"). This job ran no ECO.
+- The partition's trunk rule is met by a Metal3 keep-out at its branch input columns found in trials, and its trunk is still routed with the other nets. The detailed router's result near the trunks changes with small changes elsewhere.
+- The top's global routing stage crashed in its pin access (signal 11) on the access points that the trunk's own routing session stored, once the antenna diodes were placed (trial g2). The stage now clears them before its pin access, which passes. This is also the likely cause of the crash of release 1.4's trial c7, which was not run again.
+- Not simulated: a request held through `ctl_rst_n` and repeated after its release (the bench's master drops `reg_req` during the reset), and metastable samples of the register port's synchronizers. `r5_ctl` accepts the old or the new value for any write that `ctl_rst_n` cuts. These stay for a functional job that may change the bench.
 - The top is far below its planned cell count and the partition above its own; nothing was added to reach a size.
+
+## Release 1.5
+
+Release 1.5 is built from commit 53cd4a0 by release run s15 (`runs/s15_release.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads. It gives SIGNOFF PASS at both levels and meets every power target, and every own check passes but the partitions' SRAM clock band (R - 0.366 ns against R - 0.36 ns), so the release is not closed. Three release attempts before it were stopped by hand, each on a fault that a trial had shown (the record names them). Later commits change only documents and records.
 
 ## Release 1.4
 
@@ -76,7 +88,7 @@ Release 1.2 is commit a3a529a, built by release run s8. A checkout of commit a3a
 
 ## RTL freeze
 
-The RTL is frozen as of commit 9dbeb6c. The freeze of commit 7698f3d was lifted for that commit alone, to merge release 1.3's change (`STATUS.PARITY_SEEN`, `ID` 0x65E2) into `rtl/`, which is the same set of files that release 1.3's ECO was proved against (`make eco-src` at commit 4a83bcb gives an identical `rtl/`). The measured partition outline is 1,031.04 x 1,300.32 um (1.341 mm2), and the die is an L in a 4,284.16 x 2,142.08 um bounding box (9.177 mm2) with its north-east sixth (2,142.08 x 714.03 um) notched, which leaves 7.648 mm2. Both areas are goals of the locked limits (`die_area_um2`). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of commit 710c541. The freeze of commit 9dbeb6c was lifted for release 1.5's clock gates alone, in commits 4cc9ca4 and 710c541, each gate with its reason from the power breakdown of release run s14 or from a trial's clock budget ("Rognac-GSEL specification, Clock gates"). The freeze of commit 7698f3d had been lifted for commit 9dbeb6c alone, to merge release 1.3's change (`STATUS.PARITY_SEEN`, `ID` 0x65E2) into `rtl/`. The measured partition outline is 1,031.04 x 1,300.32 um (1.341 mm2), and the die is an L in a 4,284.16 x 2,142.08 um bounding box (9.177 mm2) with its north-east sixth (2,142.08 x 714.03 um) notched, which leaves 7.648 mm2. Both areas are goals of the locked limits (`die_area_um2`). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Building, testing and hand-off
 
