@@ -790,7 +790,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns), release run s14
+.. list-table:: gsel_top clock insertion delay (ns), release run s15
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -801,31 +801,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 2.577 (2.532 to 2.662)
-     - 1.657 (1.628 to 1.716)
-     - 1.145 (1.124 to 1.188)
+     - 2.947 (2.866 to 3.022)
+     - 1.887 (1.836 to 1.933)
+     - 1.298 (1.257 to 1.323)
    * - ``clk``
      - SRAM clock pins
-     - 2.307 (2.303 to 2.310)
-     - 1.487 (1.483 to 1.490)
-     - 1.036 (1.033 to 1.039)
+     - 2.647 (2.642 to 2.652)
+     - 1.700 (1.695 to 1.705)
+     - 1.185 (1.180 to 1.189)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.291 (1.288 to 1.295)
-     - 0.852 (0.850 to 0.856)
-     - 0.603 (0.602 to 0.606)
+     - 1.247 (1.245 to 1.248)
+     - 0.824 (0.822 to 0.827)
+     - 0.584 (0.582 to 0.587)
    * - ``clk``
      - partition registers
-     - 2.554 (2.488 to 2.660)
-     - 1.664 (1.626 to 1.737)
-     - 1.162 (1.132 to 1.218)
+     - 2.924 (2.839 to 3.031)
+     - 1.895 (1.841 to 1.963)
+     - 1.318 (1.265 to 1.377)
    * - ``ctl_clk``
      - registers
-     - 0.305 (0.297 to 0.316)
-     - 0.195 (0.190 to 0.202)
-     - 0.134 (0.130 to 0.139)
+     - 0.310 (0.295 to 0.319)
+     - 0.201 (0.189 to 0.208)
+     - 0.139 (0.129 to 0.147)
 
-.. list-table:: gsel_part clock insertion delay (ns), release run s14
+.. list-table:: gsel_part clock insertion delay (ns), release run s15
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -836,14 +836,14 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 1.263 (1.200 to 1.365)
-     - 0.812 (0.776 to 0.881)
-     - 0.559 (0.530 to 0.612)
+     - 1.677 (1.594 to 1.783)
+     - 1.071 (1.019 to 1.136)
+     - 0.734 (0.683 to 0.790)
    * - ``clk``
      - SRAM clock pins
-     - 0.957 (0.931 to 0.984)
-     - 0.627 (0.611 to 0.644)
-     - 0.448 (0.438 to 0.458)
+     - 1.347 (1.314 to 1.377)
+     - 0.870 (0.848 to 0.890)
+     - 0.613 (0.597 to 0.628)
 
 The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
@@ -912,7 +912,7 @@ sign-off mode.
 Because ``test_mode`` at 1 passes ``rst_n`` and ``ctl_rst_n`` straight to the
 flops' reset pins, both resets must be held high while a chain shifts.
 
-.. list-table:: Chain lengths, from the scan shift runs of release runs s11 to s14
+.. list-table:: Chain lengths, from the scan shift runs of release runs s11 to s15
    :header-rows: 1
    :widths: 40 30 30
 

@@ -53,6 +53,7 @@ Closed:
 - Power targets of both levels, measured by sign-off in s15 (table above), with the breakdown of s14 and s15 in `runs/s15_release.rst`.
 - Port buffers at their pins at both levels (`flow/scripts/post_place.tcl`): the `ro_ready` path is +0.273 ns (s14 +0.200, release 1.3 +0.399).
 - The top's east registers behind 15 delay buffers in series: release 1.4's 45 registers in the spine rows over partitions 2 and 3 were register file and event builder flops, now behind gates on the gate branch. The spine rows of s15 hold 4 registers that are not behind a gate, on one east branch behind 20 delay buffers (see below).
+- Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s15; the insertion delays in `doc/integration.rst` come from them.
 - CI (`.ci/run` with an empty HOME) on a clean clone of commit 53cd4a0: 10 passed, 0 failed.
 
 Open:
