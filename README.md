@@ -54,7 +54,7 @@ Closed:
 - Port buffers at their pins at both levels (`flow/scripts/post_place.tcl`): the `ro_ready` path is +0.273 ns (s14 +0.200, release 1.3 +0.399).
 - The top's east registers behind 15 delay buffers in series: release 1.4's 45 registers in the spine rows over partitions 2 and 3 were register file and event builder flops, now behind gates on the gate branch. The spine rows of s15 hold 4 registers that are not behind a gate, on one east branch behind 20 delay buffers (see below).
 - Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s15; the insertion delays in `doc/integration.rst` come from them.
-- CI (`.ci/run` with an empty HOME) on a clean clone of commit 53cd4a0: 10 passed, 0 failed.
+- CI (`.ci/run` with an empty HOME) on clean clones of commits 53cd4a0 and fedacc3: 10 passed, 0 failed each.
 
 Open:
 - Issue 20 (release 1.5) is not closed: one share of the clock budget misses by 0.006 ns in s15 (`signoff/pending`, row `part_sram_clock_band`). Each partition's east SRAM branch came 0.06 ns earlier after routing than the final stage's extraction placed it. A fix is a trim of that branch's last delay buffer on the routed partition, followed by the top, its views and every check again, which did not fit in this session.
