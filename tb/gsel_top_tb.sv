@@ -362,6 +362,9 @@ module gsel_top_tb;
     return 1'b1;
   endfunction
 
+  // set while a test drives reg_req itself, for handshakes that this master does not make
+  bit direct_master = 1'b0;
+
   // the master drives and samples on the falling edge of ctl_clk, half a period from the port flops
   always @(negedge ctl_clk) begin
     bit ack;
@@ -371,6 +374,10 @@ module gsel_top_tb;
     if (!ctl_rst_n) begin
       if (ack)
         fail("reg_ack high while ctl_rst_n is low");
+    end
+    if (direct_master) begin
+      // the test drives and checks the handshake itself (ack_after_reset)
+    end else if (!ctl_rst_n) begin
       if (master_state != MASTER_IDLE) begin
         finish_access(master_state == MASTER_RELEASE, master_state == MASTER_REQUEST, last_data);
         accesses_done = accesses_done + 1;
@@ -600,6 +607,185 @@ module gsel_top_tb;
         value[other] = readback;
       end
     end
+  endtask
+
+  // A master that holds reg_req through a reset after its acknowledge, drops it after the
+  // release and at once reads another register gets no further acknowledge for the first
+  // request, and its read is acknowledged once, with its own data (Rognac-GSEL interface,
+  // Resets at the ports). The release moves over a ctl_clk period in steps of 5 ns, shorter
+  // than a clk period, and reg_req falls at each of the first falling ctl_clk edges after it.
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_TEST = 10'h011;
+  localparam logic [15:0] ID_VALUE = 16'h65E2;
+  localparam real RELEASE_STEP_NS = 5.0;
+  localparam int DIRECT_EDGES = 12;
+
+  bit direct_level = 1'b0;
+  bit direct_previous_ack = 1'b0;
+  bit direct_reset_since_rise = 1'b0;
+  bit direct_reset_done = 1'b0;
+  real direct_wait_ns = 0.0;
+  bit direct_on_control = 1'b0;
+  logic [15:0] direct_expect_a = '0;
+  logic [15:0] direct_expect_b = '0;
+  int direct_rises = 0;
+  string direct_where = "";
+
+  always @(negedge rst_n)
+    direct_reset_since_rise = 1'b1;
+
+  always @(negedge ctl_rst_n)
+    direct_reset_since_rise = 1'b1;
+
+  // one falling ctl_clk edge: every rise of reg_ack answers the open request with its data,
+  // and reg_ack falls while reg_req is 1 only after a reset
+  task automatic direct_sample();
+    bit ack;
+    @(negedge ctl_clk);
+    ack = reg_ack;
+    if (ctl_rst_n) begin
+      if (ack && !direct_previous_ack) begin
+        if (!direct_level)
+          fail({direct_where, ": reg_ack rose after reg_req fell"});
+        if (reg_rdata != direct_expect_a && reg_rdata != direct_expect_b)
+          fail($sformatf("%s: reg_ack rose with reg_rdata 0x%04h, expected 0x%04h%s", direct_where, reg_rdata,
+                         direct_expect_a,
+                         direct_expect_a == direct_expect_b ? "" : $sformatf(" or 0x%04h", direct_expect_b)));
+        direct_rises = direct_rises + 1;
+        direct_reset_since_rise = 1'b0;
+      end
+      if (!ack && direct_previous_ack && direct_level && !direct_reset_since_rise)
+        fail({direct_where, ": reg_ack fell while reg_req is 1"});
+    end
+    direct_previous_ack = ack;
+  endtask
+
+  // at a falling edge, after direct_sample
+  task automatic direct_request(input logic [9:0] address, input logic [15:0] expect_a, input logic [15:0] expect_b);
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_wdata = 16'h0000;
+    reg_req = 1'b1;
+    direct_level = 1'b1;
+    direct_expect_a = expect_a;
+    direct_expect_b = expect_b;
+  endtask
+
+  task automatic direct_drop();
+    reg_req = 1'b0;
+    direct_level = 1'b0;
+  endtask
+
+  task automatic direct_wait_ack(input bit level, input string what);
+    int edges;
+    edges = 0;
+    do begin
+      direct_sample();
+      edges = edges + 1;
+      if (edges > DIRECT_EDGES)
+        fail($sformatf("%s: %s", direct_where, what));
+    end while (direct_previous_ack != level);
+  endtask
+
+  task automatic ack_after_reset_once(input bit on_control, input real phase_ns, input int drop,
+                                      input logic [9:0] next_address, input logic [15:0] next_a,
+                                      input logic [15:0] next_b);
+    int edges;
+    int rises;
+    direct_where = $sformatf("%s released %0.1f ns after a rising ctl_clk edge, reg_req dropped at falling edge %0d after the release, then read of 0x%03h",
+                             on_control ? "ctl_rst_n" : "rst_n", phase_ns, drop, next_address);
+
+    // read ID, and hold reg_req after its acknowledge
+    direct_sample();
+    direct_request(ADDRESS_ID, ID_VALUE, ID_VALUE);
+    direct_wait_ack(1'b1, "read of ID not acknowledged");
+
+    // reset of minimum length from here, released phase_ns after a rising edge
+    direct_wait_ns = phase_ns + CTL_PERIOD_NS / 2.0;
+    while (direct_wait_ns >= CTL_PERIOD_NS)
+      direct_wait_ns = direct_wait_ns - CTL_PERIOD_NS;
+    if (direct_wait_ns < 3.0)
+      direct_wait_ns = direct_wait_ns + CTL_PERIOD_NS;
+    direct_on_control = on_control;
+    direct_reset_done = 1'b0;
+    fork
+      begin
+        #(direct_wait_ns);
+        if (direct_on_control)
+          ctl_rst_n_native = 1'b0;
+        else
+          rst_n_native = 1'b0;
+        #(MIN_RESET_NS);
+        ctl_rst_n_native = 1'b1;
+        rst_n_native = 1'b1;
+        direct_reset_done = 1'b1;
+      end
+    join_none
+
+    // reg_req held through the reset, and dropped at falling edge 'drop' after the release
+    edges = -1;
+    while (edges < drop) begin
+      direct_sample();
+      if (direct_reset_done)
+        edges = edges + 1;
+    end
+    direct_drop();
+
+    // reg_ack at 0 seen at a later falling edge, and the next read raised there
+    direct_wait_ack(1'b0, "reg_ack stays high after reg_req fell");
+    direct_request(next_address, next_a, next_b);
+    rises = direct_rises;
+    direct_wait_ack(1'b1, "read not acknowledged");
+    direct_sample();
+    direct_sample();
+    direct_drop();
+    direct_wait_ack(1'b0, "reg_ack stays high after reg_req fell");
+    if (direct_rises != rises + 1)
+      fail($sformatf("%s: %0d rises of reg_ack in the read's handshake", direct_where, direct_rises - rises));
+  endtask
+
+  task automatic ack_after_reset(input bit on_control);
+    logic [15:0] test_value;
+    logic [15:0] status_value;
+    logic [15:0] expect_a;
+    logic [15:0] expect_b;
+    logic [9:0] address;
+    int last_drop;
+    int runs;
+    int which;
+    native_read(ADDRESS_TEST, test_value);
+    native_read(ADDRESS_STATUS, status_value);
+    wait (master_state == MASTER_IDLE && access_queue.size() == 0);
+    direct_master = 1'b1;
+    direct_previous_ack = reg_ack;
+    direct_level = 1'b0;
+    last_drop = on_control ? 10 : 7;
+    runs = 0;
+    for (int step = 0; step * RELEASE_STEP_NS < CTL_PERIOD_NS; step++) begin
+      for (int drop = 0; drop <= last_drop; drop++) begin
+        for (int pass = 0; pass < (drop == 0 ? 2 : 1); pass++) begin
+          which = drop == 0 ? pass : (step + drop) % 2;
+          address = which == 0 ? ADDRESS_TEST : ADDRESS_STATUS;
+          if (on_control) begin
+            // ctl_rst_n leaves every clk register as it is
+            expect_a = which == 0 ? test_value : status_value;
+            expect_b = expect_a;
+          end else begin
+            // rst_n clears TEST and STATUS, and ARMED may be set again by the read
+            expect_a = 16'h0000;
+            expect_b = which == 0 ? 16'h0000 : 16'h0001;
+          end
+          ack_after_reset_once(on_control, step * RELEASE_STEP_NS, drop, address, expect_a, expect_b);
+          runs = runs + 1;
+        end
+      end
+    end
+    direct_master = 1'b0;
+    $display("acknowledge after %s: %0d handshakes held through the reset, each dropped after the release and followed by a read",
+             on_control ? "ctl_rst_n" : "rst_n", runs);
+    native_read(ADDRESS_ID, test_value);
+    if (test_value != ID_VALUE)
+      fail($sformatf("read of ID after the sweep returned 0x%04h", test_value));
   endtask
 
   // one parity word moved at the edge given, with ro_ready low at every other edge
@@ -920,8 +1106,12 @@ module gsel_top_tb;
         parity_checks();
       else if (field_op(native_command) == OP_PARITY_CTL)
         parity_ctl_checks();
-      else
+      else begin
         reset_in_handshake(native_command);
+        // after the read loop of each run
+        if (field_x(native_command) & 24'd2)
+          ack_after_reset(field_x(native_command) & 24'd1);
+      end
       native_request = 1'b0;
     end
   end
