@@ -789,6 +789,12 @@ flops capture from A1 = R3 on, one edge later if their own synchronizer samples
      - ``reg_ack`` falls before ``reg_req`` does. A master that still holds
        ``reg_req`` gets the access done again after the release and a new
        ``reg_ack``
+   * - ``reg_req`` dropped after its ``reg_ack``, at any time, also after a
+       reset that the master held it through
+     - no further ``reg_ack`` for that request, even if the ``clk`` side has
+       done it again after the release. The master's next access is
+       acknowledged once, with its own data. ``reg_ack`` falls while
+       ``reg_req`` is 1 only when a reset takes it
 
 
 Requests that meet

@@ -541,8 +541,18 @@ request and acknowledge both low) and the ``ctl_clk`` side is out of reset. The
 registered request level crosses into ``clk`` through ``gsel_sync``.
 
 The ``clk`` side does the access once per handshake, loads read data into
-holding flops and raises an acknowledge flag. The flag crosses back
-through ``gsel_sync``, and ``reg_ack`` follows it. Address, write data and read
+holding flops and raises an acknowledge flag. It raises the flag only while it
+sees the request and clears it once the request is gone, so an access whose
+request fell before it was done completes with no flag. The flag crosses back
+through ``gsel_sync``. The ``ctl_clk`` side raises ``reg_ack`` only while
+``reg_req`` is 1, and counts the synchronized flag for a request only once it
+has seen it at 0 since the request was registered; ``reg_ack`` then falls with
+the flag. A request is registered at least one ``ctl_clk`` period after the
+previous one fell, and the ``clk`` side clears that request's flag within four
+``clk`` edges of the fall, so the flag is 0 at that edge. A flag of an earlier
+access, also one that the ``clk`` side repeated after a reset for a request that
+the master has dropped since, therefore answers no later request, at any phase
+of the two clocks. Address, write data and read
 data cross as held data. They are loaded no later than the request or
 acknowledge that qualifies them and are used only after it has passed two
 synchronizer flops, so their paths are bounded by a maximum delay of one period
@@ -1095,7 +1105,7 @@ asserted. Each domain can be reset alone.
        not load
      - all ``clk`` logic, events and registers. The ``clk`` side sees the reset
        through its synchronizer and starts no further access. An access already
-       started completes, and its flag clears when the request falls
+       started completes, with no flag once the request has fallen
 
 No port accepts a transfer while the logic behind it is in reset. While the top
 is in reset, ``trig`` is ignored and ``ro_valid`` is 0. ``reg_ack`` is not

@@ -45,8 +45,27 @@ module gsel_reg_port (
         end
     end
 
+    // The synchronized flag answers a request only once it has been seen at 0 since the
+    // request was registered. A request is registered at least one ctl_clk period after the
+    // previous one fell, and the clk side keeps no flag up for a request that it no longer
+    // sees, so the flag is 0 at that edge. A flag of an earlier access therefore answers no
+    // later request, also one that the clk side repeated after a reset for a request that
+    // the master has dropped since.
+    reg flag_was_low;
+
+    always @(posedge ctl_clk or negedge ctl_rst_n) begin
+        if (!ctl_rst_n) begin
+            flag_was_low <= 1'b0;
+        end else if (!request) begin
+            flag_was_low <= 1'b0;
+        end else if (!ack_seen) begin
+            flag_was_low <= 1'b1;
+        end
+    end
+
+    // reg_ack rises only while the master still holds reg_req, and falls with the flag
     wire handshake_open = request | reg_ack;
-    wire ack_rise = request & ack_seen & clk_running & ~reg_ack;
+    wire ack_rise = request & reg_req & flag_was_low & ack_seen & clk_running & ~reg_ack;
 
     // These flops have no reset (Rognac-GSEL plan review, R5). They load only between
     // handshakes and not during a ctl reset, so a clk access that is already under way
@@ -66,7 +85,7 @@ module gsel_reg_port (
             reg_ack <= 1'b0;
         end else begin
             request <= reg_req & ctl_ready;
-            reg_ack <= ack_seen & clk_running & handshake_open;
+            reg_ack <= reg_ack ? ack_seen & clk_running : ack_rise;
         end
     end
 

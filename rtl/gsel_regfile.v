@@ -179,14 +179,15 @@ module gsel_regfile (
         end
     endgenerate
 
-    // acknowledge flag, cleared once the request is gone
+    // Acknowledge flag, raised only while the request is seen and cleared once it is gone.
+    // An access whose request fell before it was done completes with no flag.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_flag <= 1'b0;
-        end else if (done) begin
-            ack_flag <= 1'b1;
         end else if (!request_seen) begin
             ack_flag <= 1'b0;
+        end else if (done) begin
+            ack_flag <= 1'b1;
         end
     end
 

@@ -619,12 +619,13 @@ module gsel_top_tb;
   localparam logic [15:0] ID_VALUE = 16'h65E2;
   localparam real RELEASE_STEP_NS = 5.0;
   localparam int DIRECT_EDGES = 12;
+  localparam real RESET_AFTER_ACK_NS = 3.0;
 
   bit direct_level = 1'b0;
   bit direct_previous_ack = 1'b0;
   bit direct_reset_since_rise = 1'b0;
   bit direct_reset_done = 1'b0;
-  real direct_wait_ns = 0.0;
+  real direct_length_ns = 0.0;
   bit direct_on_control = 1'b0;
   logic [15:0] direct_expect_a = '0;
   logic [15:0] direct_expect_b = '0;
@@ -692,30 +693,36 @@ module gsel_top_tb;
                                       input logic [15:0] next_b);
     int edges;
     int rises;
+    string reset_name;
+    if (on_control)
+      reset_name = "ctl_rst_n";
+    else
+      reset_name = "rst_n";
     direct_where = $sformatf("%s released %0.1f ns after a rising ctl_clk edge, reg_req dropped at falling edge %0d after the release, then read of 0x%03h",
-                             on_control ? "ctl_rst_n" : "rst_n", phase_ns, drop, next_address);
+                             reset_name, phase_ns, drop, next_address);
 
     // read ID, and hold reg_req after its acknowledge
     direct_sample();
     direct_request(ADDRESS_ID, ID_VALUE, ID_VALUE);
     direct_wait_ack(1'b1, "read of ID not acknowledged");
 
-    // reset of minimum length from here, released phase_ns after a rising edge
-    direct_wait_ns = phase_ns + CTL_PERIOD_NS / 2.0;
-    while (direct_wait_ns >= CTL_PERIOD_NS)
-      direct_wait_ns = direct_wait_ns - CTL_PERIOD_NS;
-    if (direct_wait_ns < 3.0)
-      direct_wait_ns = direct_wait_ns + CTL_PERIOD_NS;
+    // reset from 3 ns after this falling edge, of the minimum length or up to a period more,
+    // released phase_ns after a rising edge
+    direct_length_ns = MIN_RESET_NS + phase_ns - CTL_PERIOD_NS / 2.0 - RESET_AFTER_ACK_NS - MIN_RESET_NS;
+    while (direct_length_ns < MIN_RESET_NS)
+      direct_length_ns = direct_length_ns + CTL_PERIOD_NS;
+    while (direct_length_ns >= MIN_RESET_NS + CTL_PERIOD_NS)
+      direct_length_ns = direct_length_ns - CTL_PERIOD_NS;
     direct_on_control = on_control;
     direct_reset_done = 1'b0;
     fork
       begin
-        #(direct_wait_ns);
+        #(RESET_AFTER_ACK_NS);
         if (direct_on_control)
           ctl_rst_n_native = 1'b0;
         else
           rst_n_native = 1'b0;
-        #(MIN_RESET_NS);
+        #(direct_length_ns);
         ctl_rst_n_native = 1'b1;
         rst_n_native = 1'b1;
         direct_reset_done = 1'b1;
@@ -781,8 +788,10 @@ module gsel_top_tb;
       end
     end
     direct_master = 1'b0;
-    $display("acknowledge after %s: %0d handshakes held through the reset, each dropped after the release and followed by a read",
-             on_control ? "ctl_rst_n" : "rst_n", runs);
+    if (on_control)
+      $display("acknowledge after ctl_rst_n: %0d handshakes held through the reset, each dropped after the release and followed by a read", runs);
+    else
+      $display("acknowledge after rst_n: %0d handshakes held through the reset, each dropped after the release and followed by a read", runs);
     native_read(ADDRESS_ID, test_value);
     if (test_value != ID_VALUE)
       fail($sformatf("read of ID after the sweep returned 0x%04h", test_value));
