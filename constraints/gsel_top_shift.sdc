@@ -20,8 +20,10 @@ if {![info exists ::env(GSEL_VIEW_WITHOUT_CLOCK_DRIVER)]} {
 }
 set_load 0.010 [all_outputs]
 
-# The tester drives every port, the resets included, a quarter period from the shift
-# edge of the clock that the port belongs to. Chain 19 shifts on ctl_clk.
+# The tester drives every signal port but the two resets a quarter period from the shift
+# edge of the clock that the port belongs to. Chain 19 shifts on ctl_clk. The resets take
+# the same input delays, from which their bound below counts, but change only while both
+# clocks are stopped.
 set ctl_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] ctl_rst_n scan_in[19]}]
 set ctl_outputs [get_ports {reg_ack reg_rdata[*] scan_out[19]}]
 set ctl_names [lmap port [concat $ctl_inputs $ctl_outputs] { get_name $port }]
