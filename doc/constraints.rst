@@ -21,9 +21,11 @@ File                          Content
 
 The flow places and repairs each level against its flow SDC, which is the ``func`` SDC
 with ``scan_en`` left free. The flow then buffers the scan enable like any other net and
-repairs hold on the shift paths, which it times at the functional period. ``test_mode``
-stays at 0 there, because the reset bypass behind it would otherwise be held to the
-functional reset bound. Sign-off reads the mode SDCs alone.
+repairs hold on the shift paths, which it times at the functional period. In the
+partition's flow SDC ``test_mode`` stays at 0, because the reset bypass behind it would
+otherwise be held to the functional reset bound. The top's flow SDC leaves ``test_mode``
+free as well, so the top's reset bypass is held to the functional reset bound, which its
+tree meets. Sign-off reads the mode SDCs alone.
 
 The partition's flow SDC also holds the tree below the reset synchronizer to 3.3 ns
 from the synchronizer's output flop. In ``shift`` that tree carries ``rst_n`` through the

@@ -721,7 +721,7 @@ top's sign-off ([[timing.port]] in ``signoff/gsel_top.limits.toml``, and in
      - 0, 2.0 ns
      - 0, 2.0 ns
      - ``func``
-   * - every signal port
+   * - every signal port but ``rst_n`` and ``ctl_rst_n``
      - shift clocks
      - 0, 10 ns
      - 0, 10 ns
@@ -735,7 +735,9 @@ arrive no later than 5.16, 4.22 and 3.72 ns after it at the slow, typical and
 fast corners, and change no earlier than 2.56, 1.62 and 1.12 ns after it. The scan ports carry nothing in
 ``func``, and their 2.0 ns keeps them timed. ``rst_n`` and ``ctl_rst_n`` are
 asserted asynchronously and bounded to 5.3 ns from the pin in ``func``, with no
-hold check. In ``shift`` the tester drives them like any other input.
+hold check. In ``shift``, and in a capture cycle, they change only while both
+clocks are stopped, with no clock edge within one shift period of a reset edge,
+and they have no hold or removal check.
 ``scan_en`` and ``test_mode`` are static within a mode.
 
 The views assume that each input is driven by ``sg13g2_buf_4`` or a stronger
@@ -751,7 +753,7 @@ across the die) and 0 to 10 ns in ``shift``.
 The other signal ports count from the edge at the partition's ``clk`` pin, with
 0 to 4.4 ns in ``func`` on the inputs ``trig`` and ``cfg_`` and on
 the outputs ``cfg_rdata``, ``lane0_`` and ``lane1_``, and 0 to
-10 ns on every port in ``shift``. ``rst_n`` is bounded to 2.0 ns in ``func`` and 20 ns in
+10 ns on every port but ``rst_n`` in ``shift``. ``rst_n`` is bounded to 2.0 ns in ``func`` and 20 ns in
 ``shift``.
 
 
@@ -779,7 +781,8 @@ The block's timing allows 220 ps of clock uncertainty for setup and 50 ps for
 hold, and the chip's jitter must fit in it. The block balances its trees
 from the ``clk`` pin to its registers and SRAMs. The chip delivers one
 ``clk`` and one ``ctl_clk`` net to the west-edge pins. The two clocks cross only
-inside the register port, through synchronizers.
+inside the register port, through synchronizers. ``ctl_clk`` may stop while no
+register handshake is open and neither reset is asserted.
 
 The insertion delays below count from an ideal edge at the clock pin to the
 clock pins of the sinks, as the mean of early and late arrival with the grade's
@@ -910,7 +913,10 @@ and are clocked by ``clk``. Chains 16 to 18 are the top's on ``clk``, and chain
 sign-off mode.
 
 Because ``test_mode`` at 1 passes ``rst_n`` and ``ctl_rst_n`` straight to the
-flops' reset pins, both resets must be held high while a chain shifts.
+flops' reset pins, both resets must be held high while a chain shifts. In
+``shift``, and in a capture cycle, ``rst_n`` and ``ctl_rst_n`` change only while
+both clocks are stopped, with no clock edge within one shift period (40 ns) of a
+reset edge, and they have no hold or removal check.
 
 .. list-table:: Chain lengths, from the scan shift runs of release runs s11 to s15
    :header-rows: 1

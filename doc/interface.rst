@@ -285,7 +285,9 @@ At the partition, ``trig`` is a one-cycle pulse. A pulse captured while the
 lanes are idle starts a readout, and one captured before E0 + 128 of the
 readout in progress is ignored. A pulse at E0 + 128 starts the next readout.
 The top's spacing rule means the partitions do not receive a pulse that is
-ignored.
+ignored. A trigger gives defined outputs once every sample from w0 - 2 to
+w0 + 9 of its window (w0 = n0 - ``LAT``) was captured from A1 on (`Resets at
+the ports`_), which ``ARMED`` ensures at the top.
 
 
 Lane outputs
@@ -321,7 +323,9 @@ A word transfers at an edge where ``ro_valid`` and ``ro_ready`` are both 1.
 ``ro_data`` and ``ro_valid`` are driven from flops and hold their values while
 ``ro_valid`` is 1 and ``ro_ready`` is 0. ``ro_data`` is not defined while
 ``ro_valid`` is 0. With ``ro_ready`` held at 1, the 256 words of an event leave
-at 256 consecutive edges.
+at 256 consecutive edges, and the first word of the event of a request at T0
+transfers at edge T0 + 145 (``ro_valid`` at 1 after edge T0 + 144), or two
+edges after the previous event's last word if that is later.
 
 Events leave in acceptance order. An event starts only after all 256 of its
 words are in the derandomizer, and its words leave in the order block lane 0
@@ -372,7 +376,9 @@ K0 is the ``ctl_clk`` edge that registers ``reg_req`` high. The port takes
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` at K0 and ignores them from then
 until ``reg_ack`` has fallen, so a master that changes them during the handshake
 still gets the access that it requested, also when the ``clk`` side starts it
-only after a reset.
+only after ``rst_n``. A request still held when ``ctl_rst_n`` is released is
+registered again at R4 like a new one, with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` as they stand there.
 
 The access is done once per handshake in the ``clk`` domain, starting at the
 third ``clk`` edge after K0 at the earliest (the fourth if the first sample is
@@ -471,8 +477,10 @@ high bits of a register read 0.
 from the first derandomizer read of an event until its last word has been
 transferred on the stream.
 
-A write of ``LAT`` outside 11 to ``DEPTH`` - 26 (11 to 38 at ``DEPTH`` 64, 11
-to 30 at 56) is ignored by all four partitions, and ``LAT`` keeps its value.
+A write of ``LAT`` whose whole 16-bit write data lies outside 11 to ``DEPTH`` -
+26 (11 to 38 at ``DEPTH`` 64, 11 to 30 at 56) is ignored by all four
+partitions, and ``LAT`` keeps its value. 0x0059 is so ignored, although its bits
+5:0 read 25.
 
 ``ID`` reads 0x65E2 from release 1.3 on, which added ``PARITY_SEEN``. Release
 1.2 reads 0x65E1, and its ``STATUS`` bit 4 reads 0.
@@ -783,8 +791,8 @@ flops capture from A1 = R3 on, one edge later if their own synchronizer samples
        acknowledged
    * - ``reg_req`` still high when ``ctl_rst_n`` is released
      - the request is registered after the release, the access is done and
-       acknowledged. A write done before the reset is then repeated with the
-       same data, and a read has no side effect
+       acknowledged. A master that presents the same access again so gets a
+       write repeated with the same data, or a read with no side effect
    * - ``reg_ack`` at 1 when ``rst_n`` is asserted
      - ``reg_ack`` falls before ``reg_req`` does. A master that still holds
        ``reg_req`` gets the access done again after the release and a new

@@ -500,8 +500,9 @@ only 2 words in 3 cycles (Rognac-GSEL design review, R3).
 Throughput
 ----------
 
-With ``ro_ready`` high, an event leaves in 256 cycles, and the readout alone
-allows 136 MHz / 256 = 531.25 kHz. A 500 kHz trigger is one every 272 cycles.
+With ``ro_ready`` high, an event leaves in 256 cycles and the next one follows
+after one idle cycle, so the readout alone allows 136 MHz / 257 = 529.2 kHz. A
+500 kHz trigger is one every 272 cycles.
 
 Let F be the number of cycles from T0 to the event's last derandomizer write.
 The planned value is about 138 (E0 at T0 + 2, the last lane word at E0 + 131,
@@ -519,8 +520,8 @@ L = F + 256 cycles, about 394. For triggers every P cycles:
      - P >= 128
      - met
    * - readout keeps up, so events do not queue
-     - P >= 256
-     - met, 16 cycles spare
+     - P >= 257
+     - met, 15 cycles spare
    * - a slot is free for each request (two slots)
      - L < 2P, so F < 288
      - met, about 150 cycles spare
