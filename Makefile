@@ -61,7 +61,7 @@ abstract = $(call orfs,gsel_part) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract
 	RUN_LOG_NAME_STEM=abstract_$(1)_$(2) ABSTRACT_CORNER=$(1) CHECK_STAGE=$(2) \
 	ABSTRACT_DIR=$(CURDIR)/$(BUILD)/gsel_part/$(3) > /dev/null
 views = $(call abstract,slow,$(1),$(2)) && $(call abstract,typ,$(1),$(2)) && $(call abstract,fast,$(1),$(2))
-$(eval $(call stage,gsel_part,abstract,flow/scripts/abstract.tcl,legalize,../views_placed/gsel_part.lef,\
+$(eval $(call stage,gsel_part,abstract,flow/scripts/abstract.tcl scripts/view_setup.tcl,legalize,../views_placed/gsel_part.lef,\
 	$$(call views,3_5_place_dp,views_placed)))
 
 part-abstract: $(BUILD)/gsel_part/abstract.hash
@@ -93,7 +93,7 @@ $(eval $(call stage,gsel_part,route,$(part_backend),grt,5_route.odb,\
 	$$(call orfs,gsel_part) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,gsel_part,final,$(part_backend) flow/scripts/route_eco.tcl flow/scripts/routed_session.tcl flow/scripts/trunk_wires.tcl,route,6_routed.odb,$$(call finish,gsel_part)))
 $(eval $(call stage,gsel_part,eco,flow/scripts/hold_eco.tcl flow/scripts/routed_session.tcl flow/scripts/trunk_wires.tcl,final,6_final.gds,$$(call hold_eco,gsel_part)))
-$(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl,eco,../views/gsel_part.lef,\
+$(eval $(call stage,gsel_part,views,flow/scripts/abstract.tcl scripts/view_setup.tcl,eco,../views/gsel_part.lef,\
 	$$(call views,6_final,views)))
 
 part-route: $(BUILD)/gsel_part/eco.hash

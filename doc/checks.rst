@@ -130,7 +130,12 @@ Flat timing
 
 The top times its partitions through Liberty views that are written from one
 session each, so their port budgets must add up across the boundary. The flat
-run checks that. OpenSTA links ``gsel_top`` with ``u_part0`` to ``u_part3`` as
+run checks that, and it also checks the views themselves: the model writer
+leaves the partition's own derates out of an input's setup and hold constraints,
+which ``scripts/view_setup.tcl`` puts back ("Rognac-GSEL integration notes,
+Views"), and release run s16, whose views were written without that step,
+failed the flat run by 0.008 ns on a ``cfg_`` path that the top's timing put at
++0.393 ns. OpenSTA links ``gsel_top`` with ``u_part0`` to ``u_part3`` as
 netlists, reads the top's SPEF and the partition's SPEF once for each instance
 (``read_spef -path u_partN``), and applies the top's SDC of the mode with the
 clocks propagated. One corner is loaded a run. The run takes its timing

@@ -104,10 +104,21 @@ ports, since ``write_timing_model`` would add that cell's delay to every arc.
 The views time the functional mode only, with ``scan_en`` and ``test_mode`` at
 0. The supply pins are written as ``pg_pin`` at the corner's voltage.
 
-Note that ``write_timing_model`` leaves out the SDC's derates, so the arcs of the
-views are not derated. The chip's timing of the block must apply the long-life
-grade to the block's arcs as it does to its own cells: a late cell derate of
-1.113 and an early one of 0.95 ("Rognac-GSEL specification, Long-life grade").
+Note that ``write_timing_model`` leaves out the SDC's derates, so the delay arcs
+of the views are not derated. The chip's timing of the block must apply the
+long-life grade to the block's arcs as it does to its own cells: a late cell
+derate of 1.113 and an early one of 0.95, and a late check derate of 1.113 with
+no hold check derate ("Rognac-GSEL specification, Long-life grade"). The
+inputs' setup and hold constraints are the exception. Derating a constraint as
+a whole does not derate the block's data path from the pin and its clock path to
+the capturing register, so the model writer's constraints read 0.28 to 0.30 ns
+short of the block's own derated timing for setup at the slow corner, and 0.09
+to 0.14 ns short for hold at the fast corner. Each session therefore times every
+input again with the grade (``scripts/view_setup.tcl``) and writes the setup
+constraint divided by the late check derate, which the chip's check derate
+restores, and the hold constraint as the block's timing gives it. The flow's own
+partition views, which the top's flow and sign-off read, are written the same
+way.
 The chip's nets to the block's pins are held to the grade's maximum transitions
 too (0.8 ns on data, 0.4 ns on clock nets). The views' ``min_clock_tree_path``
 and ``max_clock_tree_path`` are the model writer's own figures and do not agree

@@ -27,7 +27,7 @@ $(1)_dir = $(HANDOFF_DIR)/$(1)
 
 # SPEF, timing view and insertion delay, one corner a session
 $$($(1)_dir)/$(1)_%.lib $$($(1)_dir)/$(1)_%.spef $$($(1)_dir)/$(1)_%_insertion.rpt &: \
-		$(call handoff_database,$(1)) scripts/handoff_corner.tcl $(call handoff_constraints,$(1)) $(2)
+		$(call handoff_database,$(1)) scripts/handoff_corner.tcl scripts/view_setup.tcl $(call handoff_constraints,$(1)) $(2)
 	@$$(call handoff_run,$(1)_$$*,$(handoff_env) HANDOFF_DATABASE=$(call handoff_database,$(1)) HANDOFF_LEVEL=$(1) \
 		HANDOFF_CORNER=$$* $(handoff_openroad) scripts/handoff_corner.tcl)
 

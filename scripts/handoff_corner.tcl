@@ -57,6 +57,10 @@ read_spef $spef
 set_clock_latency -source 0 [all_clocks]
 set view $out/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
+# The inputs' setup and hold constraints with the derates of the paths inside
+# (scripts/view_setup.tcl)
+source scripts/view_setup.tcl
+puts "handoff_corner: [derated_summary [derated_constraints $view [late_check_derate constraints/longlife.tcl]]]"
 
 # write_timing_model gives the supply pins as signal inputs. They are made supply pins
 # at the corner's voltage, so that a chip netlist that ties them to its rails links.

@@ -42,6 +42,11 @@ if {$routed && $corner eq "slow"} {
 }
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
+# The inputs' setup and hold constraints with the derates of the paths inside
+# (scripts/view_setup.tcl)
+source $::env(FLOW_SCRIPTS)/../../scripts/view_setup.tcl
+puts "abstract: [derated_summary [derated_constraints $views/$::env(DESIGN_NAME)_$corner.lib \
+  [late_check_derate $::env(FLOW_SCRIPTS)/../../constraints/longlife.tcl]]]"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
