@@ -804,7 +804,7 @@ arrival at the partitions' registers is the arrival at their ``clk`` pins plus
 the partition's own insertion delay at the same corner. Each entry gives the
 mean and, in parentheses, the range.
 
-.. list-table:: gsel_top clock insertion delay (ns), release run s15
+.. list-table:: gsel_top clock insertion delay (ns), release run s17
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -815,31 +815,31 @@ mean and, in parentheses, the range.
      - fast
    * - ``clk``
      - registers
-     - 2.947 (2.866 to 3.022)
-     - 1.887 (1.836 to 1.933)
-     - 1.298 (1.257 to 1.323)
+     - 2.993 (2.895 to 3.092)
+     - 1.915 (1.850 to 1.973)
+     - 1.316 (1.263 to 1.347)
    * - ``clk``
      - SRAM clock pins
-     - 2.647 (2.642 to 2.652)
-     - 1.700 (1.695 to 1.705)
-     - 1.185 (1.180 to 1.189)
+     - 2.659 (2.657 to 2.661)
+     - 1.709 (1.707 to 1.711)
+     - 1.190 (1.188 to 1.191)
    * - ``clk``
      - partition ``clk`` pins
-     - 1.247 (1.245 to 1.248)
-     - 0.824 (0.822 to 0.827)
-     - 0.584 (0.582 to 0.587)
+     - 1.282 (1.274 to 1.293)
+     - 0.846 (0.840 to 0.856)
+     - 0.598 (0.594 to 0.606)
    * - ``clk``
      - partition registers
-     - 2.924 (2.839 to 3.031)
-     - 1.895 (1.841 to 1.963)
-     - 1.318 (1.265 to 1.377)
+     - 2.959 (2.868 to 3.076)
+     - 1.917 (1.859 to 1.992)
+     - 1.332 (1.277 to 1.396)
    * - ``ctl_clk``
      - registers
-     - 0.310 (0.295 to 0.319)
-     - 0.201 (0.189 to 0.208)
-     - 0.139 (0.129 to 0.147)
+     - 0.440 (0.418 to 0.509)
+     - 0.285 (0.272 to 0.325)
+     - 0.198 (0.190 to 0.222)
 
-.. list-table:: gsel_part clock insertion delay (ns), release run s15
+.. list-table:: gsel_part clock insertion delay (ns), release run s17 (the partition of s15)
    :header-rows: 1
    :widths: 12 24 21 21 21
 
@@ -863,11 +863,11 @@ The SRAM clock pins of both levels lead the registers by about 0.3 ns at the
 slow corner, the SRAM offset of "Rognac-GSEL specification, Clock budget". The
 top's registers are balanced to the partitions' mean register arrival. Over
 every register and SRAM clock pin of both levels, flat timing ("Rognac-GSEL
-layout checks, Flat timing") measures a skew of 0.473 ns at the slow corner
-and 0.202 ns at the fast one in release run s15, against the limit of
+layout checks, Flat timing") measures a skew of 0.489 ns at the slow corner
+and 0.215 ns at the fast one in release run s17, against the limit of
 0.7 ns. ``scripts/clock_budget.py`` finds every share of the clock budget met
-but the partitions' SRAM clock pins, which reach R - 0.366 ns against the
-band's edge at R - 0.36 ns ("Rognac-GSEL layout checks, Clock budget"). In
+but the SRAM clock pins of partitions 0, 2 and 3, which reach R - 0.372 ns
+against the band's edge at R - 0.36 ns ("Rognac-GSEL layout checks, Clock budget"). In
 release 1.5 the partitions' registers are clocked 1.695 ns after their ``clk``
 pins at the slow corner (1.281 ns in release 1.4), since most of them sit below
 a clock gate.
@@ -929,7 +929,7 @@ flops' reset pins, both resets must be held high while a chain shifts. In
 both clocks are stopped, with no clock edge within one shift period (40 ns) of a
 reset edge, and they have no hold or removal check.
 
-.. list-table:: Chain lengths, from the scan shift runs of release runs s11 to s15
+.. list-table:: Chain lengths, from the scan shift runs of release runs s11 to s17
    :header-rows: 1
    :widths: 40 30 30
 
@@ -944,7 +944,7 @@ reset edge, and they have no hold or removal check.
      - 218, 218 and 217
    * - 19
      - ``ctl_clk``
-     - 52
+     - 53 (52 before release 1.6)
 
 A full load therefore takes 745 shift cycles. ``scripts/scan_shift.sh`` prints
 the lengths of each build. The flop of ``PARITY_SEEN`` lies in chain 16.
@@ -1044,9 +1044,9 @@ keep the same spacing.
 Static IR drop inside the block is held to 2% per rail, measured from its
 TopMetal2 pins, and shared as 1% at the top and 1% in each partition. The drop
 of the chip's grid up to those pins adds to it and belongs to the chip's own
-budget. Sign-off gives the block's power as 112.6 mW at the typical corner
-(release run s15), from the top's netlist and parasitics on the top bench's
-``workload`` run, 500 kHz of triggers at 136 MHz. Of that, 6.3 mW are the
+budget. Sign-off gives the block's power as 112.5 mW at the typical corner
+(release run s17), from the top's netlist and parasitics on the top bench's
+``workload`` run, 500 kHz of triggers at 136 MHz. Of that, 6.2 mW are the
 top's own cells and its two derandomizer SRAMs, and each partition counts
 26.6 mW, its own power on the partition bench's random run, whose
 readouts run about 71% of the time against the workload's 47%. The partition's

@@ -101,7 +101,10 @@ second.
        parity words during ``ctl_rst_n`` and clearing writes that it cuts
    * - r5_rst, r5_ctl
      - each reset at its minimum length starting in every ``clk`` cycle of a
-       register write and of a read (R5, S1)
+       register write and of a read (R5, S1). Each run then holds a read of
+       ``ID`` through its reset after the acknowledge, drops ``reg_req`` after
+       the release and at once reads another register (`Register port after a
+       reset`_)
 
 Parity flag
 -----------
@@ -406,8 +409,19 @@ Some outcomes of "Rognac-GSEL interface" are checked only in part:
   the first and second ``clk`` edges after K0 when the first samples the
   request metastable.
 * The master of the top bench drops ``reg_req`` while ``ctl_rst_n`` is
-  asserted, so a request held through ``ctl_rst_n`` and its access repeated
-  after the release are not simulated, for ``STATUS`` or any other register.
+  asserted. Only the sweep of `Register port after a reset`_ holds a request
+  through ``ctl_rst_n``, a read of ``ID``; a write held through it and repeated
+  after the release is not simulated.
+* The metastable outcomes of the register port's synchronizers are not
+  simulated. The sweep of `Register port after a reset`_ moves the release over
+  a ``ctl_clk`` period, and the specification (Register port and crossing)
+  argues that the flag is 0 at the edge that registers a new request whatever
+  a synchronizer resolves to.
+* The bench does not show ``gsel_regfile``'s rule that raises the acknowledge
+  flag only while the request is seen: with the rule taken out, every run
+  passes. At the rated periods the one-cycle flag that it removes ended at
+  least 19 ns before the ``ctl_clk`` edge that registers the next request,
+  against about 60 ns with the rule.
 
 Checks seen to fail
 -------------------
@@ -722,4 +736,53 @@ caught at every gate drawn (partition 5, 14 and 93), and so are an inverted
 channel write at a calibration gate (partition 91, top 25) and the row term of
 a row gate inverted or stuck at 0 (top 92 and 102). A mutant of the reset term
 is proved equivalent (partition 29 and 106, top 95 and 99).
+
+
+Register port after a reset
+---------------------------
+
+After either reset the ``clk`` side repeats a request that the master may
+already have had acknowledged ("Rognac-GSEL interface, Resets at the ports").
+The r5_rst and r5_ctl runs end with a sweep of that case, which the test drives
+itself while the run's master stands aside. The run's locked commands are
+unchanged; the sweep follows the read loop of each run.
+
+#. The master reads ``ID``, sees ``reg_ack`` with 0x65E2 and keeps ``reg_req``
+   at 1.
+#. ``rst_n`` (r5_rst) or ``ctl_rst_n`` (r5_ctl) is asserted 3 ns after that
+   falling ``ctl_clk`` edge, for 400 to 500 ns, so that the release falls 0 to
+   95 ns after a rising edge, in 20 steps of 5 ns (a ``clk`` period is
+   7.352 ns).
+#. The master drops ``reg_req`` at falling edge d after the release: d = 0 to
+   7 after ``rst_n`` and 0 to 10 after ``ctl_rst_n``.
+#. At the first later falling edge that shows ``reg_ack`` at 0 it raises a read
+   of ``TEST`` or ``STATUS`` (both at d = 0, else alternating with the phase),
+   holds it for two edges after the acknowledge and drops it.
+
+At every falling edge the test checks that ``reg_ack`` rises only while the
+master holds ``reg_req``, with the data of the open request (``ID`` for the
+held one, and for the read ``TEST`` 0 and ``STATUS`` 0 or 1 after ``rst_n``, or
+the values read before the sweep after ``ctl_rst_n``), that the read gets
+exactly one rise, and that ``reg_ack`` falls while ``reg_req`` is 1 only after
+a reset. r5_rst runs 180 such sequences and r5_ctl 240; each run takes about
+3.5 s in the sign-off bench.
+
+On the RTL before the mend (commit 6544e91) both runs fail at their first
+sequence: after ``rst_n`` the ``TEST`` read is answered by the flag of the
+repeated ``ID`` read, and ``reg_ack`` falls while ``reg_req`` is 1; after
+``ctl_rst_n`` with the drop at falling edge 3 the ``STATUS`` read does the
+same. With the mend both pass, and so do the other ten runs. Two changes made
+by hand to the mended RTL were run: without ``flag_was_low`` both runs fail as
+before, and without ``reg_req`` in the rise of ``reg_ack`` both fail with
+``reg_ack`` rising after ``reg_req`` fell (d = 2 after ``rst_n``, d = 5 after
+``ctl_rst_n``). Without the new rule of ``gsel_regfile`` every run passes
+(`Known weaknesses`_).
+
+In release run s17 the twelve runs pass in the bench and in gate-level
+simulation on the synthesized and the final netlist. The sign-off draw of the
+mended top catches 28 of 30 mutants over all modules
+and 19 of 20 in control logic, with the survivors of release 1.5 (its top 15,
+27 and 112, now drawn as 16, 27 and 113). Two drawn mutants fall in the new logic, ``flag_was_low`` stuck at 0
+(top 15) and the rise of ``reg_ack`` stuck at 0 (top 97), and both are caught.
+Coverage is 100% of lines and 97.7% of branches.
 

@@ -652,6 +652,39 @@ tree on, clocks are propagated. Routed figures come from the flow's extraction
      - 0
      - 0
      - 0.406 / 0.117
+   * - s16
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks (flat timing missed by 0.008 ns,
+       the clock budget's SRAM band by 0.011 ns)
+     - +0.126 / +0.353
+     - 0
+     - +0.058 / +0.073 (fast)
+     - 0
+     - 0
+     - 0.406 / 0.100
+   * - v1
+     - gsel_part / gsel_top
+     - 56
+     - trial, sign-off and own checks (the clock budget's SRAM band missed
+       by 0.012 ns)
+     - +0.126 / +0.292
+     - 0
+     - +0.058 / +0.072 (fast)
+     - 0
+     - 0
+     - 0.406 / 0.100
+   * - s17
+     - gsel_part / gsel_top
+     - 56
+     - release run, sign-off and own checks (the clock budget's SRAM band
+       missed by 0.012 ns)
+     - +0.126 / +0.292
+     - 0
+     - +0.058 / +0.072 (fast)
+     - 0
+     - 0
+     - 0.406 / 0.100
 
 The cell area of a partition counts standard cells and SRAMs (design area of
 the flow's report). The top's figure would count the partitions as macros and
@@ -707,6 +740,11 @@ at the top's, and g9 and g10 ran the top's final stages again on g8's route and
 were judged by the clock budget script alone; they have no row. The release run
 s15 was made like s2 to s14.
 
+Release 1.6's release runs s16 and s17 were made like s2 to s15. Its trial v1
+ran in a copy of s16's build folder with the views' new constraints, from the
+partition's abstract stage and the top's synthesis on, then sign-off, the own
+checks and the hand-off; its figures are sign-off's and equal s17's.
+
 Records:
 
 * "Trial netlist and first placement" (runs p1 and p2)
@@ -723,3 +761,4 @@ Records:
 * "Release 1.3: the parity flag as an ECO on the released top" (ECO trials e1 to e5, release runs s9 and s10)
 * "Release 1.4: the parity flag in the RTL, the clock tree within its budget shares" (trials c1 to c8, release runs s11 to s14)
 * "Release 1.5: power recovery on the locked testbench" (trials g1 to g10, release run s15)
+* "Release 1.6: register port after a reset, and views with derates" (release runs s16 and s17, trial v1)

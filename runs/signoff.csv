@@ -14,19 +14,19 @@ gsel_part,synth_cells,21006
 gsel_part,timed_endpoints,18523
 gsel_part,wire_length_um,1.44332e+06
 gsel_top,bench_event_rate_khz,500.06
-gsel_top,cell_area_um2,116795
+gsel_top,cell_area_um2,100293
 gsel_top,core_area_um2,9.05793e+06
 gsel_top,die_area_um2,9.17701e+06
-gsel_top,excepted_endpoints,1610
+gsel_top,excepted_endpoints,1614
 gsel_top,exceptions,22
-gsel_top,hold_slack_ns,0.029374
+gsel_top,hold_slack_ns,0.072196
 gsel_top,max_delays_ns,32.652
 gsel_top,period_ns,7.352
-gsel_top,power_mw,112.601
-gsel_top,setup_slack_ns,0.272658
-gsel_top,synth_cells,2813
-gsel_top,timed_endpoints,5468
-gsel_top,wire_length_um,873821
+gsel_top,power_mw,112.537
+gsel_top,setup_slack_ns,0.292438
+gsel_top,synth_cells,2816
+gsel_top,timed_endpoints,5475
+gsel_top,wire_length_um,866399
 gsel_top_eco,bench_event_rate_khz,500.06
 gsel_top_eco,cell_area_um2,112319
 gsel_top_eco,core_area_um2,9.05793e+06
