@@ -58,7 +58,7 @@ Closed:
 - Port buffers at their pins at both levels (`flow/scripts/post_place.tcl`): the `ro_ready` path is +0.359 ns (s15 +0.273, release 1.3 +0.399).
 - The top's east registers behind 15 delay buffers in series: release 1.4's 45 registers in the spine rows over partitions 2 and 3 were register file and event builder flops, now behind gates on the gate branch. The spine rows hold 2 registers that are not behind a gate in s17, on one east branch behind 20 delay buffers (see below).
 - Hand-off views and their checks (`make handoff`, `make handoff-check`), all 20 checks passing on the databases of s17; the insertion delays in `doc/integration.rst` come from them.
-- CI (`.ci/run` with an empty HOME) on a clean clone of commit CI_COMMIT: CI_RESULT.
+- CI (`.ci/run` with an empty HOME) on a clean clone of commit 1f93863: 10 passed, 0 failed.
 
 Open:
 - One share of the clock budget misses, as in release 1.5 (`signoff/pending`, row `part_sram_clock_band`): the SRAM clock pins of partitions 0, 2 and 3 reach R - 0.372 ns in s17 against the band's edge at R - 0.36 ns. Each partition's east SRAM branch came 0.06 ns earlier after routing than the final stage's extraction placed it. A fix is a trim of that branch's last delay buffer on the routed partition, followed by the top, its views and every check again; the jobs since release 1.5 left the partition's layout as it was.
