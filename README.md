@@ -80,7 +80,7 @@ Known weaknesses, which no check fails:
 
 ## Release 1.6
 
-Release 1.6 is built from commit 10c6c03 by release run s17 (`runs/s16_s17_release.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in about 70 minutes. It gives SIGNOFF PASS at both levels, and every own check passes but the partitions' SRAM clock band, so the release is not closed. Release run s16 (commit eb1adee) before it signed off both levels but failed the flat timing by 0.008 ns, which the views' derated constraints of commit 10c6c03 mend. The partition is that of release 1.5 figure for figure. Later commits change only documents and records.
+Release 1.6 is built from commit 10c6c03 by release run s17 (`runs/s16_s17_release.rst`): `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build folder, on eight threads, in 77 minutes. It gives SIGNOFF PASS at both levels, and every own check passes but the partitions' SRAM clock band, so the release is not closed. Release run s16 (commit eb1adee) before it signed off both levels but failed the flat timing by 0.008 ns, which the views' derated constraints of commit 10c6c03 mend. The partition is that of release 1.5 figure for figure. Later commits change only documents and records.
 
 ## Release 1.5
 
@@ -110,7 +110,7 @@ The test command is:
 
 It runs `scripts/ci.sh`: the sign-off checks lock, design, bench, coverage and mutants of both levels, the four-state Icarus runs after reset, the partition through global placement with the flow's checks and the floorplan check, the scan shift simulation of the placed partition, and `signoff run --early` on the placed partition and the synthesized top (about 15 minutes).
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the partition and the top, and the project's own checks (`scripts/own_checks.sh`, described in `doc/checks.rst`): scan shift through every chain, the trunk reports, clock slew, flat timing, the clock budget, the kit's antenna deck, TopMetal2 spacing and the floorplan checks. It takes about an hour on eight threads. Add `SIGNOFF_ARGS=--record` to keep the figures in `runs/signoff.csv`. Each level's flow saves a database at every stage and reruns a stage only when the content of its inputs changed. Other targets: `make part-place`, `make part-route`, `make part-views`, `make top-place`, `make top-route`, `make cases` (regenerates `tests/cases/` from the model).
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the partition and the top, and the project's own checks (`scripts/own_checks.sh`, described in `doc/checks.rst`): scan shift through every chain, the trunk reports, clock slew, flat timing, the clock budget, the kit's antenna deck, TopMetal2 spacing and the floorplan checks. It takes about 80 minutes on eight threads (77 in release run s17). Add `SIGNOFF_ARGS=--record` to keep the figures in `runs/signoff.csv`. Each level's flow saves a database at every stage and reruns a stage only when the content of its inputs changed. Other targets: `make part-place`, `make part-route`, `make part-views`, `make top-place`, `make top-route`, `make cases` (regenerates `tests/cases/` from the model).
 
 `make handoff` builds the hand-off views of both levels from the final databases into `build/handoff/`: GDS (the top's with the partitions merged), LEF, Liberty at the slow, typical and fast corners, netlists with and without physical-only cells, SPEF of each corner, SDC of each mode, and each database's trunk segment report. `make handoff-check` reads each view back as a user would. `doc/integration.rst` lists the views and what the chip needs to place the block.
 
